@@ -1,0 +1,504 @@
+Context classifier specification
+================================
+
+The context classifier compares the aligned die-minus-reference difference of each pixel with a
+threshold that depends on the mask geometry around the pixel. The geometry is read from the
+signed distance that the database renderer supplies with every pixel. The 5x5 window of
+distances around a pixel gives a curvature bin (16 values) and an edge-density bin (8 values),
+which together form the pixel's context (128 values). Each context keeps a running mean and
+mean square of the difference, and a pixel is reported as a defect when its squared deviation
+from the context mean exceeds the context threshold. Between swaths the thresholds are derived
+again from the statistics.
+
+The block has two levels. ``ccl_slice`` is a hardened partition that classifies one stripe of the
+swath at one pixel per ``clk_pix`` cycle. ``ccl_top`` places ``SLICES`` slices in one row from west
+to east and holds the stripe input registers, the merge of the slices' records onto one defect
+stream, the swath sequencer and the host register port. ``SLICES`` is 8. The ports and registers
+are listed in the interface description (*Context classifier interface*).
+
+``SLICES`` is fixed at 8 rather than chosen by cell count. The narrow-swath
+power target needs ``F + P <= 2S`` with eight slices (see `Power`_), and with six or seven slices
+no gating can meet it, because four enabled slices then carry more than 60% of the gated power.
+
+Stripes and swaths
+------------------
+
+A swath is cut into eight stripes of 256 columns. Column 0 and 1 and columns 254 and 255 of a
+stripe are guard columns that overlap the neighbouring stripes, so each slice classifies columns 2
+to 253, which are 252 columns of the swath. Stripe column ``c`` of slice ``s`` is swath column
+``252 * s + c - 2``.
+
+A swath has ``R`` rows (register ``ROWS``, 5 to 65535). Rows 0, 1, ``R-2`` and ``R-1`` are guard
+rows. A pixel is *classified* when it is the centre of a window whose row lies in 2 to ``R-3``
+and whose column lies in 2 to 253, so each enabled slice classifies exactly ``252 * (R - 4)``
+pixels a swath. No classified window reaches outside its own swath, and no window reads a line
+buffer word that was not written in the same swath.
+
+Each pixel carries two values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - width
+     - format
+   * - distance ``d``
+     - 16
+     - two's complement, 1/32 pixel a step, positive outside the mask pattern
+   * - difference ``x``
+     - 8
+     - two's complement grey levels, die minus reference
+
+Pixels arrive in row order, one row of 256 pixels after another. The first pixel of each row is
+marked by ``sol`` (start of line). A slice counts the pixels that it takes in a swath and derives
+row and column from that count (``row = n / 256``, ``col = n % 256``). Pixels offered before the
+first ``sol`` of a swath are not taken. A ``sol`` on a pixel whose column is not 0 sets the
+slice's framing error flag (register ``STATUS``) and is otherwise ignored. After ``256 * R`` pixels
+the slice takes no more pixels until the next swath.
+
+Slice function
+--------------
+
+Window
+~~~~~~
+
+The window is the 5x5 block of distances ``d[i][j]`` with the centre at ``i = j = 0``, ``i``
+counting rows downward (later rows positive) and ``j`` counting columns to the east. When the
+pixel at row ``r`` and column ``c`` arrives, the window centred on row ``r - 2`` and column
+``c - 2`` is complete. Four line buffers hold the distances of rows ``r - 1`` to ``r - 4``, four
+distances to a word at word address ``c / 4``. The difference is delayed by two rows in a fifth
+memory, eight differences to a word, and by two columns in registers, so that the difference of
+the window centre is classified with its window.
+
+Curvature
+~~~~~~~~~
+
+First and second differences over the centre 3x3 of the window:
+
+.. code-block:: none
+
+   gx  = d[0][1] - d[0][-1]
+   gy  = d[1][0] - d[-1][0]
+   gxx = d[0][1] - 2 d[0][0] + d[0][-1]
+   gyy = d[1][0] - 2 d[0][0] + d[-1][0]
+   gxy = d[1][1] - d[1][-1] - d[-1][1] + d[-1][-1]
+
+``gx`` and ``gy`` are clamped to -255 to 255, and ``gxx``, ``gyy`` and ``gxy`` to -511 to 511. A
+true signed distance at 1/32 pixel gives at most 64 for a first difference and 256 for a second
+difference, so the clamps bind only on corrupt data and narrow the products. The curvature is
+taken from
+
+.. code-block:: none
+
+   N = 2 gxx gy^2 - gx gy gxy + 2 gyy gx^2
+   D = gx^2 + gy^2
+
+``N / (2 D)`` is the level-set curvature ``div(grad d / |grad d|)`` of the distance scaled by 32
+pixels. The coefficient of the cross term is 1/2 of the usual 2 (written here as 1 against 2 on
+the other terms) because the central first differences are twice the derivative and the
+four-point cross difference is four times it. With these stencils the ratio does not depend on
+the direction of the edge. ``N`` needs 29 bits and ``D`` 18 bits.
+
+The magnitude level ``L`` is the number of ``k`` in -3 to 3 for which
+
+.. code-block:: none
+
+   8 |N| >= 3 D 2^(k + 3)
+
+holds, so the edges lie at a scaled curvature ``N / 2D`` of 1.5 times a power of two (0.1875 to
+12, which is a radius of 171 to 2.7 pixels). The curvature bin is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - bin
+   * - ``D = 0``
+     - 0
+   * - ``D > 0`` and ``L = 0``
+     - 1
+   * - ``L > 0`` and ``N > 0`` (convex, such as the outside of a disc)
+     - ``1 + L`` (2 to 8)
+   * - ``L > 0`` and ``N < 0``
+     - ``8 + L`` (9 to 15)
+
+Edge density
+~~~~~~~~~~~~
+
+A window pixel is an edge pixel when ``|d| < EDGE_LEVEL`` (``|-32768|`` is 32768). The count
+``e`` of edge pixels over the 25 pixels of the window gives the density bin, which is the number
+of the seven edges ``DENSITY_EDGE[0..6]`` (5 bits each) for which ``e >= DENSITY_EDGE[i]``.
+
+Context
+~~~~~~~
+
+The context is ``{curvature bin, density bin}``, seven bits with the curvature bin in bits 6 to 3.
+
+Statistics
+~~~~~~~~~~
+
+The statistics table holds one 64-bit word for each context:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 63:44
+     - ``mean``
+     - signed, 12 fraction bits (grey levels)
+   * - 43:16
+     - ``msq``
+     - unsigned, 12 fraction bits (grey levels squared)
+   * - 15:0
+     - ``count``
+     - unsigned, saturates at 65535
+
+Every classified pixel updates its context's word with the weight ``2^-k`` (``k`` from
+``STATS_CFG``, 0 to 7), using the word as left by every earlier classified pixel:
+
+.. code-block:: none
+
+   mean'  = mean + ((x * 2^12 - mean) >>> k)
+   msq'   = msq  + ((x^2 * 2^12 - msq) >>> k)
+   count' = min(count + 1, 65535)
+
+``>>>`` is an arithmetic shift right, which rounds toward minus infinity. The new values lie
+between the old value and the target, so neither field can overflow. The table is not cleared by
+reset. It is written to zero by the host through the table access before the first swath.
+
+Each update is visible to the next classified pixel of the same context, even the very next
+pixel. The statistics unit reads the word of a context ahead of the update and forwards every
+update that the read cannot yet see. A read whose context equals that of an update in flight is
+not issued, so that a read and a write never meet on one address on one clock edge.
+
+Compare and defect records
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The squared deviation uses the mean before the pixel's own update (``mean`` above):
+
+.. code-block:: none
+
+   dq = (x * 2^12 - mean) >>> 10        (quarter grey levels, -1020 to 1020)
+   sq = dq^2                            (1/16 grey level squared, 20 bits)
+
+The threshold ``T`` of the context is 14 bits, in grey levels squared. The pixel is a defect when
+``sq > 16 T``. A defect gives one 61-bit record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 60:59
+     - swath number, the two low bits of the count of swaths started since reset
+   * - 58:43
+     - row of the window centre in the swath
+   * - 42:35
+     - stripe column of the window centre (2 to 253)
+   * - 34:28
+     - context
+   * - 27:20
+     - difference ``x``
+   * - 19:0
+     - ``sq``
+
+The top adds the slice number in bits 63:61 of the defect stream word.
+
+Threshold refresh
+~~~~~~~~~~~~~~~~~
+
+The threshold table holds 64 words of 28 bits, each with two thresholds: bits 13:0 for context
+``2w`` and bits 27:14 for context ``2w + 1``. A refresh derives every threshold from the
+statistics:
+
+.. code-block:: none
+
+   var = max(0, msq - ((mean * mean) >> 12))                (grey levels squared, 12 fraction bits)
+   T   = THR_DEFAULT                                         if count < THR_MIN_COUNT
+   T   = min(16383, max(THR_MIN, (var * THR_GAIN) >> 16))   otherwise
+
+``THR_GAIN`` is the square of the number of standard deviations, with four fraction bits (144 is
+3 sigma). A refresh reads each statistics word exactly once, writes each threshold word exactly
+once and ends within 200 ``clk_pix`` cycles.
+
+Pipeline and record latency
+---------------------------
+
+A slice takes a pixel in the cycle in which ``pix_valid`` is high at its pins, and the record of
+the window completed by that pixel is driven on ``rec_valid`` and ``rec_data`` exactly 17 cycles
+later. The limit is 18 cycles, so one stage is left for placement. The pipeline after the window
+moves every cycle, whether or not pixels arrive, so the latency does not depend on gaps in the
+stripe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+     - after the pixel
+   * - pix input register
+     - 1
+     - 1
+   * - window column and window registers (line buffer words are read ahead of need)
+     - 1
+     - 2
+   * - first and second differences, clamps, edge flags
+     - 1
+     - 3
+   * - curvature products, edge count
+     - 4
+     - 7
+   * - curvature and density bins, context
+     - 2
+     - 9
+   * - statistics and threshold reads, registered
+     - 2
+     - 11
+   * - update and forwarded mean
+     - 1
+     - 12
+   * - squared deviation
+     - 2
+     - 14
+   * - compare
+     - 1
+     - 15
+   * - record format and ``rec`` output register
+     - 2
+     - 17
+
+In ``ccl_top`` the stripe register adds one cycle ahead of the slice, and the merge adds four
+cycles after it when no other record competes and ``defect_ready`` is high: the record register,
+the FIFO, the quarter node and the centre node. A record therefore leaves ``defect_valid`` 22
+cycles after the last pixel of its window is taken at ``stripe_valid``.
+
+Statistics loop
+~~~~~~~~~~~~~~~
+
+The context of a pixel is registered at cycle 9. The statistics read is issued in that cycle,
+its data is registered at cycle 11, the update is computed in cycle 11 and registered at cycle
+12, and the write is issued from that register in cycle 12. Three later pixels are then in
+flight whose updates the registered read cannot see, so the forwarding network is three deep (the
+update register and two delayed copies). Its one-hot selects are registered one cycle ahead from
+the context pipeline, so the loop is a register, a four-way one-hot multiplexer, the update
+arithmetic and the update register.
+
+Top function
+------------
+
+Stripe registers
+~~~~~~~~~~~~~~~~
+
+Each slice's stripe inputs (``stripe_valid``, ``stripe_sol``, ``stripe_dist``, ``stripe_diff``)
+pass one register stage in the top before the slice's ``pix`` pins. Stripe inputs of a slice
+that is not enabled, or that arrive outside ``SWATH``, are not taken.
+
+Record merge
+~~~~~~~~~~~~
+
+Each slice's records pass a record register and a four-entry FIFO under the slice, then a
+round-robin tree: node A takes slices 0 to 3, node B slices 4 to 7, and the centre node C takes
+A and B and drives the defect stream. Every node holds a two-entry output buffer, so that no
+ready signal crosses the row in one cycle. All decisions of a cycle use the state at its start:
+
+1. A record in the record register is written to the FIFO if the FIFO holds fewer than four
+   records. Otherwise it is dropped: the slice's overflow flag is set and its drop counter,
+   which saturates at 65535, counts it.
+2. A node whose buffer holds fewer than two records takes one record from the first non-empty
+   input after the one that it last took from (round robin; after reset input 0 comes first) and
+   adds the slice number (nodes A and B).
+3. ``defect_valid`` is high while node C's buffer holds a record, and ``defect_data`` is its
+   oldest record. The record leaves when ``defect_ready`` is also high.
+
+Every record is either delivered once or counted once in its slice's drop counter. Records of one
+slice leave in their order, and records of different slices interleave by the round robin.
+
+With ``defect_ready`` high, one slice alone can deliver records every cycle without loss, since
+the path carries one record a cycle. When every slice produces records in the same cycles (a line
+defect across the swath), each slice delivers at least the first four records of its burst and
+drops the rest of a long burst. The exact number follows from the rules above and is computed by
+the reference model.
+
+Swath sequencer
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - action
+     - leaves for
+   * - ``IDLE``
+     - host table access allowed
+     - ``SWATH`` on ``CTRL.START``; ``REFRESH`` on ``CTRL.REFRESH``
+   * - ``SWATH``
+     - the slices enabled in ``SLICE_EN`` take ``R`` rows each
+     - ``DRAIN`` when every enabled slice has taken ``256 R`` pixels
+   * - ``DRAIN``
+     - records leave
+     - ``REFRESH`` when every slice pipeline, record register, FIFO and merge buffer is empty
+   * - ``REFRESH``
+     - each enabled slice derives its thresholds
+     - ``IDLE`` when every enabled slice has finished
+
+``SLICE_EN`` and ``ROWS`` are taken when the swath starts. ``DRAIN`` waits for as long as
+``defect_ready`` holds records back, so that no FIFO is stopped while it holds a record.
+
+Host register port
+~~~~~~~~~~~~~~~~~~
+
+The host port runs on ``reg_clk``. A transfer crosses to ``clk_pix`` by a four-phase request and
+acknowledge through two-stage synchronizers, is performed there, and returns. Address, write data
+and read data cross as held data, stable while the request or acknowledge that qualifies them is
+high. Register behaviour, the table access and the outcome of every conflict are given in the
+interface description.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - drives
+   * - ``clk_pix``
+     - 1.0 GHz
+     - 100 MHz
+     - every slice, the stripe registers, the merge, the sequencer, the register file and the
+       clk_pix side of the host port
+   * - ``reg_clk``
+     - 100 MHz, asynchronous to ``clk_pix``
+     - 100 MHz
+     - host port capture and return registers
+
+Timing holds at SS (0.63 V, 100 C) for setup and hold and at FF for hold, with 5% derates on
+cells and nets, 30 ps setup and 8 ps hold uncertainty. Power and IR drop are judged at TT.
+
+Resets
+~~~~~~
+
+``rst_pix_n`` and ``rst_reg_n`` are asynchronous active-low inputs. Each passes a two-stage
+synchronizer of plain flip-flops in its own domain, so that both assertion and release reach the
+logic on a clock edge. Every other flip-flop takes the synchronized reset as a synchronous reset,
+and every clock gate's enable is ORed with the synchronized reset of its domain, so gated flops
+see the reset too. A synchronizer that cleared asynchronously would let the reset reach some
+flops before an edge and others after it, which corrupts a table write in progress and can
+violate the clock gates' enable setup. In ``test_mode`` the synchronizers are bypassed and the
+reset inputs act on the next edge. ``ccl_slice`` receives ``rst_n`` from the top's ``clk_pix``
+synchronizer through one more register stage in the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - derivation
+   * - ``rst_pix_n``
+     - 40 ns (4 ``reg_clk`` periods)
+     - 2 ``clk_pix`` cycles of synchronizer, 1 of spine stage and 1 to apply it clear every
+       ``clk_pix`` flop, since each clears on the first edge. The host port must also see the
+       reset in ``reg_clk`` (2 periods of synchronizer plus 1 of phase) and drop its request
+       (1 period) before the ``clk_pix`` side leaves reset.
+   * - ``rst_reg_n``
+     - 30 ns (3 ``reg_clk`` periods)
+     - 2 periods of synchronizer and 1 to apply it.
+   * - both together
+     - 40 ns
+     - the longer of the two
+
+A reset of ``clk_pix`` alone clears the slices, the merge, the sequencer and the registers, and
+loses every pixel and record in flight. The statistics, threshold and line buffer memories keep
+their contents. While it is seen in ``reg_clk`` the host port acknowledges nothing. A transfer
+that it cut is acknowledged once after the reset ends, with ``host_rdata`` 0, and is not performed
+after the reset. A transfer that the ``clk_pix`` side had performed before the reset is still
+acknowledged once, with its true read data, because the return data register has no reset and
+is loaded only by a new transfer.
+
+A reset of ``reg_clk`` alone clears the host port. A transfer whose request had reached
+``clk_pix`` may be performed there, but it is not acknowledged. The host must start again after
+the reset. A request held high through the reset is taken as a new transfer when the reset ends.
+
+While a domain is in reset its ports accept nothing: no pixel, no patch beat, no host request,
+and ``defect_valid``, ``patch_out_valid`` and ``host_ack`` are low.
+
+Clock gating
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clocks
+     - enabled while
+   * - slice datapath
+     - window, curvature, density, statistics, compare, record
+     - the slice is in a swath or its pipeline holds a pixel or record
+   * - slice threshold
+     - ``slice_threshold``
+     - a refresh runs
+   * - macro clocks
+     - each read and each write clock of every macro
+     - that port's enable is high
+   * - patch data
+     - the 256 ``patch_out_data`` flops
+     - ``patch_in_valid`` is high
+   * - top slice group
+     - a slice's stripe register, record register and FIFO
+     - the slice is enabled for the swath and the swath runs, or the FIFO holds a record
+   * - FIFO entry
+     - each FIFO entry
+     - the entry is written
+
+Each enable is also high while its domain is in reset. The ``patch_out_valid`` flop is on the
+free-running clock with a reset, so that it falls after the last beat. In ``shift`` mode
+``scan_en`` opens every gate through its test enable.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - wrapper
+     - use
+   * - line buffers 0 to 3
+     - ``fakeregfile_64x64``
+     - ``ram_1r1w_64x64``
+     - one row of 256 distances each, four to a word
+   * - difference delay
+     - ``fakeregfile_64x64``
+     - ``ram_1r1w_64x64``
+     - two rows of 256 differences, eight to a word
+   * - statistics table
+     - ``fakeregfile_128x64``
+     - ``ram_1r1w_128x64``
+     - one word for each context
+   * - threshold table
+     - ``fakeram7_64x28``
+     - ``ram_1rw_64x28``
+     - two thresholds to a word
+
+Every enable (``ren_in``, ``wen_in``, ``ce_in``, ``we_in``) is low in any cycle without an access,
+and each macro clock is gated by the same enable. After a refresh every enable stays low until the
+next swath or host table access. The project's behavioural models of the three macros return an
+unknown word for a read that meets a write on the same address and edge, and for a read of the
+single-port table in a write cycle.
+
+Power
+-----
+
+With ``F`` the power that no slice enable gates, ``P`` the patch bus and ``S`` one slice's gated
+power (its own logic and its group in the top), the narrow swath with four of eight slices is
+``(F + P + 4S) / (F + P + 8S)``, which is at most 60% when ``F + P <= 2S``. ``F`` is budgeted at
+``0.5 S``. Idle power between swaths must be at most 15% of full load. The figures are measured at
+TT on the testbench's workloads (full load, idle, narrow swath).
+
+The static IR drop at 1.25 times full load must be at most 3% per rail, which is 2.4% at the
+full-load workload since the drop scales with current. The slice takes 0.4% and the top 2.0%.
+Macro power for analysis is 1.5 mW per 1R1W macro and 0.8 mW per threshold table, both estimates.
