@@ -1,0 +1,203 @@
+include tools/tools.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+# every run is pinned to its own cores
+CPUS ?= 0-7
+PIN := taskset -c $(CPUS)
+
+BUILD := build/flow
+SLICE := $(BUILD)/ccl_slice
+TOP := $(BUILD)/ccl_top
+STAMP := scripts/stamp
+
+kit = $(shell echo 'source flow/lib/kit.tcl; puts [concat $(1)]' | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
+LIBS_SS := $(call kit,[cell_libs SS] $$macro_libs)
+
+# RTL sources as the design descriptions list them
+design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+SLICE_RTL := $(call design_files,designs/ccl_slice.json)
+TOP_RTL := $(call design_files,design.json)
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+SLICE_SETUP := flow/ccl_slice/setup.tcl $(FLOW_LIB)
+TOP_SETUP := flow/ccl_top/setup.tcl $(FLOW_LIB)
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE ci early slice-synth slice-floorplan slice-gplace slice-place slice-clock slice-abstract slice-check \
+  slice-equiv slice-floorplan-check slice-early slice-picture top-synth top-floorplan top-gplace top-place \
+  top-check top-floorplan-check top-early top-picture clean
+
+ci: slice-gplace slice-check slice-floorplan-check slice-equiv
+
+early: slice-early top-early
+
+$(BUILD)/versions.txt: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' '$(EDA_VERSIONS)' > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# slice synthesis
+slice-synth: $(SLICE)/synth/netlist.v
+
+$(SLICE)/synth.hash: $(BUILD)/versions.txt FORCE
+	@$(STAMP) $@ $< tools/synth.tcl tools/tools.mk flow/lib/kit.tcl constraints/ccl_slice_func.sdc $(SLICE_RTL)
+
+$(SLICE)/synth/netlist.v: $(SLICE)/synth.hash
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(PIN) $(call synthesize,ccl_slice,constraints/ccl_slice_func.sdc,$(@D),$(SLICE_RTL)) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; false; }
+
+# slice floorplan, grid and scan flops
+slice-floorplan: $(SLICE)/floorplan/1_floorplan.odb
+
+$(SLICE)/floorplan.hash: $(SLICE)/synth/netlist.v FORCE
+	@$(STAMP) $@ $< $(SLICE_SETUP) flow/ccl_slice/floorplan.tcl flow/ccl_slice/pdn.tcl constraints/ccl_slice_func.sdc
+
+$(SLICE)/floorplan/1_floorplan.odb: $(SLICE)/floorplan.hash
+	@mkdir -p $(@D)
+	$(PIN) $(call route,flow/ccl_slice/floorplan.tcl,$(@D)/floorplan.log)
+
+# slice global placement and scan chains
+slice-gplace: $(SLICE)/gplace/2_gplace.odb
+
+$(SLICE)/gplace.hash: $(SLICE)/floorplan/1_floorplan.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_SETUP) flow/ccl_slice/gplace.tcl flow/ccl_slice/scan.tcl constraints/ccl_slice_func.sdc
+
+$(SLICE)/gplace/2_gplace.odb: $(SLICE)/gplace.hash
+	@mkdir -p $(@D)
+	$(PIN) $(call route,flow/ccl_slice/gplace.tcl,$(@D)/gplace.log)
+
+# slice repair, detailed placement and timing
+slice-place: $(SLICE)/place/3_place.odb
+
+$(SLICE)/place.hash: $(SLICE)/gplace/2_gplace.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_SETUP) flow/ccl_slice/place.tcl constraints/ccl_slice_func.sdc
+
+$(SLICE)/place/3_place.odb: $(SLICE)/place.hash
+	@mkdir -p $(@D)
+	$(PIN) $(call route,flow/ccl_slice/place.tcl,$(@D)/place.log)
+
+# slice clock tree, with setup and hold repair on the propagated clock
+slice-clock: $(SLICE)/clock/4_clock.odb
+
+$(SLICE)/clock.hash: $(SLICE)/place/3_place.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_SETUP) flow/ccl_slice/clock.tcl constraints/ccl_slice_func.sdc
+
+$(SLICE)/clock/4_clock.odb: $(SLICE)/clock.hash
+	@mkdir -p $(@D)
+	$(PIN) $(call route,flow/ccl_slice/clock.tcl,$(@D)/clock.log)
+
+# slice abstract: LEF and one Liberty view a corner, each in its own session
+slice-abstract: $(SLICE)/abstract/ccl_slice.lef
+
+$(SLICE)/abstract.hash: $(SLICE)/place/3_place.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_SETUP) flow/ccl_slice/abstract.tcl constraints/ccl_slice_func.sdc
+
+$(SLICE)/abstract/ccl_slice.lef: $(SLICE)/abstract.hash
+	@rm -rf $(@D) && mkdir -p $(@D)
+	grep -v set_driving_cell constraints/ccl_slice_func.sdc > $(@D)/views.sdc
+	for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner $(PIN) $(call route,flow/ccl_slice/abstract.tcl,$(@D)/abstract_$$corner.log) || exit 1; \
+	done
+
+# checks of the placed slice
+slice-check: $(SLICE)/gplace/2_gplace.odb
+	CHECK_SETUP=flow/ccl_slice/setup.tcl CHECK_DB=$< CHECK_SDC=constraints/ccl_slice_func.sdc \
+	  $(call route,flow/lib/check.tcl,$(SLICE)/gplace/check.log)
+	@tail -1 $(SLICE)/gplace/check.log
+
+slice-floorplan-check: $(SLICE)/gplace/2_gplace.odb
+	FLOORPLAN_SETUP=flow/ccl_slice/setup.tcl FLOORPLAN_DEF=$(SLICE)/gplace/2_gplace.def \
+	  $(call route,scripts/check_floorplan.tcl,$(SLICE)/gplace/floorplan_check.log)
+	@tail -1 $(SLICE)/gplace/floorplan_check.log
+
+# the placed and stitched slice against its RTL
+SLICE_EQUIV := $(abspath $(shell readlink -f build))/flow/ccl_slice/equiv
+slice-equiv: $(SLICE)/equiv/passed
+
+$(SLICE)/equiv.hash: $(SLICE)/gplace/2_gplace.odb $(SLICE)/synth/netlist.v FORCE
+	@$(STAMP) $@ $(SLICE)/gplace/2_gplace.odb $(SLICE)/synth/netlist.v tools/equiv.yaml tools/tools.mk \
+	  flow/lib/equiv_netlist.tcl $(SLICE_RTL)
+
+$(SLICE)/equiv/passed: $(SLICE)/equiv.hash
+	rm -rf $(SLICE_EQUIV) && mkdir -p $(SLICE_EQUIV)/in
+	EQUIV_DB=$(SLICE)/gplace/2_gplace.odb EQUIV_NETLIST=$(SLICE_EQUIV)/in/netlist.v \
+	  $(call route,flow/lib/equiv_netlist.tcl,$(SLICE_EQUIV)/netlist.log)
+	$(call equiv_reference,ccl_slice,$(SLICE_EQUIV)/in/reference.v,$(LIBS_SS),$(SLICE_RTL)) \
+	  > $(SLICE_EQUIV)/reference.log 2>&1
+	cp -r $(SLICE)/synth/stages $(SLICE_EQUIV)/in/stages
+	$(call equiv_job,ccl_slice,'clk_pix',rst_n: 0,$(LIBS_SS),$(SLICE_EQUIV)/job.yaml)
+	$(PIN) sh -c '$(call equiv,$(SLICE_EQUIV),equiv.log)'
+	touch $@
+
+slice-early: $(SLICE)/place/3_place.odb
+	signoff run signoff/ccl_slice.toml --early $(SLICE)/place/3_place.def --out $(BUILD)/early_slice
+
+slice-picture: $(SLICE)/place/3_place.odb
+	PICTURE_DEF=$(SLICE)/place/3_place.def PICTURE_PNG=$(SLICE)/place/3_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/lib/picture.tcl > $(SLICE)/place/picture.log 2>&1
+
+# top synthesis, the slices as blocks with their slow view
+top-synth: $(TOP)/synth/netlist.v
+
+$(TOP)/synth.hash: $(BUILD)/versions.txt $(SLICE)/abstract/ccl_slice.lef FORCE
+	@$(STAMP) $@ $(BUILD)/versions.txt $(SLICE)/abstract/ccl_slice_SS.lib tools/synth.tcl tools/tools.mk \
+	  flow/lib/kit.tcl constraints/ccl_top_func.sdc $(TOP_RTL)
+
+$(TOP)/synth/netlist.v: $(TOP)/synth.hash
+	@rm -rf $(@D) && mkdir -p $(@D)
+	SYNTH_BLOCKS=ccl_slice SYNTH_BLOCK_LIBS=$(SLICE)/abstract/ccl_slice_SS.lib \
+	  $(PIN) $(call synthesize,ccl_top,constraints/ccl_top_func.sdc,$(@D),$(TOP_RTL)) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; false; }
+
+# top floorplan: slices, spine, grid, pins and scan flops
+top-floorplan: $(TOP)/floorplan/1_floorplan.odb
+
+$(TOP)/floorplan.hash: $(TOP)/synth/netlist.v FORCE
+	@$(STAMP) $@ $< $(SLICE)/abstract/ccl_slice.lef $(TOP_SETUP) flow/ccl_top/floorplan.tcl flow/ccl_top/pdn.tcl \
+	  constraints/ccl_top_func.sdc
+
+$(TOP)/floorplan/1_floorplan.odb: $(TOP)/floorplan.hash
+	@mkdir -p $(@D)
+	$(PIN) $(call route,flow/ccl_top/floorplan.tcl,$(@D)/floorplan.log)
+
+# top global placement and scan chains
+top-gplace: $(TOP)/gplace/2_gplace.odb
+
+$(TOP)/gplace.hash: $(TOP)/floorplan/1_floorplan.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SETUP) flow/ccl_top/gplace.tcl flow/ccl_top/scan.tcl constraints/ccl_top_func.sdc
+
+$(TOP)/gplace/2_gplace.odb: $(TOP)/gplace.hash
+	@mkdir -p $(@D)
+	$(PIN) $(call route,flow/ccl_top/gplace.tcl,$(@D)/gplace.log)
+
+# top repair, detailed placement and timing
+top-place: $(TOP)/place/3_place.odb
+
+$(TOP)/place.hash: $(TOP)/gplace/2_gplace.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SETUP) flow/ccl_top/place.tcl constraints/ccl_top_func.sdc
+
+$(TOP)/place/3_place.odb: $(TOP)/place.hash
+	@mkdir -p $(@D)
+	$(PIN) $(call route,flow/ccl_top/place.tcl,$(@D)/place.log)
+
+top-check: $(TOP)/gplace/2_gplace.odb
+	CHECK_SETUP=flow/ccl_top/setup.tcl CHECK_DB=$< CHECK_SDC=constraints/ccl_top_func.sdc \
+	  $(call route,flow/lib/check.tcl,$(TOP)/gplace/check.log)
+	@tail -1 $(TOP)/gplace/check.log
+
+top-floorplan-check: $(TOP)/gplace/2_gplace.odb
+	FLOORPLAN_SETUP=flow/ccl_top/setup.tcl FLOORPLAN_DEF=$(TOP)/gplace/2_gplace.def \
+	  $(call route,scripts/check_floorplan.tcl,$(TOP)/gplace/floorplan_check.log)
+	@tail -1 $(TOP)/gplace/floorplan_check.log
+
+top-early: $(TOP)/synth/netlist.v
+	signoff run signoff/ccl_top.toml --early $(TOP)/synth/netlist.v --out $(BUILD)/early_top
+
+top-picture: $(TOP)/place/3_place.odb
+	PICTURE_DEF=$(TOP)/place/3_place.def PICTURE_PNG=$(TOP)/place/3_place.png PICTURE_LEFS=$(SLICE)/abstract/ccl_slice.lef \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl > $(TOP)/place/picture.log 2>&1
+
+clean:
+	rm -rf $(BUILD)/ccl_slice $(BUILD)/ccl_top

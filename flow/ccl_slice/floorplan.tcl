@@ -1,0 +1,69 @@
+source flow/ccl_slice/setup.tcl
+
+read_physical
+read_views SS
+read_verilog $synth_netlist
+link_design $design
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# outline
+set width [expr {$core_sites * $site_width}]
+set height [expr {$core_rows * $row_height}]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# macro row
+place_macro_row $macro_row
+
+# taps, and rows cut round the macros
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source flow/ccl_slice/pdn.tcl
+
+# patch bus across the slice, over the macro row
+set west_ports [list patch_in_valid]
+set east_ports [list patch_out_valid]
+for {set bit 0} {$bit < 256} {incr bit} {
+  lappend west_ports "patch_in_data\[$bit\]"
+  lappend east_ports "patch_out_data\[$bit\]"
+}
+place_through_pins $west_ports $east_ports {M4 M6} $patch_band 0.192
+
+# south pins by interface
+foreach group $south_pins {
+  lassign $group patterns from to
+  set_io_pin_constraint -pin_names [port_names $patterns] -region bottom:$from-$to
+}
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 4 -min_distance_in_tracks
+
+# scan flops
+set swapped [swap_scan_flops scan_en]
+puts "scan flops: $swapped"
+
+# patch registers in their column
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set region [odb::dbRegion_create $block patch_column]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap edge $patch_column {expr {round($edge * $dbu)}}]
+set group [odb::dbGroup_create $region patch_column]
+foreach inst [$block getInsts] {
+  if {[string match u_feedthrough.* [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+
+# a buffer at every port; scan_en is under case analysis, which buffer_ports passes over
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_buffer -net_name scan_en_buffered
+
+# tie cells next to their loads
+repair_tie_fanout -separation 1
+global_connect
+
+save_stage $build_dir/floorplan 1_floorplan
+report_stage $build_dir/floorplan 1_floorplan

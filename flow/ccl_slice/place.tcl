@@ -1,0 +1,18 @@
+source flow/ccl_slice/setup.tcl
+
+open_stage $build_dir/gplace/2_gplace.odb $func_sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# slew, load and fanout; scan_en is held by case analysis but still needs its tree
+repair_design -case_ports
+repair_timing -setup
+
+detailed_placement
+improve_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+save_stage $build_dir/place 3_place
+report_stage $build_dir/place 3_place

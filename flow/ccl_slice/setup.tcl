@@ -1,0 +1,62 @@
+source flow/lib/session.tcl
+source flow/lib/scan.tcl
+source flow/lib/floorplan.tcl
+
+set design ccl_slice
+set build_dir build/flow/ccl_slice
+set synth_netlist $build_dir/synth/netlist.v
+set func_sdc constraints/ccl_slice_func.sdc
+
+# outline: 2440 sites by 244 rows, 131.76 by 65.88 um
+set site_width 0.054
+set row_height 0.27
+set core_sites 2440
+set core_rows 244
+
+# macros west to east along the north edge, as {name pattern, orientation, gap to the west}
+# pairs face their pin edges across a channel that holds the logic they serve
+set macro_row {
+  {*line?0?.u_buffer.u_macro  MY   8.0}
+  {*line?1?.u_buffer.u_macro  R0  12.0}
+  {*line?2?.u_buffer.u_macro  MY   1.0}
+  {*line?3?.u_buffer.u_macro  R0  12.0}
+  {*u_diff_delay.u_macro      R0  10.0}
+  {*u_stats.u_table.u_macro   MY   1.0}
+  {*u_compare.u_table.u_macro R0  14.0}
+}
+set macro_halo 1.0
+
+# patch bus on the west and east edges at the heights of the macro row, with its registers in a
+# column at the west edge beside the first line buffer
+set patch_band {36.0 65.5}
+set patch_column {0.0 36.0 7.0 65.88}
+
+# south pins by interface, west to east, as {ports, from x, to x}
+set south_pins {
+  {{pix_* rst_n}                                                          6.0  28.0}
+  {{cfg_edge_level* cfg_density_edges*}                                  28.0  50.0}
+  {{clk_pix scan_en test_mode scan_in* scan_out* ctl_* sts_* cfg_rows*}  50.0  64.0}
+  {{cfg_weight_k* cfg_thr_*}                                             64.0  80.0}
+  {{tab_*}                                                               80.0 108.0}
+  {{rec_*}                                                              108.0 128.0}
+}
+
+set min_routing_layer M2
+set max_routing_layer M6
+set scan_chains 4
+
+# placement
+set place_density 0.60
+set scan_band 2.16
+set scan_avoid_last {}
+
+# checks
+set macro_count 7
+set macro_orientations {R0 MY}
+
+# clock tree
+set min_clock_layer M4
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew 30
+# hold inside a block reads a few ps worse in flat timing than alone
+set hold_margin 6

@@ -1,0 +1,82 @@
+source flow/ccl_top/setup.tcl
+
+read_physical $block_lefs
+read_views SS $block_libs
+read_verilog $synth_netlist
+link_design $design
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# outline
+set width [expr {$core_sites * $site_width}]
+set height [expr {$core_rows * $row_height}]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# slices west to east over the spine, slice s at the s-th place of the row
+set block [ord::get_db_block]
+set spine [expr {$spine_rows * $row_height}]
+set x $channel
+for {set slice 0} {$slice < $slices} {incr slice} {
+  set inst [find_macro "g_slice?$slice?.u_slice"]
+  place_macro -macro_name [$inst getName] -location [list $x $spine] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + [microns [[$inst getMaster] getWidth]] + $channel}]
+}
+
+# taps, and rows cut round the slices; the short rows in the channels and at both ends hold the patch
+# bus's port buffers beside the slices' pins
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source flow/ccl_top/pdn.tcl
+
+# patch bus in at the first slice's pins and out at the last slice's, at their heights and layers
+set first [find_macro "g_slice?0?.u_slice"]
+set last [find_macro "g_slice?[expr {$slices - 1}]?.u_slice"]
+foreach iterm [$first getITerms] {
+  set pin [[$iterm getMTerm] getName]
+  if {[string match patch_in* $pin]} {
+    place_facing_pin $pin $iterm west
+  }
+}
+foreach iterm [$last getITerms] {
+  set pin [[$iterm getMTerm] getName]
+  if {[string match patch_out* $pin]} {
+    place_facing_pin $pin $iterm east
+  }
+}
+
+# stripes under their slices, everything else at the centre of the south edge
+for {set slice 0} {$slice < $slices} {incr slice} {
+  set box [[find_macro "g_slice?$slice?.u_slice"] getBBox]
+  set ports [list "stripe_valid\[$slice\]" "stripe_sol\[$slice\]"]
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lappend ports "stripe_dist\[[expr {16 * $slice + $bit}]\]"
+  }
+  for {set bit 0} {$bit < 8} {incr bit} {
+    lappend ports "stripe_diff\[[expr {8 * $slice + $bit}]\]"
+  }
+  set_io_pin_constraint -pin_names $ports -region bottom:[microns [$box xMin]]-[microns [$box xMax]]
+}
+set centre [expr {$width / 2}]
+set_io_pin_constraint -pin_names [port_names {defect_* host_* clk_pix reg_clk rst_* scan_* test_mode}] \
+  -region bottom:[expr {$centre - 90}]-[expr {$centre + 90}]
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 4 -min_distance_in_tracks
+
+# scan flops
+set swapped [swap_scan_flops scan_en]
+puts "scan flops: $swapped"
+
+# a buffer at every port; scan_en and test_mode are under case analysis, which buffer_ports passes over
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_buffer -net_name scan_en_buffered
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net test_mode -buffer_name test_mode_buffer -net_name test_mode_buffered
+
+repair_tie_fanout -separation 1
+global_connect
+
+save_stage $build_dir/floorplan 1_floorplan
+report_stage $build_dir/floorplan 1_floorplan

@@ -1,0 +1,87 @@
+set route_dir build/route/$design
+
+# setup at the slow corner, hold at the slow and the fast one; the macros have one view for both
+proc open_corners {db sdc tree_built} {
+  global platform_dir dont_use_cells macro_libs
+  read_db $db
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach lib [concat [cell_libs $corner] $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  set ::clock_tree_built $tree_built
+  read_sdc $sdc
+  source $platform_dir/setRC.tcl
+  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+  set_dont_use $dont_use_cells
+}
+
+# clock wires are priced as routed on M5; the platform's clock value is that of the lower layers
+proc set_clock_wire {} {
+  set_wire_rc -clock -layer M5
+}
+
+proc set_route_layers {} {
+  global min_routing_layer max_routing_layer min_clock_layer
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+}
+
+# worst setup and hold slack of each corner, and their sums, in one line each
+proc corner_slacks {} {
+  set lines {}
+  foreach corner {SS FF} {
+    foreach {delay kind} {max setup min hold} {
+      with_output_to_variable ends {
+        report_checks -path_delay $delay -corner $corner -group_path_count 100000 -format end
+      }
+      lappend lines [format "%-2s %-5s %s" $corner $kind [sum_slacks $ends]]
+    }
+  }
+  return [join $lines \n]
+}
+
+proc sum_slacks {text} {
+  set worst {}
+  set total 0.0
+  set failing 0
+  foreach line [split $text \n] {
+    if {[llength $line] == 4 && [string is double -strict [lindex $line end]]} {
+      set slack [lindex $line end]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+    }
+  }
+  return [format "worst %7.1f  tns %8.1f  failing %d" $worst $total $failing]
+}
+
+proc report_route_stage {dir name} {
+  report_stage $dir $name
+  report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $dir/$name.hold_ff.rpt
+  report_clock_skew -digits 1 > $dir/$name.skew.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/$name.limits.rpt
+  set channel [open $dir/$name.summary.rpt a]
+  puts $channel [corner_slacks]
+  close $channel
+}
+
+# the register files' and the table's clock pins, and the gates that drive them
+proc macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}

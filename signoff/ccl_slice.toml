@@ -1,0 +1,67 @@
+include = "signoff/ccl_slice.limits.toml"
+design = "designs/ccl_slice.json"
+
+[files]
+synth = "build/flow/ccl_slice/synth/netlist.v"
+def = "build/flow/ccl_slice/place/3_place.def"
+
+# port budgets, derived in the specification's section on floorplan and budgets
+[[timing.port]]
+name = "patch_in_*"
+input_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "patch_out_*"
+output_ns = [-0.04, 0.55]
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.5]
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.15]
+output_ns = [0.0, 0.15]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["model/macros/fakeram7_64x28.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ccl_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ccl_slice_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into four chains after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice's reset comes synchronized from the top, so it has no synchronizer for test_mode to bypass"
