@@ -416,7 +416,9 @@ their contents. While it is seen in ``reg_clk`` the host port acknowledges nothi
 that it cut is acknowledged once after the reset ends, with ``host_rdata`` 0, and is not performed
 after the reset. A transfer that the ``clk_pix`` side had performed before the reset is still
 acknowledged once, with its true read data, because the return data register has no reset and
-is loaded only by a new transfer.
+is loaded only by a new transfer. For the same reason the ``clk_pix`` side's acknowledge flop has
+no reset: it keeps its value through a ``clk_pix`` reset and falls once the request is seen low,
+so that an acknowledge raised just before the reset is not cut too short for ``reg_clk`` to see.
 
 A reset of ``reg_clk`` alone clears the host port. A transfer whose request had reached
 ``clk_pix`` may be performed there, but it is not acknowledged. The host must start again after
@@ -502,3 +504,182 @@ TT on the testbench's workloads (full load, idle, narrow swath).
 The static IR drop at 1.25 times full load must be at most 3% per rail, which is 2.4% at the
 full-load workload since the drop scales with current. The slice takes 0.4% and the top 2.0%.
 Macro power for analysis is 1.5 mW per 1R1W macro and 0.8 mW per threshold table, both estimates.
+
+Floorplan and budgets
+---------------------
+
+The figures below come from the layout runs named in brackets, which are kept with the other run
+records. Times are at SS with 5% derates and 30 ps of setup uncertainty, with ideal clocks.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice is sized from its synthesized netlist by the rule of the architecture: the standard-cell
+area after the scan swap, plus 20% for the clock tree, repair and hold buffers, and the macros, at
+53% of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - cells and registers after synthesis (s12)
+     - 16,006 and 3,524
+   * - standard-cell area after synthesis
+     - 2,283 um2
+   * - scan swap, SDFHx1 for DFFHQNx1, 0.073 um2 a flop
+     - 257 um2
+   * - scan netlist plus 20%
+     - 3,048 um2
+   * - macros (five 8.36 x 28.0, one 8.36 x 33.6, one 14.63 x 6.0 um)
+     - 1,539 um2
+   * - core at 53%
+     - 8,655 um2
+   * - outline, 2440 sites by 244 rows
+     - 131.76 x 65.88 um, 8,680 um2
+   * - utilization by cells, taps and macros after placement (s12)
+     - 49.1%
+
+The row of eight slices with its channels is 1,108.5 um long.
+
+Macro row
+~~~~~~~~~
+
+The macros stand along the north edge in data-flow order. A register file has its pins on its west
+long edge, so it faces east in MY and west in R0, and pairs face their pin edges across a channel.
+The threshold table has its pins on its short west edge. Each macro keeps 1.0 um free of rows
+around it, and macros that stand back to back are 1.0 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - west edge (um)
+     - channel to its west
+   * - line buffer 0
+     - MY
+     - 8.00
+     - patch register column, 8.0 um
+   * - line buffer 1
+     - R0
+     - 28.36
+     - 12.0 um, shared with line buffer 0
+   * - line buffer 2
+     - MY
+     - 37.72
+     - 1.0 um, backs
+   * - line buffer 3
+     - R0
+     - 58.08
+     - 12.0 um, shared with line buffer 2
+   * - difference delay
+     - R0
+     - 76.44
+     - 10.0 um, its own pins
+   * - statistics table
+     - MY
+     - 85.80
+     - 1.0 um, backs
+   * - threshold table
+     - R0
+     - 108.16
+     - 14.0 um, shared with the statistics table
+
+About 290 wires leave a pair of register files on M4 and turn down the channel on M3 and M5, for
+which 12 um gives 330 M3 tracks. The channel between the statistics and threshold tables holds the
+forwarding and update logic of the statistics loop, and is 2 um wider.
+
+Pins and patch registers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch bus enters on the west edge and leaves on the east edge at the same heights, from 36.0 to
+65.5 um, which is the height of the macro row, so that the bus crosses the row on M6 and each
+channel of the top in a straight line. Its pins alternate between M4 and M6, 0.192 um apart on
+each layer and clear of the M6 supply straps. The 257 patch registers and their clock gate are
+held in a column 7 um wide at the west edge beside line buffer 0 (s10), where they sit at about
+60% density. Every other pin is on the south edge, on M5, grouped by the unit that it serves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - south edge (um)
+   * - ``pix_*``, ``rst_n``
+     - 6 to 28
+   * - ``cfg_edge_level``, ``cfg_density_edges``
+     - 28 to 50
+   * - ``clk_pix``, ``scan_*``, ``test_mode``, ``ctl_*``, ``sts_*``, ``cfg_rows``
+     - 50 to 64
+   * - ``cfg_weight_k``, ``cfg_thr_*``
+     - 64 to 80
+   * - ``tab_*``
+     - 80 to 108
+   * - ``rec_*``
+     - 108 to 128
+
+Power grid and scan
+~~~~~~~~~~~~~~~~~~~
+
+The slice has M1 and M2 rails at the row pitch, M5 straps 0.12 um wide and M6 straps 0.288 um wide,
+each pair at a 5.4 um pitch over the whole slice, and its supply pins on M6. The macros' M4 supply
+bars join the M5 straps that cross them. The slice routes on M1 to M6.
+
+The flops are swapped to SDFH scan flops after the floorplan and stitched by place after global
+placement into four chains of 881 flops, each a quarter of the slice from west to east, ordered in
+bands of 2.16 um from north to south.
+
+Top outline
+~~~~~~~~~~~
+
+The slices stand in one row on the spine, 6.048 um apart and 6.048 um from the die's west and east
+edges, which keeps every slice on the sites and the M5 tracks (0.432 um). The spine is 34.56 um
+tall, a multiple of 4.32 um, so that the slices' M4 and M6 pins lie on the top's tracks. About 560
+wires cross the spine at its centre (configuration 122, table write 72, table read 256, merge 64
+and scan and control). A spine of 25.92 um left 283 tracks over 115% near the quarter node at the
+first global route (t4), and 30.24 um routed without overflow (t5). The spine is one step taller
+again to leave tracks for the tree, repair and hold buffers. The top die is 1,108.5 x 100.4 um.
+
+The top has M1 and M2 rails and M5 and M6 straps in the spine, M7 straps 0.544 um wide at a 10.8 um
+pitch over the whole row, joined to the slices' M6 pins, and an M8 and M9 mesh of 1.6 um straps. It
+routes signals on M2 to M7. The channels and the ends of the row hold short rows for the patch
+bus's port buffers, which otherwise sat in the spine and sent every patch net down and back (t2,
+t3).
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget counts from the mean clock arrival at the registers. The top's tree is balanced to the
+slice's clock latency, so the top's registers under a slice and the slice's own registers see the
+same edge within the 30 ps allowed at port registers. An SDFHx1 flop of the top gives its output
+68 ps after the clock (t8), and its setup time is 28 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget (ps)
+     - derivation
+   * - ``pix_*``, ``cfg_*``, ``ctl_*``, ``tab_*`` in, ``rst_n``
+     - input 150, min 0
+     - the top's register under the slice (68), up to 40 um of spine with a buffer (40) and the
+       skew (30), rounded up. The minimum is the fastest clock-to-output less the skew.
+   * - ``rec_*``, ``sts_*``, ``tab_ack``, ``tab_rdata``
+     - output 150, min 0
+     - the same wire to a register under the slice, its setup time (28) and the skew.
+   * - ``patch_out_*``
+     - output 550, min -40
+     - the top's east port leaves 500 ps outside, and its buffer and 6 um take 50 ps, so the pin is
+       reached by 420 ps. The slice reaches it at 306 ps (s12). The minimum holds the data 48 ps
+       past the edge, for the next slice's hold time and 30 ps of skew between slices.
+   * - ``patch_in_*``
+     - input 560, min 0
+     - the later of the west neighbour's pin (420) and a 6 um channel (1, t8), and the top's west
+       port at 550 with 6 um and its buffer. The top's port has a minimum of 0.
+   * - ``scan_in``, ``scan_out`` in shift mode
+     - 4,500, min 0
+     - the top's 4 ns port budget and up to 600 um of the top's wires.
+
+The slice meets every budget with margin (s12): the patch register is reached 682 ps after the edge
+against 935, and the tightest input path runs from ``cfg_thr_gain`` into the threshold product with
+24 ps to spare.

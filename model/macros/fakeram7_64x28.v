@@ -22,4 +22,9 @@ module fakeram7_64x28 (
       rd_out <= {28{1'bx}};
   end
 
+  // access probe for the testbench
+  always @(posedge clk)
+    if (ce_in)
+      ccl_macro_probe::note_access("fakeram7_64x28");
+
 endmodule

@@ -25,4 +25,13 @@ module fakeregfile_64x64 (
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
   end
 
+  // access probe for the testbench
+  always @(posedge rclk)
+    if (ren_in)
+      ccl_macro_probe::note_access("fakeregfile_64x64 read");
+
+  always @(posedge wclk)
+    if (wen_in)
+      ccl_macro_probe::note_access("fakeregfile_64x64 write");
+
 endmodule

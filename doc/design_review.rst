@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it. Each fault
+below was shown with a failing case, and the plan was fixed before the RTL was written. The last
+column names the testbench run or layout run that covers the case, or says that none does yet.
+Testbench runs are named by their plusargs.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The clock gate enabled by ``patch_in_valid`` also clocked the valid flop. After a beat and
+       one quiet cycle the gate closes with ``patch_out_valid`` still high, so every later slice
+       repeats the beat each cycle until the next one.
+     - high
+     - Only the 256 data flops are gated. The valid flop is on the free-running clock with a
+       reset.
+     - ``test=patch``
+   * - R2
+     - A gate enabled only by the swath, an access or a valid stays shut through reset, so gated
+       flops keep their power-up state. A ``rec_valid`` that wakes at 1 fills the FIFO, and a
+       statistics write enable that wakes at 1 rewrites the table in idle.
+     - high
+     - Every gate enable is ORed with its domain's synchronized reset, and the minimum reset
+       length covers the deepest gated pipeline.
+     - ``test=resets``, four-state reset run (not yet run)
+   * - R3
+     - With ``rst_pix_n`` low alone the ``reg_clk`` side still took requests, and a reset just
+       after the acknowledge was raised cut it to about 1 ns, so the access ran again after the
+       reset or returned the reset value.
+     - high
+     - The ``clk_pix`` reset is synchronized into ``reg_clk``, the port acknowledges nothing while
+       it is seen, and a cut transfer is acknowledged afterwards with ``host_rdata`` 0 and not
+       performed again. ``rst_pix_n`` lasts at least four ``reg_clk`` periods.
+     - ``test=resets``
+   * - R4
+     - With ``F`` 14 mW, ``P`` 13 mW and ``2S`` 20 to 26 mW the narrow swath came to 60.3 to
+       62.6%, over the 60% target, and a refresh under the datapath gate added 6 points to a
+       short idle run.
+     - high
+     - Each slice's stripe, record and FIFO group in the top is gated by the slice enable, FIFO
+       entries are gated on write, ``slice_threshold`` has its own gate, and ``F`` is budgeted at
+       ``0.5 S``.
+     - power of the synthesized netlist on the three workloads (not yet run)
+   * - R5
+     - At 2.5 to 2.8 W/mm2 over the slices, a top drop of 1.5 to 2.3% against a 1.6% share.
+     - high
+     - Slice 0.4% and top 2.0% at the workload, several source points under each bump, M7 pitch
+       and M9 width set from the first IR run.
+     - slice and top IR runs (not yet run)
+   * - R6
+     - Centres in a swath's last two rows wait for rows of the next swath, so the next swath's
+       first windows mix two geometries, and the first swath after reset reads line buffer words
+       never written.
+     - medium
+     - Two guard rows at each end of a swath. Only centres in rows 2 to ``R-3`` and columns 2 to
+       253 are classified.
+     - ``test=geometry``
+   * - R7
+     - Counting classified pixels gives at most 252/256 a cycle, so a limit of 1.0 always failed.
+     - medium
+     - The figure counts pixels taken in per cycle while ``stripe_valid`` is high, and the run
+       checks ``252 (R - 4)`` classified pixels a slice separately.
+     - ``test=workload``
+   * - R8
+     - A cross-term coefficient of 2 with central first differences and the four-point cross
+       difference made a disc of radius 8 read 1.00/r on the axis and 2.49/r at 45 degrees, and
+       ``D = 0`` left the bin to a comparator's tie rule.
+     - medium
+     - The specification fixes the stencils with the coefficient 1/2, and ``D = 0`` has bin 0.
+     - ``test=geometry`` (discs of radius 4, 8 and 16)
+   * - R9
+     - Equal defects in two identical slices gave equal records, since the record filled the
+       stream word.
+     - medium
+     - The slice sends 61 bits and the merge adds the slice number.
+     - ``test=geometry`` (one defect per slice)
+   * - R10
+     - In a flat region one context lasts a whole row, so a read and a write of the statistics
+       table meet on one address on one edge, which the macro leaves undefined.
+     - medium
+     - The read is not issued when its context matches an update in flight, and the macro model
+       returns an unknown word on such a collision.
+     - ``test=contexts``
+   * - R11
+     - A line defect across every stripe gives eight records a cycle against one out.
+     - medium
+     - Every record is delivered or counted in its slice's drop counter, and the specification
+       states the loss-free burst.
+     - ``test=merge``
+   * - R12
+     - The plan's 0.14 um2 a cell implied 4% flops where about 15% are named, so the 137 x 68 um
+       slice would land at 62 to 68%.
+     - medium
+     - The outline is sized from the scan netlist's area plus 20% for the tree, repair and hold
+       buffers, with 53% measured on the routed slice.
+     - slice placement run
+   * - R13
+     - Two chained products and a 54-bit sum take about 48 gate levels, which three stages cannot
+       hold at SS.
+     - medium
+     - Four product stages (latency 17 of 18), delay-mapped synthesis, and clamped differences,
+       which cut the products to 10 by 17 bits.
+     - slice placement run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Choosing ``SLICES`` by cell count can pick 6 or 7. With four slices enabled the narrow
+       swath is then at least 66.7% (six) or needs ``F + P <= 0.5 S`` (seven), and no gating
+       recovers it.
+     - high
+     - ``SLICES`` is fixed at 8. The size is set by the slice's own logic, and ``F + P <= 2S``
+       stays the check.
+     - power of the synthesized netlist (not yet run)
+   * - S2
+     - A reset synchronizer that asserts asynchronously reaches some flops before a
+       ``clk_pix`` edge and others after it. A host threshold write in progress then clears its
+       address but keeps its write enable and corrupts word 0, and clock gate enables see an
+       unclocked change.
+     - high
+     - Plain two-flop synchronizers without an asynchronous clear, so both assertion and release
+       are synchronous. Their delay is in the minimum reset length.
+     - ``test=resets``, and the timing run (no asynchronous reset arc is left to time)
+   * - S3
+     - ``DRAIN`` had no exit condition. Leaving it on the slices' status alone stops a FIFO's
+       clock while it still holds records behind a low ``defect_ready``, so its head record is
+       delivered again and again and the others are stuck.
+     - high
+     - ``DRAIN`` ends only when every slice pipeline, record register, FIFO and merge buffer is
+       empty, and each FIFO group's clock stays enabled while it holds a record.
+     - ``test=merge`` (backpressure across the end of a swath)
+   * - S4
+     - A ``clk_pix`` reset late in a host read cleared the return data while ``reg_clk`` was
+       capturing it, so a mixed word was acknowledged as valid.
+     - high
+     - The ``clk_pix`` return data register has no reset and is loaded only by a new transfer.
+     - ``test=resets`` (``rst_pix_n`` swept over every cycle of a host read)
