@@ -24,11 +24,30 @@ SLICE_SETUP := flow/ccl_slice/setup.tcl $(FLOW_LIB)
 TOP_SETUP := flow/ccl_top/setup.tcl $(FLOW_LIB)
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci early slice-synth slice-floorplan slice-gplace slice-place slice-clock slice-abstract slice-check \
+.PHONY: FORCE ci test tool-check slice-function top-function slice-early-gplace early slice-synth slice-floorplan slice-gplace slice-place slice-clock slice-abstract slice-check \
   slice-equiv slice-floorplan-check slice-early slice-picture top-synth top-floorplan top-gplace top-place \
   top-check top-floorplan-check top-early top-picture clean
 
 ci: slice-gplace slice-check slice-floorplan-check slice-equiv
+
+# the checks of every landing, each counted as passed or failed
+TEST_STEPS := slice-function top-function ci slice-early-gplace top-early
+test:
+	scripts/run_steps $(TEST_STEPS)
+
+tool-check:
+	@for command in $(SYNTH) $(ROUTER) $(SIMULATOR) $(EQUIV); do \
+	  command -v $$command >/dev/null || { echo "missing tool: $$command"; exit 1; }; \
+	done
+
+slice-function:
+	signoff run signoff/ccl_slice.toml --only lock,design,bench --out $(BUILD)/function_slice
+
+top-function:
+	signoff run signoff/ccl_top.toml --only lock,design,bench --out $(BUILD)/function_top
+
+slice-early-gplace: $(SLICE)/gplace/2_gplace.odb
+	signoff run signoff/ccl_slice.toml --early $(SLICE)/gplace/2_gplace.def --out $(BUILD)/early_slice_gplace
 
 early: slice-early top-early
 
