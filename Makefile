@@ -24,14 +24,14 @@ SLICE_SETUP := flow/ccl_slice/setup.tcl $(FLOW_LIB)
 TOP_SETUP := flow/ccl_top/setup.tcl $(FLOW_LIB)
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci test tool-check slice-function top-function slice-early-gplace early slice-synth slice-floorplan slice-gplace slice-place slice-clock slice-abstract slice-check \
+.PHONY: FORCE ci test tool-check slice-function top-function slice-early-gplace early slice-synth slice-floorplan slice-gplace slice-place slice-abstract slice-check \
   slice-equiv slice-floorplan-check slice-early slice-picture top-synth top-floorplan top-gplace top-place \
   top-check top-floorplan-check top-early top-picture clean
 
 ci: slice-gplace slice-check slice-floorplan-check slice-equiv
 
 # the checks of every landing, each counted as passed or failed
-TEST_STEPS := slice-function top-function ci slice-early-gplace top-early
+TEST_STEPS := ci slice-function top-function slice-early-gplace top-early
 test:
 	scripts/run_steps $(TEST_STEPS)
 
@@ -67,11 +67,19 @@ $(SLICE)/synth/netlist.v: $(SLICE)/synth.hash
 	$(PIN) $(call synthesize,ccl_slice,constraints/ccl_slice_func.sdc,$(@D),$(SLICE_RTL)) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; false; }
 
+# run-time copy of the statistics table's abstract, supply bars cut back from the pin edge
+KIT_LEF := $(BUILD)/kit/fakeregfile_128x64.lef
+
+$(KIT_LEF): $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+	@mkdir -p $(@D)
+	sed -e '/RECT 0.048 [0-9.]* 8.312 /s/RECT 0.048 \([0-9.]*\) 8.312 /RECT 0.096 \1 8.264 /' $< > $@
+	@grep -q 'RECT 0.096' $@ || { echo "no supply bar was cut in $@"; rm -f $@; false; }
+
 # slice floorplan, grid and scan flops
 slice-floorplan: $(SLICE)/floorplan/1_floorplan.odb
 
-$(SLICE)/floorplan.hash: $(SLICE)/synth/netlist.v FORCE
-	@$(STAMP) $@ $< $(SLICE_SETUP) flow/ccl_slice/floorplan.tcl flow/ccl_slice/pdn.tcl constraints/ccl_slice_func.sdc
+$(SLICE)/floorplan.hash: $(SLICE)/synth/netlist.v $(KIT_LEF) FORCE
+	@$(STAMP) $@ $< $(KIT_LEF) $(SLICE_SETUP) flow/ccl_slice/floorplan.tcl flow/ccl_slice/pdn.tcl constraints/ccl_slice_func.sdc
 
 $(SLICE)/floorplan/1_floorplan.odb: $(SLICE)/floorplan.hash
 	@mkdir -p $(@D)
@@ -96,16 +104,6 @@ $(SLICE)/place.hash: $(SLICE)/gplace/2_gplace.odb FORCE
 $(SLICE)/place/3_place.odb: $(SLICE)/place.hash
 	@mkdir -p $(@D)
 	$(PIN) $(call route,flow/ccl_slice/place.tcl,$(@D)/place.log)
-
-# slice clock tree, with setup and hold repair on the propagated clock
-slice-clock: $(SLICE)/clock/4_clock.odb
-
-$(SLICE)/clock.hash: $(SLICE)/place/3_place.odb FORCE
-	@$(STAMP) $@ $< $(SLICE_SETUP) flow/ccl_slice/clock.tcl constraints/ccl_slice_func.sdc
-
-$(SLICE)/clock/4_clock.odb: $(SLICE)/clock.hash
-	@mkdir -p $(@D)
-	$(PIN) $(call route,flow/ccl_slice/clock.tcl,$(@D)/clock.log)
 
 # slice abstract: LEF and one Liberty view a corner, each in its own session
 slice-abstract: $(SLICE)/abstract/ccl_slice.lef
@@ -220,3 +218,5 @@ top-picture: $(TOP)/place/3_place.odb
 
 clean:
 	rm -rf $(BUILD)/ccl_slice $(BUILD)/ccl_top
+
+include mk/slice_route.mk

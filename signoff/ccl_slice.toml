@@ -42,6 +42,7 @@ model = ["model/macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.v"]
+lef = "build/flow/kit/fakeregfile_128x64.lef"
 
 [[macro]]
 name = "fakeram7_64x28"

@@ -61,6 +61,45 @@ foreach inst [$block getInsts] {
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_buffer -net_name scan_en_buffered
 
+# the patch bus's port buffers and logic stay at its edges, so that it crosses the macro row once: the
+# input buffers and the reset gates in the column, the output buffers in a strip at the east edge
+set east_region [odb::dbRegion_create $block patch_out_column]
+$east_region setRegionType INCLUSIVE
+odb::dbBox_create $east_region {*}[lmap edge $patch_out_column {expr {round($edge * $dbu)}}]
+set east_group [odb::dbGroup_create $east_region patch_out_column]
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {[string match patch_out* $port]} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      set buffer [$iterm getInst]
+      $east_group addInst $buffer
+      foreach driver [[[$buffer findITerm A] getNet] getITerms] {
+        set inst [$driver getInst]
+        if {[$driver isOutputSignal] && ![[$inst getMaster] isSequential]} {
+          $group addInst $inst
+        }
+      }
+    }
+  } elseif {[string match patch_in* $port]} {
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [[$inst getMaster] isSequential] || [$inst getGroup] ne "NULL"} {
+          continue
+        }
+        $group addInst $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+
 # tie cells next to their loads
 repair_tie_fanout -separation 1
 global_connect

@@ -30,6 +30,7 @@ set macro_halo 1.0
 # column at the west edge beside the first line buffer
 set patch_band {36.0 65.5}
 set patch_column {0.0 36.0 7.0 65.88}
+set patch_out_column {124.76 36.0 131.76 65.88}
 
 # south pins by interface, west to east, as {ports, from x, to x}
 set south_pins {

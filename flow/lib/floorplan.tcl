@@ -15,6 +15,31 @@ proc find_macro {pattern} {
   return [lindex $found 0]
 }
 
+# the highest origin at or below y that puts the block's horizontal pins on their layer's tracks
+proc on_pin_track {master y} {
+  set block [ord::get_db_block]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getDirection] ne "HORIZONTAL"} {
+          continue
+        }
+        set grid [$block findTrackGrid $layer]
+        lassign [$grid getGridPatternY 0] first count step
+        set center [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        set origin [expr {round($y * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+        set off [expr {($origin + $center - $first) % $step}]
+        return [microns [expr {$origin - $off}]]
+      }
+    }
+  }
+  return $y
+}
+
 # macros flush with the north edge of the core, west to east, each after its gap
 proc place_macro_row {row} {
   set core [[ord::get_db_block] getCoreArea]
@@ -27,8 +52,8 @@ proc place_macro_row {row} {
     set width [microns [$master getWidth]]
     set height [microns [$master getHeight]]
     set x [expr {$x + $gap}]
-    place_macro -macro_name [$inst getName] -location [list $x [expr {$top - $height}]] \
-      -orientation $orientation -exact
+    set y [on_pin_track $master [expr {$top - $height}]]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     set x [expr {$x + $width}]
   }

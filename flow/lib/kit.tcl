@@ -7,9 +7,11 @@ set cell_lefs [list \
   $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
   $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
   $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef]
+# the statistics table's M4 supply bars start 0.024 um from its pin edge, where no wire can reach 80
+# of its pins, so the flow reads a copy with the bars cut back to those of the 64x64 macro
 set macro_lefs [list \
   $lef_dir/fakeregfile_64x64.lef \
-  $lef_dir/fakeregfile_128x64.lef \
+  build/flow/kit/fakeregfile_128x64.lef \
   $lef_dir/fakeram7_64x28.lef]
 set macro_libs [list \
   $lib_dir/fakeregfile_64x64.lib \

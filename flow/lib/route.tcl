@@ -1,7 +1,7 @@
 set route_dir build/route/$design
 
 # setup at the slow corner, hold at the slow and the fast one; the macros have one view for both
-proc open_corners {db sdc tree_built} {
+proc open_corners {db} {
   global platform_dir dont_use_cells macro_libs
   read_db $db
   define_corners SS FF
@@ -10,11 +10,18 @@ proc open_corners {db sdc tree_built} {
       read_liberty -corner $corner $lib
     }
   }
-  set ::clock_tree_built $tree_built
-  read_sdc $sdc
   source $platform_dir/setRC.tcl
   set_extraction_rules_file $platform_dir/rcx_patterns.rules
   set_dont_use $dont_use_cells
+}
+
+# port budgets count from the mean clock arrival at the registers, so the constraints are read once
+# the wires are priced, and the wires are priced again for the loads that the constraints set
+proc read_constraints {sdc tree_built parasitics} {
+  set ::clock_tree_built $tree_built
+  {*}$parasitics
+  read_sdc $sdc
+  {*}$parasitics
 }
 
 # clock wires are priced as routed on M5; the platform's clock value is that of the lower layers
@@ -46,8 +53,7 @@ proc sum_slacks {text} {
   set total 0.0
   set failing 0
   foreach line [split $text \n] {
-    if {[llength $line] == 4 && [string is double -strict [lindex $line end]]} {
-      set slack [lindex $line end]
+    if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> slack]} {
       if {$worst eq "" || $slack < $worst} {
         set worst $slack
       }
@@ -58,6 +64,15 @@ proc sum_slacks {text} {
     }
   }
   return [format "worst %7.1f  tns %8.1f  failing %d" $worst $total $failing]
+}
+
+# worst slack over the corners, of setup (max) or hold (min)
+proc worst_slack {delay} {
+  with_output_to_variable text {
+    report_worst_slack -$delay -digits 3
+  }
+  regexp {(-?[0-9.]+)\s*$} [string trim $text] -> slack
+  return $slack
 }
 
 proc report_route_stage {dir name} {
@@ -84,4 +99,37 @@ proc macro_clock_pins {} {
     }
   }
   return $pins
+}
+
+# each signal net's pins and their places, to find the nets that an edit of a routed block touched
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set ends {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend ends [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $ends]
+  }
+  return $pins
+}
+
+# wires of nets whose pins changed or moved are taken off, so that the router draws them again
+proc unroute_changed {before} {
+  set count 0
+  dict for {name ends} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $ends} {
+      continue
+    }
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr count
+  }
+  return $count
 }

@@ -1,0 +1,44 @@
+source flow/ccl_slice/setup.tcl
+source flow/lib/route.tcl
+
+open_corners $route_dir/clock/4_clock.odb
+set_route_layers
+set_clock_wire
+read_constraints $func_sdc 1 {estimate_parasitics -placement}
+file mkdir $route_dir/route
+
+# global route; an overflow stops the stage here
+global_route -congestion_report_file $route_dir/route/congestion.rpt
+read_constraints $func_sdc 1 {estimate_parasitics -global_routing}
+report_route_stage $route_dir/route 5_1_global_before
+
+# repair on the global routes, then route the nets that it changed
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $route_dir/route/congestion_repair.rpt
+global_connect
+
+save_stage $route_dir/route 5_1_global
+read_constraints $func_sdc 1 {estimate_parasitics -global_routing}
+report_route_stage $route_dir/route 5_1_global
+
+# the kit has no antenna rules, so the check finds nothing unless that changes
+set antennas [check_antennas -report_file $route_dir/route/antenna_global.rpt]
+if {$antennas > 0} {
+  repair_antennas {} -jumper_only
+  check_placement -verbose
+}
+
+detailed_route -output_drc $route_dir/route/5_2_route.drc.rpt -verbose 1
+check_antennas -report_file $route_dir/route/antenna.rpt
+global_connect
+
+save_stage $route_dir/route 5_2_route
+extract_parasitics
+write_spef $route_dir/route/5_2_route.spef
+read_constraints $func_sdc 1 [list read_spef $route_dir/route/5_2_route.spef]
+report_route_stage $route_dir/route 5_2_route
