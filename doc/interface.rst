@@ -91,7 +91,8 @@ Top ports
      - out
      - 256
      - ``clk_pix``
-     - the beat's data; holds the last beat while ``patch_out_valid`` is low
+     - the beat's data; holds the last beat while ``patch_out_valid`` is low, and is unknown
+       from reset until the first beat
    * - ``host_req``
      - in
      - 1

@@ -24,11 +24,9 @@ module slice_feedthrough (
       patch_out_valid <= patch_in_valid;
   end
 
-  always @(posedge data_clk) begin
-    if (!rst_n)
-      patch_out_data <= 256'd0;
-    else
-      patch_out_data <= patch_in_data;
-  end
+  // no reset on the data: it is qualified by the valid, and a reset gate on every bit costs power
+  // on the busiest flops of the slice
+  always @(posedge data_clk)
+    patch_out_data <= patch_in_data;
 
 endmodule
