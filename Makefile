@@ -220,3 +220,28 @@ clean:
 	rm -rf $(BUILD)/ccl_slice $(BUILD)/ccl_top
 
 include mk/slice_route.mk
+
+# power ratios, SRAM enables in idle, Vt mix and IR estimates on the synthesized netlists
+POWER := build/power
+POWER_CPUS ?= 12-14
+export POWER_CPUS
+.PHONY: power-sim power-measure power-check sram-idle-check vt-check ir-slice ir-top
+
+power-sim: $(SLICE)/synth/netlist.v $(TOP)/synth/netlist.v
+	scripts/power_ratio.sh sim
+
+power-measure: power-sim
+	scripts/power_ratio.sh measure
+
+power-check: power-measure
+	scripts/power_ratio.sh summary
+
+sram-idle-check: power-sim
+	python3 scripts/sram_idle.py check $(POWER)/sim/sram.vcd
+
+vt-check: $(SLICE)/synth/netlist.v $(TOP)/synth/netlist.v
+	python3 scripts/vt_mix.py $(TOP)/synth/netlist.v $(SLICE)/synth/netlist.v
+
+ir-slice ir-top: ir-%: power-measure
+	IR_LEVEL=$* taskset -c $(POWER_CPUS) openroad -threads 3 -no_splash -exit scripts/ir_drop.tcl > $(POWER)/ir_$*.log 2>&1; \
+	  status=$$?; grep -E '^(ir_drop|FIGURE)' $(POWER)/ir_$*.log; exit $$status
