@@ -144,3 +144,4 @@ Records
    s10_patch_column
    t2_top_spine
    t7_top_fences
+   p1_power_ratios
