@@ -41,10 +41,10 @@ tool-check:
 	done
 
 slice-function:
-	signoff run signoff/ccl_slice.toml --only lock,design,bench,coverage --out $(BUILD)/function_slice
+	signoff run signoff/ccl_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/function_slice
 
 top-function:
-	signoff run signoff/ccl_top.toml --only lock,design,bench,coverage --out $(BUILD)/function_top
+	signoff run signoff/ccl_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/function_top
 
 slice-early-gplace: $(SLICE)/gplace/2_gplace.odb
 	signoff run signoff/ccl_slice.toml --early $(SLICE)/gplace/2_gplace.def --out $(BUILD)/early_slice_gplace

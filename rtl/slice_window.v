@@ -78,14 +78,20 @@ module slice_window (
   // request addresses and new words
   // The difference delay keeps even rows in words 0 to 31 and odd rows in words 32 to 63, so the read
   // after the last word of a row wraps into the next row.
+  // lanes are written through constant selects: a variable part-select comes out of synthesis as a
+  // select with a negative base, which the bench's simulator reads as base zero, keeping only lane 0
   always @(posedge clk_dp) begin
     if (in_valid) begin
       line_read_address <= in_col[7:2] + 6'd1;
       line_write_address <= in_col[7:2];
       diff_read_address <= {in_row[0], in_col[7:3]} + 6'd1;
       diff_write_address <= {in_row[0], in_col[7:3]};
-      new_row_word[16*line_lane +: 16] <= in_dist;
-      new_diff_word[8*diff_lane +: 8] <= in_diff;
+      for (int k = 0; k < 4; k++)
+        if (line_lane == k)
+          new_row_word[16*k +: 16] <= in_dist;
+      for (int k = 0; k < 8; k++)
+        if (diff_lane == k)
+          new_diff_word[8*k +: 8] <= in_diff;
     end
   end
 
