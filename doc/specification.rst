@@ -621,8 +621,12 @@ held in a column 7 um wide at the west edge beside line buffer 0 (s10), where th
 Power grid and scan
 ~~~~~~~~~~~~~~~~~~~
 
-The slice has M1 and M2 rails at the row pitch, M5 straps 0.12 um wide and M6 straps 0.288 um wide,
-each pair at a 5.4 um pitch over the whole slice, and its supply pins on M6. The macros' M4 supply
+The slice has M1 and M2 rails at the row pitch, M5 straps 0.12 um wide at a 2.7 um pitch and M6
+straps 0.288 um wide at a 5.4 um pitch over the whole slice, and its supply pins on M6. With M5
+pairs at 5.4 um the rows at the edges of the macro channels were fed from up to 5.5 um away, and the
+routed slice read 0.395% of drop against its 0.4% share (r11). At 2.7 um the drop was 0.222% (r9).
+The denser straps leave fewer M5 slots on the south edge, so the pins there stand three tracks
+apart. The macros' M4 supply
 bars join the M5 straps that cross them. The slice routes on M1 to M6.
 
 The flops are swapped to SDFH scan flops after the floorplan and stitched by place after global

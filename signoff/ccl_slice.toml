@@ -3,7 +3,8 @@ design = "designs/ccl_slice.json"
 
 [files]
 synth = "build/flow/ccl_slice/synth/netlist.v"
-def = "build/flow/ccl_slice/place/3_place.def"
+def = "build/route/ccl_slice/final/6_final.def"
+gds = "build/route/ccl_slice/final/6_final.gds"
 
 # port budgets, derived in the specification's section on floorplan and budgets
 [[timing.port]]

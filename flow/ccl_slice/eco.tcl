@@ -23,9 +23,15 @@ check_placement -verbose
 puts "eco: [unroute_changed $before] nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $route_dir/eco/6_1_eco.drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
 global_connect
 
 save_stage $route_dir/eco 6_1_eco
+
+if {$violations > 0} {
+  error "$violations routing violations are left, in $route_dir/eco/6_1_eco.drc.rpt"
+}
+
 extract_parasitics
 write_spef $route_dir/eco/6_1_eco.spef
 read_constraints $func_sdc 1 [list read_spef $route_dir/eco/6_1_eco.spef]

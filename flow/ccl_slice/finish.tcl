@@ -16,8 +16,15 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 drt::check_drc -output_file $route_dir/final/6_final.drc.rpt
+set violations [drc_markers $route_dir/final/6_final.drc.rpt]
 
 save_stage $route_dir/final 6_final
+
+# fill must leave the rules whole, since the GDS is streamed from this database
+if {$violations > 0} {
+  error "$violations violations after fill, in $route_dir/final/6_final.drc.rpt"
+}
+
 extract_parasitics
 write_spef $route_dir/final/6_final.spef
 read_constraints $func_sdc 1 [list read_spef $route_dir/final/6_final.spef]

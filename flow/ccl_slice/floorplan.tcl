@@ -38,7 +38,7 @@ foreach group $south_pins {
   lassign $group patterns from to
   set_io_pin_constraint -pin_names [port_names $patterns] -region bottom:$from-$to
 }
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 4 -min_distance_in_tracks
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 3 -min_distance_in_tracks
 
 # scan flops
 set swapped [swap_scan_flops scan_en]

@@ -85,20 +85,11 @@ proc report_route_stage {dir name} {
   close $channel
 }
 
-# the register files' and the table's clock pins, and the gates that drive them
-proc macro_clock_pins {} {
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
-        lappend pins $iterm
-      }
-    }
-  }
-  return $pins
+proc drc_markers {report} {
+  set channel [open $report]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
 }
 
 # each signal net's pins and their places, to find the nets that an edit of a routed block touched
