@@ -217,7 +217,7 @@ top-picture: $(TOP)/place/3_place.odb
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl > $(TOP)/place/picture.log 2>&1
 
 clean:
-	rm -rf $(BUILD)/ccl_slice $(BUILD)/ccl_top
+	rm -rf $(BUILD)/ccl_slice $(BUILD)/ccl_top build/route build/toproute
 
 include mk/slice_route.mk
 
@@ -245,3 +245,4 @@ vt-check: $(SLICE)/synth/netlist.v $(TOP)/synth/netlist.v
 ir-slice ir-top: ir-%: power-measure
 	IR_LEVEL=$* taskset -c $(POWER_CPUS) openroad -threads 3 -no_splash -exit scripts/ir_drop.tcl > $(POWER)/ir_$*.log 2>&1; \
 	  status=$$?; grep -E '^(ir_drop|FIGURE)' $(POWER)/ir_$*.log; exit $$status
+include mk/top_route.mk

@@ -49,10 +49,14 @@ foreach iterm [$last getITerms] {
   }
 }
 
-# stripes under their slices, everything else at the centre of the south edge
+# stripes and the slice's scan chains under their slices, everything else at the centre of the south
+# edge; a slice's chain reaches a port at the centre too late for the functional budget of its pins
 for {set slice 0} {$slice < $slices} {incr slice} {
   set box [[find_macro "g_slice?$slice?.u_slice"] getBBox]
   set ports [list "stripe_valid\[$slice\]" "stripe_sol\[$slice\]"]
+  for {set chain [expr {4 * $slice}]} {$chain < 4 * $slice + 4} {incr chain} {
+    lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
   for {set bit 0} {$bit < 16} {incr bit} {
     lappend ports "stripe_dist\[[expr {16 * $slice + $bit}]\]"
   }
@@ -62,7 +66,11 @@ for {set slice 0} {$slice < $slices} {incr slice} {
   set_io_pin_constraint -pin_names $ports -region bottom:[microns [$box xMin]]-[microns [$box xMax]]
 }
 set centre [expr {$width / 2}]
-set_io_pin_constraint -pin_names [port_names {defect_* host_* clk_pix reg_clk rst_* scan_* test_mode}] \
+set own_chains {}
+foreach chain {32 33 34 35} {
+  lappend own_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set_io_pin_constraint -pin_names [concat [port_names {defect_* host_* clk_pix reg_clk rst_* scan_en test_mode}] $own_chains] \
   -region bottom:[expr {$centre - 90}]-[expr {$centre + 90}]
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 4 -min_distance_in_tracks
 

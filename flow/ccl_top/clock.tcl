@@ -1,0 +1,30 @@
+source flow/ccl_top/setup.tcl
+source flow/lib/route.tcl
+source flow/lib/top.tcl
+
+# from the DEF, so that the slice is read from the views named for this run
+open_top $build_dir/place/3_place.def
+set_route_layers
+set_clock_wire
+read_modes 0 {estimate_parasitics -placement}
+
+# one tree for each clock from its port; the slices' pins are clocked ahead of the top's registers by
+# the latency inside the slice that its views give
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -max_skew $clock_skew
+
+# port budgets now count from the mean arrival at the registers
+set_propagated_clock [all_clocks]
+read_modes 1 {estimate_parasitics -placement}
+file mkdir $route_dir/clock
+report_top_stage $route_dir/clock 4_clock_tree
+
+# setup first, then hold in both modes at both corners
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+save_stage $route_dir/clock 4_clock
+read_modes 1 {estimate_parasitics -placement}
+report_top_stage $route_dir/clock 4_clock

@@ -1,0 +1,33 @@
+source flow/ccl_top/setup.tcl
+source flow/lib/route.tcl
+source flow/lib/top.tcl
+
+open_top $route_dir/route/5_2_route.odb
+set_route_layers
+read_modes 1 [list read_spef $route_dir/route/5_2_route.spef]
+file mkdir $route_dir/eco
+report_top_stage $route_dir/eco 6_1_eco_before
+
+# slew, setup and hold on the extracted wires; a kind that meets its target is left alone, since
+# the repair would otherwise pad every end that meets hold narrowly
+set before [net_pins]
+global_route -start_incremental
+repair_design
+if {[worst_slack max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+if {[worst_slack min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+detailed_placement
+check_placement -verbose
+puts "eco: [unroute_changed $before] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $route_dir/eco/6_1_eco.drc.rpt -verbose 1
+global_connect
+
+save_stage $route_dir/eco 6_1_eco
+extract_parasitics
+write_spef $route_dir/eco/6_1_eco.spef
+read_modes 1 [list read_spef $route_dir/eco/6_1_eco.spef]
+report_top_stage $route_dir/eco 6_1_eco

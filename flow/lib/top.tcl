@@ -1,0 +1,179 @@
+set route_dir build/toproute
+set shift_sdc constraints/ccl_top_shift.sdc
+
+# the slice's views: the routed slice's once they exist, the placed slice's abstract until then; its
+# obstructions reach 23 nm past the outline, which leaves no way into the south pins on M5, so the top
+# reads a copy with the M5 obstruction held to the outline (the slice draws M5 out there only at its
+# supply straps, clear of the pins)
+set slice_dir $::env(SLICE_VIEWS)
+set block_lefs [list $route_dir/kit/ccl_slice.lef]
+set block_libs [list $slice_dir/ccl_slice_SS.lib]
+
+# clock trees and repair
+set min_clock_layer M4
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew 30
+set hold_margin 6
+# the routed top is repaired to this much setup slack, since sign-off extracts the wires afresh
+set setup_margin 10
+
+# detailed routing gives back some setup on the global routes' estimate, never hold
+set global_setup_floor -20
+
+# func and shift at the slow and the fast corner, the slice by its view of each corner
+proc open_top {source} {
+  global platform_dir dont_use_cells macro_libs slice_dir block_lefs
+  if {[file extension $source] eq ".def"} {
+    read_physical $block_lefs
+    read_def $source
+    # a DEF carries no supply rules, and every cell added from here on needs them
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  } else {
+    read_db $source
+  }
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  source $platform_dir/setRC.tcl
+  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+  set_dont_use $dont_use_cells
+}
+
+proc corner_libs {corner} {
+  global macro_libs slice_dir
+  concat [cell_libs $corner] $macro_libs [list $slice_dir/ccl_slice_$corner.lib]
+}
+
+# both modes, each at both corners; the shift scenes are made once, after the first reading
+proc read_modes {tree_built parasitics} {
+  global func_sdc shift_sdc
+  set ::clock_tree_built $tree_built
+  {*}$parasitics
+  read_sdc -mode func $func_sdc
+  read_sdc -mode shift $shift_sdc
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  foreach corner {SS FF} {
+    if {"${corner}_shift" ni $scenes} {
+      define_scene ${corner}_shift -mode shift -liberty [corner_libs $corner]
+    }
+  }
+  {*}$parasitics
+}
+
+# worst setup and hold of every scene, and their sums
+proc scene_slacks {} {
+  set lines {}
+  foreach scene {SS FF SS_shift FF_shift} {
+    foreach {delay kind} {max setup min hold} {
+      with_output_to_variable ends {
+        report_checks -path_delay $delay -scenes $scene -group_path_count 100000 -format end
+      }
+      lappend lines [format "%-8s %-5s %s" $scene $kind [sum_slacks $ends]]
+    }
+  }
+  return [join $lines \n]
+}
+
+# latency of an edge at a pin in one scene, midway between early and late, as the constraints take it
+proc pin_latency {pin scene} {
+  with_output_to_variable text {
+    report_arrival -scene $scene -digits 3 $pin
+  }
+  if {![regexp {\(clk_pix \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "no clk_pix arrival at [get_full_name $pin] in $scene"
+  }
+  expr {($early + $late) / 2}
+}
+
+# each slice's clock pin, with the latency inside the slice that its view gives, against the mean of
+# the top's clk_pix registers; the view is read at the slowest slew of the session
+proc slice_balance {} {
+  set lines {}
+  foreach scene {SS FF} {
+    set top_pins {}
+    foreach pin [all_registers -clock clk_pix -edge_triggered -clock_pins] {
+      if {![string match g_slice*u_slice/* [get_full_name $pin]]} {
+        lappend top_pins [pin_latency $pin $scene]
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$top_pins] / [llength $top_pins]}]
+    lappend lines [format "%s: %d top registers, mean %.1f, from %.1f to %.1f" $scene [llength $top_pins] $mean \
+      [tcl::mathfunc::min {*}$top_pins] [tcl::mathfunc::max {*}$top_pins]]
+    foreach inst [lsort [lmap cell [get_cells -hierarchical g_slice*u_slice] {get_full_name $cell}]] {
+      set pin [get_pins $inst/clk_pix]
+      set at [pin_latency $pin $scene]
+      set inside [slice_latency $scene [get_property $pin slew_max_rise]]
+      lappend lines [format "  %-22s pin %6.1f  inside %6.1f  registers %6.1f  from mean %+6.1f" $inst $at $inside \
+        [expr {$at + $inside}] [expr {$at + $inside - $mean}]]
+    }
+  }
+  return [join $lines \n]
+}
+
+# the slice's clock tree delay from its view, the mean of its shortest and longest rising edge at the
+# clock pin's slew
+proc slice_latency {scene slew} {
+  global slice_dir
+  set corner [string map {_shift {}} $scene]
+  set channel [open $slice_dir/ccl_slice_$corner.lib]
+  set text [read $channel]
+  close $channel
+  set times {}
+  foreach kind {min max} {
+    set at [string first "timing_type : ${kind}_clock_tree_path;" $text]
+    if {$at < 0 || ![regexp {cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)} [string range $text $at end] -> template values]} {
+      error "no ${kind}_clock_tree_path in the $corner view of the slice"
+    }
+    set values [split $values ,]
+    if {$template eq "scalar"} {
+      lappend times [lindex $values 0]
+      continue
+    }
+    set head [string first "lu_table_template($template)" $text]
+    regexp {index_1\("([^"]+)"\)} [string range $text $head end] -> index
+    lappend times [interpolate [split $index ,] $values $slew]
+  }
+  expr {([lindex $times 0] + [lindex $times 1]) / 2}
+}
+
+proc interpolate {index values x} {
+  set last [expr {[llength $index] - 1}]
+  for {set i 0} {$i < $last - 1 && $x > [lindex $index [expr {$i + 1}]]} {incr i} {}
+  lassign [lrange $index $i [expr {$i + 1}]] x0 x1
+  lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+  expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
+}
+
+proc report_top_stage {dir name} {
+  report_route_stage $dir $name
+  set channel [open $dir/$name.summary.rpt a]
+  puts $channel [scene_slacks]
+  close $channel
+  set channel [open $dir/$name.skew.rpt a]
+  puts $channel [slice_balance]
+  close $channel
+  report_clock_skew -include_internal_latency -digits 1 >> $dir/$name.skew.rpt
+  report_clock_latency -include_internal_latency -digits 1 >> $dir/$name.skew.rpt
+}
+
+# supply pins that are on no net of their kind
+proc loose_supply_pins {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
