@@ -145,3 +145,4 @@ Records
    t2_top_spine
    t7_top_fences
    p1_power_ratios
+   r13_slice_signoff
