@@ -246,3 +246,4 @@ ir-slice ir-top: ir-%: power-measure
 	IR_LEVEL=$* taskset -c $(POWER_CPUS) openroad -threads 3 -no_splash -exit scripts/ir_drop.tcl > $(POWER)/ir_$*.log 2>&1; \
 	  status=$$?; grep -E '^(ir_drop|FIGURE)' $(POWER)/ir_$*.log; exit $$status
 include mk/top_route.mk
+include mk/checks.mk

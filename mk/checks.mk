@@ -1,0 +1,40 @@
+CHECKS ?= build/checks
+CHECK_CPUS ?= 12-14
+CHECK_PIN = taskset -c $(CHECK_CPUS)
+
+# netlists: the routed slice, and the routed top once it is written, the placed top until then
+SCAN_SLICE_NETLIST ?= build/route/ccl_slice/final/6_final.v
+TOP_FINAL_NETLIST := build/toproute/final/6_final.v
+SCAN_TOP_NETLIST ?= $(if $(wildcard $(TOP_FINAL_NETLIST)),$(TOP_FINAL_NETLIST),$(TOP)/place/3_place.v)
+
+# RTL as the design descriptions list it, from a folder that a run may replace
+RESET_RTL_DIR ?= rtl
+reset_rtl = $(patsubst rtl/%,$(RESET_RTL_DIR)/%,$(1))
+
+.PHONY: checks scan-shift scan-shift-slice scan-shift-top reset-x reset-x-rtl reset-x-netlist
+
+checks: scan-shift reset-x
+
+# cell models for gate-level runs, L and SL cells included
+$(CHECKS)/cells/asap7.v: scripts/scan_shift_cells.sh
+	scripts/scan_shift_cells.sh $@
+
+# scan chains traced in the netlist and flushed in shift mode
+scan-shift: scan-shift-slice scan-shift-top
+
+scan-shift-slice: $(CHECKS)/cells/asap7.v
+	$(CHECK_PIN) scripts/scan_shift.sh $(CHECKS)/scan_slice $< $(SCAN_SLICE_NETLIST)
+
+scan-shift-top: $(CHECKS)/cells/asap7.v
+	$(CHECK_PIN) scripts/scan_shift.sh $(CHECKS)/scan_top $< $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST)
+
+# control outputs known after the shortest resets, from an unknown start
+reset-x: reset-x-rtl reset-x-netlist
+
+reset-x-rtl: $(CHECKS)/cells/asap7.v
+	$(CHECK_PIN) scripts/reset_x.sh $(CHECKS)/reset_top top rtl $< $(call reset_rtl,$(TOP_RTL))
+	$(CHECK_PIN) scripts/reset_x.sh $(CHECKS)/reset_slice slice rtl $< $(call reset_rtl,$(SLICE_RTL))
+
+reset-x-netlist: $(CHECKS)/cells/asap7.v
+	$(CHECK_PIN) scripts/reset_x.sh $(CHECKS)/reset_top_netlist top netlist $< $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST)
+	$(CHECK_PIN) scripts/reset_x.sh $(CHECKS)/reset_slice_netlist slice netlist $< $(SCAN_SLICE_NETLIST)
