@@ -125,8 +125,3 @@ from = ["rst_pix_n", "rst_reg_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each into its own two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_pix_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "in test mode the tester drives the resets past their synchronizers"
