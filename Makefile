@@ -247,3 +247,12 @@ ir-slice ir-top: ir-%: power-measure
 	  status=$$?; grep -E '^(ir_drop|FIGURE)' $(POWER)/ir_$*.log; exit $$status
 include mk/top_route.mk
 include mk/checks.mk
+
+# every level from a clean checkout to GDS, each level's sign-off, then the project's own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) slice-signoff
+	$(MAKE) top-signoff
+	$(MAKE) flat-timing
+	$(MAKE) checks
+	$(MAKE) power-check sram-idle-check vt-check
