@@ -33,7 +33,7 @@ Plan review
      - high
      - Every gate enable is ORed with its domain's synchronized reset, and the minimum reset
        length covers the deepest gated pipeline.
-     - ``test=resets``, four-state reset run (not yet run)
+     - ``test=resets``, ``make reset-x``
    * - R3
      - With ``rst_pix_n`` low alone the ``reg_clk`` side still took requests, and a reset just
        after the acknowledge was raised cut it to about 1 ns, so the access ran again after the
@@ -51,13 +51,13 @@ Plan review
      - Each slice's stripe, record and FIFO group in the top is gated by the slice enable, FIFO
        entries are gated on write, ``slice_threshold`` has its own gate, and ``F`` is budgeted at
        ``0.5 S``.
-     - power of the synthesized netlist on the three workloads (not yet run)
+     - ``make power-check`` on the synthesized netlists (runs p1, p2); routed netlists not yet measured
    * - R5
      - At 2.5 to 2.8 W/mm2 over the slices, a top drop of 1.5 to 2.3% against a 1.6% share.
      - high
      - Slice 0.4% and top 2.0% at the workload, several source points under each bump, M7 pitch
        and M9 width set from the first IR run.
-     - slice and top IR runs (not yet run)
+     - slice sign-off (r13, 0.222%); top run t19 (2.31%, still over its share)
    * - R6
      - Centres in a swath's last two rows wait for rows of the next swath, so the next swath's
        first windows mix two geometries, and the first swath after reset reads line buffer words
@@ -104,14 +104,14 @@ Plan review
      - medium
      - The outline is sized from the scan netlist's area plus 20% for the tree, repair and hold
        buffers, with 53% measured on the routed slice.
-     - slice placement run
+     - slice sign-off run r13 (51.4% routed)
    * - R13
      - Two chained products and a 54-bit sum take about 48 gate levels, which three stages cannot
        hold at SS.
      - medium
      - Four product stages (latency 17 of 18), delay-mapped synthesis, and clamped differences,
        which cut the products to 10 by 17 bits.
-     - slice placement run
+     - placement runs s3, s12 and sign-off r13 (curvature stages meet at SS)
 
 Second review
 -------------
@@ -132,7 +132,7 @@ Second review
      - high
      - ``SLICES`` is fixed at 8. The size is set by the slice's own logic, and ``F + P <= 2S``
        stays the check.
-     - power of the synthesized netlist (not yet run)
+     - ``make power-check`` (run p2: narrow swath 59.73%)
    * - S2
      - A reset synchronizer that asserts asynchronously reaches some flops before a
        ``clk_pix`` edge and others after it. A host threshold write in progress then clears its

@@ -129,8 +129,25 @@ the records below give their causes and fixes.
      -
      -
      - 73,672 (die)
+   * - r13
+     - slice routed, sign-off
+     - +24.8
+     - 0
+     - +8.0 (FF)
+     - none
+     - 0
+     - 2,872 cells, 51.4%
+   * - t19
+     - top routed, GDS, flat timing
+     - +9.7
+     - 0
+     - +10.2 (FF)
+     - none
+     - 0
+     - 75,307 (die)
 
-The committed picture ``ccl_slice_placed.png`` is the slice of run s12 after detailed placement.
+The committed pictures are the slice of run s12 after detailed placement (``ccl_slice_placed.png``)
+and the routed slice of run r13 (``ccl_slice_routed.png``).
 
 Records
 -------
