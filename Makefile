@@ -11,6 +11,7 @@ BUILD := build/flow
 SLICE := $(BUILD)/ccl_slice
 TOP := $(BUILD)/ccl_top
 STAMP := scripts/stamp
+KIT_LEF := $(BUILD)/kit/fakeregfile_128x64.lef
 
 kit = $(shell echo 'source flow/lib/kit.tcl; puts [concat $(1)]' | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
 LIBS_SS := $(call kit,[cell_libs SS] $$macro_libs)
@@ -59,7 +60,7 @@ $(BUILD)/versions.txt: FORCE
 # slice synthesis
 slice-synth: $(SLICE)/synth/netlist.v
 
-$(SLICE)/synth.hash: $(BUILD)/versions.txt FORCE
+$(SLICE)/synth.hash: $(BUILD)/versions.txt $(KIT_LEF) FORCE
 	@$(STAMP) $@ $< tools/synth.tcl tools/tools.mk flow/lib/kit.tcl constraints/ccl_slice_func.sdc $(SLICE_RTL)
 
 $(SLICE)/synth/netlist.v: $(SLICE)/synth.hash
@@ -68,8 +69,6 @@ $(SLICE)/synth/netlist.v: $(SLICE)/synth.hash
 	  || { tail -20 $(@D)/synth.log; false; }
 
 # run-time copy of the statistics table's abstract, supply bars cut back from the pin edge
-KIT_LEF := $(BUILD)/kit/fakeregfile_128x64.lef
-
 $(KIT_LEF): $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 	@mkdir -p $(@D)
 	sed -e '/RECT 0.048 [0-9.]* 8.312 /s/RECT 0.048 \([0-9.]*\) 8.312 /RECT 0.096 \1 8.264 /' $< > $@
@@ -158,7 +157,7 @@ slice-picture: $(SLICE)/place/3_place.odb
 # top synthesis, the slices as blocks with their slow view
 top-synth: $(TOP)/synth/netlist.v
 
-$(TOP)/synth.hash: $(BUILD)/versions.txt $(SLICE)/abstract/ccl_slice.lef FORCE
+$(TOP)/synth.hash: $(BUILD)/versions.txt $(KIT_LEF) $(SLICE)/abstract/ccl_slice.lef FORCE
 	@$(STAMP) $@ $(BUILD)/versions.txt $(SLICE)/abstract/ccl_slice_SS.lib tools/synth.tcl tools/tools.mk \
 	  flow/lib/kit.tcl constraints/ccl_top_func.sdc $(TOP_RTL)
 
