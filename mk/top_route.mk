@@ -10,13 +10,14 @@ top_route = SLICE_VIEWS=$(SLICE_VIEWS) $(PIN) $(call route,$(1),$(2))
 
 .PHONY: top-cts top-route top-eco top-final top-signoff top-slack top-route-picture flat-timing
 
-# run-time copy of the slice's abstract, its M5 obstruction held to its outline
+# run-time copy of the slice's abstract, its M5 obstruction held to its outline; views whose pins are
+# not those that the top was placed with are refused
 $(TOP_ROUTE)/kit.hash: FORCE
-	@$(STAMP) $@ $(SLICE_VIEWS)/ccl_slice.lef scripts/clip_block_obs.py mk/top_route.mk
+	@$(STAMP) $@ $(SLICE_VIEWS)/ccl_slice.lef $(SLICE)/abstract/ccl_slice.lef scripts/clip_block_obs.py mk/top_route.mk
 
 $(TOP_ROUTE)/kit/ccl_slice.lef: $(TOP_ROUTE)/kit.hash
 	@mkdir -p $(@D)
-	python3 scripts/clip_block_obs.py $(SLICE_VIEWS)/ccl_slice.lef $@ M5
+	python3 scripts/clip_block_obs.py $(SLICE_VIEWS)/ccl_slice.lef $(SLICE)/abstract/ccl_slice.lef $@ M5
 
 # top clock trees, balanced to the slice's latency, with setup and hold repair in both modes
 top-cts: $(TOP_ROUTE)/clock/4_clock.odb
@@ -71,10 +72,13 @@ $(TOP_ROUTE)/final/6_final.gds: $(TOP_ROUTE)/final.hash
 	  || { tail -20 $(@D)/stream.log; rm -f $@; false; }
 
 # sign-off of the routed top, from a copy of its configuration that names the routed files, the
-# slice's views and its own sign-off, and the supply bumps
+# slice's views and its own sign-off (that of make slice-signoff, which make signoff runs first), and
+# the supply bumps
+SLICE_SIGNOFF ?= build/route/so_slice/report.json
+
 $(TOP_ROUTE)/ccl_top.toml: signoff/ccl_top.toml scripts/top_signoff_config.py $(TOP_ROUTE)/final/6_final.gds FORCE
 	python3 scripts/top_signoff_config.py $< $(TOP_ROUTE)/final/6_final.def $(TOP_ROUTE)/final/6_final.gds \
-	  $(TOP_ROUTE)/kit/ccl_slice.lef $(SLICE_VIEWS) $(SLICE_GDS) build/route/so_slice/report.json $@.new
+	  $(TOP_ROUTE)/kit/ccl_slice.lef $(SLICE_VIEWS) $(SLICE_GDS) $(SLICE_SIGNOFF) $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 top-signoff: $(TOP_ROUTE)/final/6_final.gds $(TOP_ROUTE)/ccl_top.toml

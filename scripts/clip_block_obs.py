@@ -1,9 +1,32 @@
-# clip_block_obs.py IN.lef OUT.lef LAYER...: a copy with the obstructions of the layers held to the outline
+# clip_block_obs.py IN.lef PLACED.lef OUT.lef LAYER...: a copy of a block's LEF with the obstructions of
+# the layers held to its outline; refused when its pins differ from those of PLACED.lef, the LEF that
+# the parent was placed with
 import re
 import sys
 
-source, target, *layers = sys.argv[1:]
+source, placed, target, *layers = sys.argv[1:]
 text = open(source).read()
+
+
+def pins(lef):
+    shapes = {}
+    name = None
+    for line in lef.split("\n"):
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            name = words[1]
+            shapes[name] = []
+        elif name and words[:2] == ["END", name]:
+            name = None
+        elif name and words[:1] in (["LAYER"], ["RECT"]):
+            shapes[name].append(" ".join(words))
+    return shapes
+
+
+ours, theirs = pins(text), pins(open(placed).read())
+moved = sorted(name for name in set(ours) | set(theirs) if ours.get(name) != theirs.get(name))
+if moved:
+    sys.exit(f"{source}: {len(moved)} pins differ from {placed} ({', '.join(moved[:5])}): place the parent again")
 
 size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
 if not size:

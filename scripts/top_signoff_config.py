@@ -6,8 +6,13 @@ import sys
 
 base, def_file, gds, slice_lef, slice_views, slice_gds, slice_report, out = sys.argv[1:]
 
-# one row of bumps on each rail, 50 um apart along the row, each a 16 um pad over its own strap
-bump_rows = {"VDD": 25.0, "VSS": 70.0}
+# each rail's bumps 50 um apart both ways, on every M9 strap of the rail at two heights, each a 16 um
+# pad over its own strap; where the two rails' straps stand closer than a pad, one row a rail at
+# heights of their own
+bump_plans = [
+    {"VDD": [25.0, 75.0], "VSS": [25.0, 75.0]},
+    {"VDD": [25.0], "VSS": [70.0]},
+]
 pad = 16.0
 step = 2.0
 
@@ -41,24 +46,44 @@ for line in open(def_file):
     elif words[:1] == ["END"] and words[1:2] == ["SPECIALNETS"]:
         break
     match = re.search(r"M9 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( \d+ (\d+) \)", line)
-    if match and net in bump_rows:
+    if match and net in bump_plans[0]:
         width, x, y0, y1 = (int(value) / 1000 for value in match.groups())
         straps.setdefault(net, []).append((x, y0, y1))
 
-lines = ["", "[power]"]
-for net, row in bump_rows.items():
-    points = []
-    for x, y0, y1 in sorted(straps.get(net, [])):
-        low, high = max(row - pad / 2, y0), min(row + pad / 2, y1)
-        if high - low < pad / 2:
-            sys.exit(f"{def_file}: the {net} strap at x {x} um does not reach the bump row at {row} um")
-        y = low
-        while y <= high + 1e-6:
-            points.append(f'["M9", {x:.3f}, {y:.3f}]')
-            y += step
-    if not points:
-        sys.exit(f"{def_file}: no M9 strap of {net}")
-    lines.append(f"sources.{net} = [{', '.join(points)}]")
+
+def bump_sources(rows_of):
+    pads = []
+    sources = {}
+    for net, rows in rows_of.items():
+        points = []
+        for x, y0, y1 in sorted(straps.get(net, [])):
+            for row in rows:
+                if any(other != net and abs(x - x_other) < pad and abs(row - y_other) < pad
+                       for other, x_other, y_other in pads):
+                    return None
+                pads.append((net, x, row))
+                low, high = max(row - pad / 2, y0), min(row + pad / 2, y1)
+                if high - low < pad / 2:
+                    sys.exit(f"{def_file}: the {net} strap at x {x} um does not reach the bump row at {row} um")
+                y = low
+                while y <= high + 1e-6:
+                    points.append(f'["M9", {x:.3f}, {y:.3f}]')
+                    y += step
+        if not points:
+            sys.exit(f"{def_file}: no M9 strap of {net}")
+        sources[net] = points
+    return sources
+
+
+for rows_of in bump_plans:
+    sources = bump_sources(rows_of)
+    if sources:
+        break
+else:
+    sys.exit(f"{def_file}: the bumps of the two rails overlap in every plan")
+print("bump rows: " + ", ".join(f"{net} at y {', '.join(f'{row:g}' for row in rows)} um" for net, rows in rows_of.items()))
+
+lines = ["", "[power]"] + [f"sources.{net} = [{', '.join(points)}]" for net, points in sources.items()]
 text = text.rstrip("\n") + "\n" + "\n".join(lines) + "\n"
 
 open(out, "w").write(text)
