@@ -64,7 +64,7 @@ foreach inst $macros {
   }
 }
 if {$design eq "ccl_slice"} {
-  # the planned order west to east, each flush with the north edge
+  # the planned order west to east, each at the north edge
   set expected_x -1
   foreach entry $macro_row {
     lassign $entry pattern orientation gap
@@ -83,7 +83,9 @@ if {$design eq "ccl_slice"} {
     if {[$inst getOrient] ne $orientation} {
       miss "[$inst getName] is [$inst getOrient], planned $orientation"
     }
-    if {[$box yMax] != [$core yMax]} {
+    # the flow lowers a macro by less than one M4 track to put its pins on the tracks
+    set track [expr {round(0.048 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    if {[$box yMax] > [$core yMax] || [$core yMax] - [$box yMax] >= $track} {
       miss "[$inst getName] is not on the north edge"
     }
     if {[$box xMin] <= $expected_x} {
