@@ -163,3 +163,4 @@ Records
    t7_top_fences
    p1_power_ratios
    r13_slice_signoff
+   t19_top_route

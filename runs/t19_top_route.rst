@@ -1,0 +1,56 @@
+t10 to t20: routed top
+======================
+
+The top was taken through its clock tree, routing, ECO, fill and GDS with the slice's views
+(``make top-final``), timed flat across both levels (``make flat-timing``) and run through
+``signoff``. Each slice is a block of the top, timed by its Liberty views and merged from its own
+GDS.
+
+* The slice's abstract obstructed M1 to M6 from 23 nm below its outline, where its strap via stacks
+  reach, which covered every south pin: the first detailed route ended with 6,057 violations (t11).
+  The top routes against a run-time copy whose M5 obstruction stops at the outline (t12).
+* With the tree balanced to the slices' latency (slice pins at 291 to 307 ps, registers at 480 ps
+  inside), the scan ports of slices 0, 1, 6 and 7 at the centre of the south edge missed their
+  functional budget by up to 93 ps at global route (t14, t16). Each slice's scan ports now stand
+  under the slice (t17).
+* The clock stage read a DEF without the global connection rules, so 285,972 supply pins of the
+  tree, repair, hold and fill cells were on no net, and the first sign-off failed ``grid`` (t17).
+  The rules are declared again after the DEF is read, and the finish stage fails on any loose supply
+  pin (t18).
+* With the slices' own power, the static drop was 2.31% (VDD) and 2.20% (VSS) against 2.0% (t19).
+  The two rails' M9 straps stood 2.6 um apart, so each rail had one row of bumps along the die. With
+  the VSS straps 25 um from VDD's, bumps sit in two rows a rail at a 50 um pitch both ways, and the
+  same netlist reads 1.18% and 1.27% (t20).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - t19
+     - t20
+   * - setup at SS after the ECO (ps)
+     - +9.7
+     - +10.0
+   * - hold at FF (ps)
+     - +10.2
+     - +10.4
+   * - router violations
+     - 0
+     - 0
+   * - flat timing, func SS setup / FF hold (ps)
+     - +10.3 / +8.6
+     - not run
+   * - static drop VDD / VSS (%)
+     - 2.31 / 2.20
+     - 1.18 / 1.27
+
+Flat timing (t19) reads both levels' netlists and parasitics, with each of the eight slices
+annotated from the slice's SPEF, and passes in func and shift at SS and FF. The patch bus from
+slice to slice has at least +73.4 ps of setup and +24.9 ps of hold. Thirteen port registers of the
+top (the stripe registers of slices 0 and 1) arrive 30.2 to 32.1 ps after the mean at SS, where
+sign-off's limit at the top is 50 ps. The check was seen to fail on a SPEF with ten times the
+capacitance and on a missing SPEF.
+
+What is open: no whole sign-off run of the top has passed. The last one (t19) passed slack,
+routing, LVS, crossings after its configuration was corrected, equivalence and the rest that it
+reached, but it was made before the grid of t20, so ``signoff/pending`` still lists its IR drop.
