@@ -687,3 +687,11 @@ same edge within the 30 ps allowed at port registers. An SDFHx1 flop of the top 
 The slice meets every budget with margin (s12): the patch register is reached 682 ps after the edge
 against 935, and the tightest input path runs from ``cfg_thr_gain`` into the threshold product with
 24 ps to spare.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``ac78f92``, with ``SLICES`` at 8. At freeze the slice synthesizes to
+15,678 cells and the top to 12,712 cells of its own, and the slice's die and core are 131.76 x
+65.88 um at 51.4% utilization routed (run r13). The top's die is 1,108.5 x 100.4 um. A later change
+to the RTL needs a reason from a report, a review or a failing test, and is recorded with its run.
