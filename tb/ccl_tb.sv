@@ -809,6 +809,7 @@ module ccl_tb;
       "swaths":       test_swaths();
       "hazards":      test_hazards();
       "merge":        test_merge();
+      "long_swath":   test_long_swath();
       "statistics":   test_statistics();
       "registers":    test_registers();
       default:        fail($sformatf("no test named %s", test_name));

@@ -699,6 +699,58 @@
     note($sformatf("%0d records delivered", records_seen));
   endtask
 
+  // a swath of more than 2048 rows on one slice, with gaps in the stripe and defects on the rows around row 2048
+
+  task automatic test_long_swath();
+    ccl_scene::scene pattern;
+    int rows, slice, first_row, late_records;
+    int found [8];
+    bit [15:0] row;
+    longint counted;
+    watchdog_ns = 800_000;
+    rows = 2053;
+    slice = 2;
+    first_row = 2045;
+    stripe_noise = 0;
+    power_up();
+    start_up_tables(14'd200);
+
+    pattern = new(2);
+    void'(pattern.add_rectangle(252.0 * slice + 30.0, 2038.0, 252.0 * slice + 90.0, 2056.0));
+    void'(pattern.add_disc(252.0 * slice + 160.5, 2047.5, 6.0));
+    void'(pattern.add_line(252.0 * slice + 10.0, 1.0, 252.0 * slice + 240.0, 30.0, 3.0));
+    for (int i = 0; i < 8; i++) begin
+      int column;
+      column = 252 * slice + 20 + 29 * i;
+      pattern.add_defect(column, first_row + i, column, first_row + i, (i % 2 != 0) ? -90 : 90);
+      found[i] = 0;
+    end
+    stream_scene = pattern;
+    stream_defaults();
+    gap_percent = 3;
+    swath(rows, 8'(1 << slice), 8'(1 << slice));
+
+    // one record on each classified defect row, rows above 2047 among them, and none on the guard rows
+    late_records = 0;
+    foreach (delivered[i]) begin
+      row = delivered[i][58:43];
+      if (delivered[i][63:61] == 3'(slice) && row >= 16'(first_row) && row < 16'(first_row + 8)) found[row - 16'(first_row)]++;
+      if (row >= 16'd2048) late_records++;
+    end
+    for (int i = 0; i < 8; i++)
+      if (found[i] != ((first_row + i <= rows - 3) ? 1 : 0))
+        fail($sformatf("slice %0d: %0d records on row %0d of %0d, where one defect was planted", slice, found[i],
+                       first_row + i, rows));
+    if (late_records < 3) fail($sformatf("stimulus: %0d records from rows above 2047", late_records));
+    if (model.slices[slice].classified != 252 * (rows - 4))
+      fail($sformatf("model: slice %0d classified %0d pixels in %0d rows", slice, model.slices[slice].classified, rows));
+    expect_register(STATUS, STATE_IDLE, "after the long swath");
+    expect_register(SWATHS, 1, "after the long swath");
+    expect_register(ERROR, 0, "after the long swath");
+    check_statistics(slice, 1, counted);
+    note($sformatf("%0d records delivered, %0d from rows above 2047", records_seen, late_records));
+  endtask
+
   // a defect row across every slice and defects across slice boundaries, with backpressure
 
   function automatic ccl_scene::scene merge_scene(int rows);
@@ -1009,6 +1061,24 @@
     note($sformatf("%0d records delivered, %0d after START with REFRESH", records_seen, records_seen - records_before));
   endtask
 
+  // a statistics word whose variance times gain reaches a step of the threshold exactly, or falls one short of it;
+  // msq is odd at the step and even below it, so that its lowest bit decides the threshold
+  function automatic bit [63:0] threshold_step_word(bit [7:0] gain, longint count);
+    longint mean, square, highest, quotient, variance, msq;
+    forever begin
+      mean = longint'($urandom_range(0, 20'hFFFFF)) - 20'h80000;
+      square = (mean * mean) >> 12;
+      highest = ((28'hFFFFFFF - square) * gain) >> 16;
+      if (highest > 16383) highest = 16383;
+      quotient = longint'($urandom_range(4, int'(highest)));
+      variance = (quotient * 65536 + gain - 1) / gain;
+      msq = variance + square;
+      if (msq % 2 == 1) break;
+    end
+    if ($urandom_range(1) != 0) msq--;
+    return make_word(mean, msq, count);
+  endfunction
+
   // the statistics and the threshold refresh over every weight, with large differences and means of either sign
 
   task automatic test_statistics();
@@ -1018,7 +1088,10 @@
     bit [31:0] gains [4] = '{32'h0004_0010, 32'h0028_00FF, 32'h0001_0001, 32'h0010_0090};
     bit [31:0] limits [4] = '{32'h2328_0064, 32'h3FFF_0007, 32'h0010_0000, 32'h1000_0200};
     bit [31:0] edge_levels [4] = '{32'd40, 32'd100, 32'd1000, 32'd72};
-    watchdog_ns = 500_000;
+    bit [7:0] step_gains [4] = '{8'd144, 8'd255, 8'd16, 8'd1};
+    bit [63:0] earlier [8][CONTEXTS];
+    int updated;
+    watchdog_ns = 1_200_000;
     power_up();
     start_up_tables(14'h3FFF);
     for (int round = 0; round < 4; round++) begin
@@ -1057,4 +1130,46 @@
       expect_register(DROPS0 + 12'(s), 32'(model.drops[s]), "drops after the statistics swaths");
     end
     note($sformatf("%0d records delivered, %0d dropped", records_seen, model.dropped_total));
+
+    // every weight on every slice, with mean squares between 1024 and 2047 grey levels squared
+    for (int word = 0; word < CONTEXTS; word++) table_write(0, 0, 1, word, make_word(0, 1536 * 4096, 100));
+    config_write(EDGE_LEVEL, 64);
+    for (int k = 0; k < 8; k++) begin
+      pattern = new(6);
+      for (int s = 0; s < 8; s++) begin
+        void'(pattern.add_rectangle(252.0 * s + 40.0 + 9.0 * k, 1.0 + 0.5 * s, 252.0 * s + 150.0, 6.0));
+        pattern.add_defect(252 * s, 0, 252 * s + 251, 8, ((s + k) % 2 != 0) ? -38 : 38);
+      end
+      stream_scene = pattern;
+      for (int s = 0; s < 8; s++) earlier[s] = model.slices[s].stats;
+      config_write(STATS_CFG, k);
+      stream_defaults();
+      gap_percent = 5;
+      swath(8, 8'hFF, 8'hFF);
+      updated = 0;
+      for (int s = 0; s < 8; s++)
+        for (int word = 0; word < CONTEXTS; word++) begin
+          bit [63:0] data, expected;
+          bit known;
+          expected = model.slices[s].table_read(0, 7'(word), known);
+          if (expected == earlier[s][word]) continue;
+          updated++;
+          table_read(0, s, word, 1, data);
+          if (data !== expected)
+            fail($sformatf("weight %0d: statistics word %0d of slice %0d reads %h, the model holds %h", k, word, s, data, expected));
+        end
+      if (updated < 16) fail($sformatf("stimulus: weight %0d updated %0d statistics words", k, updated));
+      note($sformatf("weight %0d: %0d statistics words updated and read back", k, updated));
+    end
+
+    // thresholds on either side of a step of (var * THR_GAIN) >> 16
+    config_write(THR_LIMITS, {2'd0, 14'd9000, 2'd0, 14'd3});
+    foreach (step_gains[round]) begin
+      config_write(THR_CFG, {16'd24, 8'd0, step_gains[round]});
+      for (int word = 0; word < CONTEXTS; word++)
+        table_write(0, 0, 1, word, threshold_step_word(step_gains[round], (word % 16 == 5) ? 23 : 24 + word));
+      host_refresh();
+      check_thresholds(2 * round);
+      check_thresholds(2 * round + 1);
+    end
   endtask
