@@ -51,6 +51,10 @@ top (the stripe registers of slices 0 and 1) arrive 30.2 to 32.1 ps after the me
 sign-off's limit at the top is 50 ps. The check was seen to fail on a SPEF with ten times the
 capacitance and on a missing SPEF.
 
-What is open: no whole sign-off run of the top has passed. The last one (t19) passed slack,
-routing, LVS, crossings after its configuration was corrected, equivalence and the rest that it
-reached, but it was made before the grid of t20, so ``signoff/pending`` still lists its IR drop.
+Run t21 is the committed flow with the grid of t20 (setup +10.0 ps, hold +10.4 ps, 0 violations;
+flat timing passes, func SS +18.7 ps and FF hold +8.6 ps). Its whole sign-off run ended SIGNOFF
+FAIL with 26 checks passed, among them slack (setup +16.5 ps, hold +10.3 ps), drc, lvs, routing,
+levels, mutants and power (97.86 mW with each slice at its own 11.97 mW). IR passed at 1.18% (VDD)
+and 1.27% (VSS). Gatesim and coverage failed on the ``registers`` run, which the run took from a
+revision of the testbench that was being edited at the time and did not land. The landed testbench
+passes that run on the RTL, but gatesim and coverage of the top have not been run again with it.
