@@ -7,11 +7,11 @@ set build_dir build/flow/ccl_slice
 set synth_netlist $build_dir/synth/netlist.v
 set func_sdc constraints/ccl_slice_func.sdc
 
-# outline: 2440 sites by 244 rows, 131.76 by 65.88 um
+# outline: 2400 sites by 240 rows, 129.6 by 64.8 um
 set site_width 0.054
 set row_height 0.27
-set core_sites 2440
-set core_rows 244
+set core_sites 2400
+set core_rows 240
 
 # macros west to east along the north edge, as {name pattern, orientation, gap to the west}
 # pairs face their pin edges across a channel that holds the logic they serve
@@ -20,7 +20,7 @@ set macro_row {
   {*line?1?.u_buffer.u_macro  R0  12.0}
   {*line?2?.u_buffer.u_macro  MY   1.0}
   {*line?3?.u_buffer.u_macro  R0  12.0}
-  {*u_diff_delay.u_macro      R0  10.0}
+  {*u_diff_delay.u_macro      R0   7.84}
   {*u_stats.u_table.u_macro   MY   1.0}
   {*u_compare.u_table.u_macro R0  14.0}
 }
@@ -28,9 +28,9 @@ set macro_halo 1.0
 
 # patch bus on the west and east edges at the heights of the macro row, with its registers in a
 # column at the west edge beside the first line buffer
-set patch_band {36.0 65.5}
-set patch_column {0.0 36.0 7.0 65.88}
-set patch_out_column {124.76 36.0 131.76 65.88}
+set patch_band {36.0 64.42}
+set patch_column {0.0 36.0 7.0 64.8}
+set patch_out_column {122.6 36.0 129.6 64.8}
 
 # south pins by interface, west to east, as {ports, from x, to x}
 set south_pins {
@@ -39,7 +39,7 @@ set south_pins {
   {{clk_pix scan_en test_mode scan_in* scan_out* ctl_* sts_* cfg_rows*}  50.0  64.0}
   {{cfg_weight_k* cfg_thr_*}                                             64.0  80.0}
   {{tab_*}                                                               80.0 108.0}
-  {{rec_*}                                                              108.0 128.0}
+  {{rec_*}                                                              108.0 126.0}
 }
 
 set min_routing_layer M2
