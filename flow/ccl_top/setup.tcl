@@ -14,13 +14,15 @@ set block_libs [list $slice_dir/ccl_slice_SS.lib]
 
 # outline: the slices in a row over the spine, with channels between them and at both ends; the
 # channel keeps each slice on the sites and the M5 tracks (0.432 um), the spine keeps the slices'
-# M4 and M6 pins on the top's tracks (4.32 um)
+# M4 and M6 pins on the top's tracks (4.32 um); the east end is 1.296 um wider than a channel, since
+# at 6.048 um an M5 supply strap fell on the die edge and its vias pushed 20 patch pins off their
+# tracks
 set site_width 0.054
 set row_height 0.27
 set slices 8
 set channel 6.048
 set spine_rows 128
-set core_sites 20208
+set core_sites 20232
 set core_rows 368
 set macro_halo 1.08
 
