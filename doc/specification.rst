@@ -514,9 +514,11 @@ records. Times are at SS with 5% derates and 30 ps of setup uncertainty, with id
 Slice outline
 ~~~~~~~~~~~~~
 
-The slice is sized from its synthesized netlist by the rule of the architecture: the standard-cell
-area after the scan swap, plus 20% for the clock tree, repair and hold buffers, and the macros, at
-53% of the core.
+The slice was first sized from its synthesized netlist by the rule of the architecture: the
+standard-cell area after the scan swap, plus 20% for the clock tree, repair and hold buffers, and the
+macros, at 53% of the core. Routing added only 13% to the scan netlist, and that outline routed at
+51.4% (r13). The outline was then sized again from the routed area of r13, 4,478 um2 of cells, taps
+and macros, to 53% (r14).
 
 .. list-table::
    :header-rows: 1
@@ -535,12 +537,16 @@ area after the scan swap, plus 20% for the clock tree, repair and hold buffers, 
      - 1,539 um2
    * - core at 53%
      - 8,655 um2
-   * - outline, 2440 sites by 244 rows
-     - 131.76 x 65.88 um, 8,680 um2
-   * - utilization by cells, taps and macros after placement (s12)
-     - 49.1%
+   * - first outline, 2440 sites by 244 rows
+     - 131.76 x 65.88 um, 8,680 um2, 51.4% routed (r13)
+   * - routed cells, taps and macros (r13)
+     - 4,478 um2
+   * - outline, 2400 sites by 240 rows
+     - 129.6 x 64.8 um, 8,398 um2
+   * - utilization by cells, taps and macros, routed (r14)
+     - 53.4%
 
-The row of eight slices with its channels is 1,108.5 um long.
+The row of eight slices with its channels and ends is 1,092.5 um long.
 
 Macro row
 ~~~~~~~~~
@@ -575,15 +581,15 @@ around it, and macros that stand back to back are 1.0 um apart.
      - 12.0 um, shared with line buffer 2
    * - difference delay
      - R0
-     - 76.44
-     - 10.0 um, its own pins
+     - 74.28
+     - 7.84 um, its own pins
    * - statistics table
      - MY
-     - 85.80
+     - 83.64
      - 1.0 um, backs
    * - threshold table
      - R0
-     - 108.16
+     - 106.00
      - 14.0 um, shared with the statistics table
 
 About 290 wires leave a pair of register files on M4 and turn down the channel on M3 and M5, for
@@ -594,7 +600,7 @@ Pins and patch registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The patch bus enters on the west edge and leaves on the east edge at the same heights, from 36.0 to
-65.5 um, which is the height of the macro row, so that the bus crosses the row on M6 and each
+64.42 um, which is the height of the macro row, so that the bus crosses the row on M6 and each
 channel of the top in a straight line. Its pins alternate between M4 and M6, 0.192 um apart on
 each layer and clear of the M6 supply straps. The 257 patch registers and their clock gate are
 held in a column 7 um wide at the west edge beside line buffer 0 (s10), where they sit at about
@@ -616,7 +622,7 @@ held in a column 7 um wide at the west edge beside line buffer 0 (s10), where th
    * - ``tab_*``
      - 80 to 108
    * - ``rec_*``
-     - 108 to 128
+     - 108 to 126
 
 Power grid and scan
 ~~~~~~~~~~~~~~~~~~~
@@ -636,19 +642,27 @@ bands of 2.16 um from north to south.
 Top outline
 ~~~~~~~~~~~
 
-The slices stand in one row on the spine, 6.048 um apart and 6.048 um from the die's west and east
-edges, which keeps every slice on the sites and the M5 tracks (0.432 um). The spine is 34.56 um
-tall, a multiple of 4.32 um, so that the slices' M4 and M6 pins lie on the top's tracks. About 560
-wires cross the spine at its centre (configuration 122, table write 72, table read 256, merge 64
-and scan and control). A spine of 25.92 um left 283 tracks over 115% near the quarter node at the
-first global route (t4), and 30.24 um routed without overflow (t5). The spine is one step taller
-again to leave tracks for the tree, repair and hold buffers. The top die is 1,108.5 x 100.4 um.
+The slices stand in one row on the spine, 6.048 um apart and 6.048 um from the die's west edge,
+which keeps every slice on the sites and the M5 tracks (0.432 um). The east end is 7.344 um wide,
+because at 6.048 um an M5 supply strap fell on the die edge and its vias pushed 20 patch pins off
+their heights (t23). The spine is 34.56 um tall, a multiple of 4.32 um, so that the slices' M4 and
+M6 pins lie on the top's tracks. About 560 wires cross the spine at its centre (configuration 122,
+table write 72, table read 256, merge 64 and scan and control). A spine of 25.92 um left 283 tracks
+over 115% near the quarter node at the first global route (t4), and 30.24 um routed without overflow
+(t5). The spine is one step taller again to leave tracks for the tree, repair and hold buffers. The
+top die is 1,092.5 x 99.36 um.
 
-The top has M1 and M2 rails and M5 and M6 straps in the spine, M7 straps 0.544 um wide at a 10.8 um
-pitch over the whole row, joined to the slices' M6 pins, and an M8 and M9 mesh of 1.6 um straps. It
-routes signals on M2 to M7. The channels and the ends of the row hold short rows for the patch
-bus's port buffers, which otherwise sat in the spine and sent every patch net down and back (t2,
-t3).
+The top has M1 and M2 rails and M5 and M6 straps in the spine and the channels, M7 straps 0.544 um
+wide at a 10.8 um pitch over the whole row, joined to the slices' M6 pins, and an M8 and M9 mesh of
+1.6 um straps. It routes signals on M2 to M7. The channels and the ends of the row hold short rows
+for the patch bus's port buffers, which otherwise sat in the spine and sent every patch net down and
+back (t2, t3). The M6 straps stand at the heights of the slices' own M6 straps, which the patch bus's
+M6 pins clear, so that the bus crosses each channel straight. With the straps 2.16 um lower, 24
+patch nets shorted to them where an M7 strap drew a channel strap to a slice edge (t23).
+
+Each slice's two status registers (``slice_busy``, ``slice_refresh_busy``) stand in a band of four
+rows in the spine under the slice's ``sts_*`` pins. Placed freely, slice 0's busy register stood
+450 um away, toward the centre, and its path from ``sts_busy`` missed by 7.2 ps (t23).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -692,6 +706,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``ac78f92``, with ``SLICES`` at 8. At freeze the slice synthesizes to
-15,678 cells and the top to 12,712 cells of its own, and the slice's die and core are 131.76 x
-65.88 um at 51.4% utilization routed (run r13). The top's die is 1,108.5 x 100.4 um. A later change
+15,678 cells and the top to 12,712 cells of its own. The slice's die and core are 129.6 x 64.8 um
+at 53.4% utilization routed (run r14), and the top's die is 1,092.5 x 99.36 um (run t23). The outline
+change of r14 came after freeze and left the RTL as it was. A later change
 to the RTL needs a reason from a report, a review or a failing test, and is recorded with its run.

@@ -7,15 +7,15 @@ ccl_slice,bench_idle_start_ns,16376.5
 ccl_slice,bench_narrow_end_ns,25683
 ccl_slice,bench_narrow_start_ns,20564
 ccl_slice,bench_pixels_per_cycle,1
-ccl_slice,cell_area_um2,2872.46
-ccl_slice,core_area_um2,8680.35
-ccl_slice,die_area_um2,8680.35
+ccl_slice,cell_area_um2,2891.1
+ccl_slice,core_area_um2,8398.08
+ccl_slice,die_area_um2,8398.08
 ccl_slice,excepted_endpoints,0
 ccl_slice,exceptions,2
-ccl_slice,hold_slack_ns,0.007954
+ccl_slice,hold_slack_ns,0.007141
 ccl_slice,period_ns,1
-ccl_slice,power_mw,11.9746
-ccl_slice,setup_slack_ns,0.024833
+ccl_slice,power_mw,11.9828
+ccl_slice,setup_slack_ns,0.032734
 ccl_slice,synth_cells,15678
 ccl_slice,timed_endpoints,15914
-ccl_slice,wire_length_um,120542
+ccl_slice,wire_length_um,119848
