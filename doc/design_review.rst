@@ -57,7 +57,8 @@ Plan review
      - high
      - Slice 0.4% and top 2.0% at the workload, several source points under each bump, M7 pitch
        and M9 width set from the first IR run.
-     - slice sign-off (r13, 0.222%); top run t19 (2.31%, still over its share)
+     - slice sign-off (r14, 0.288%); top runs t19 (2.31%, over its share), t20 (1.18%) and t24
+       (1.25%, sign-off)
    * - R6
      - Centres in a swath's last two rows wait for rows of the next swath, so the next swath's
        first windows mix two geometries, and the first swath after reset reads line buffer words
@@ -103,8 +104,9 @@ Plan review
        slice would land at 62 to 68%.
      - medium
      - The outline is sized from the scan netlist's area plus 20% for the tree, repair and hold
-       buffers, with 53% measured on the routed slice.
-     - slice sign-off run r13 (51.4% routed)
+       buffers, with 53% measured on the routed slice. That outline routed at 51.4% (r13), and was
+       sized again from the routed area.
+     - slice sign-off runs r13 (51.4% routed) and r14 (53.4% routed)
    * - R13
      - Two chained products and a 54-bit sum take about 48 gate levels, which three stages cannot
        hold at SS.

@@ -145,9 +145,59 @@ the records below give their causes and fixes.
      - none
      - 0
      - 75,307 (die)
+   * - t21
+     - top sign-off, FAIL (gatesim, coverage)
+     - +16.5
+     - 0
+     - +10.3 (FF)
+     - none
+     - 0
+     - 75,307 (die)
+   * - t22
+     - top sign-off, t21 layout, FAIL (record row only)
+     - +16.5
+     - 0
+     - +10.3 (FF)
+     - none
+     - 0
+     - 5,378 cells
+   * - s14
+     - slice placement, 129.6 x 64.8 um
+     - -24.3
+     - -24.3
+     -
+     -
+     -
+     - 4,235
+   * - r14
+     - slice routed, sign-off PASS
+     - +32.7
+     - 0
+     - +7.1 (FF)
+     - none
+     - 0
+     - 2,891 cells, 53.4%
+   * - t23
+     - top routed on the r14 slice
+     - -7.2
+     - -7.2
+     - +9.1 (FF)
+     - none
+     - 45, then 0
+     - 73,096 (die)
+   * - t24
+     - top routed, sign-off PASS
+     - +11.1
+     - 0
+     - +9.7 (FF)
+     - none
+     - 0
+     - 5,199 cells
 
-The committed pictures are the slice of run s12 after detailed placement (``ccl_slice_placed.png``)
-and the routed slice of run r13 (``ccl_slice_routed.png``).
+The committed pictures are the slice of run s12 after detailed placement (``ccl_slice_placed.png``),
+the routed slice of run r14 (``ccl_slice_routed.png``) and the routed top of run t24
+(``ccl_top_routed.png``). The sign-off summaries of r14 and t24 are ``ccl_slice_signoff.txt`` and
+``ccl_top_signoff.txt``, and ``signoff.csv`` holds the figures that those runs recorded.
 
 Records
 -------
@@ -164,3 +214,5 @@ Records
    p1_power_ratios
    r13_slice_signoff
    t19_top_route
+   r14_slice_resize
+   t24_top_signoff
