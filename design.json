@@ -72,6 +72,7 @@
       "+test=hazards",
       "+test=merge",
       "+test=statistics",
+      "+test=flush",
       "+test=long_swath",
       "+test=registers +reg_period_ns=9.73"
     ]

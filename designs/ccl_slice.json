@@ -60,6 +60,7 @@
       "+test=hazards",
       "+test=merge",
       "+test=statistics",
+      "+test=flush",
       "+test=registers +reg_period_ns=9.73"
     ],
     "instance": "dut.g_slice[0].u_slice"

@@ -170,6 +170,7 @@ module ccl_tb;
   int       stream_lead_in [8];
   int       stream_trailing [8];
   int       stream_delay [8];
+  int       stream_last_gap [8];
   bit       stripe_noise;
   int       gap_percent;
   int       sol_error_slice;
@@ -228,6 +229,7 @@ module ccl_tb;
       stream_lead_in[s] = 0;
       stream_trailing[s] = 0;
       stream_delay[s] = 0;
+      stream_last_gap[s] = 0;
     end
   endfunction
 
@@ -251,6 +253,10 @@ module ccl_tb;
       if (stream_pause) continue;
       if (stream_delay[s] > 0) begin
         stream_delay[s]--;
+        continue;
+      end
+      if (stream_offered[s] == total - 1 && stream_last_gap[s] > 0) begin
+        stream_last_gap[s]--;
         continue;
       end
       if (gap_percent > 0 && $urandom_range(99) < gap_percent) continue;
@@ -811,6 +817,7 @@ module ccl_tb;
       "merge":        test_merge();
       "long_swath":   test_long_swath();
       "statistics":   test_statistics();
+      "flush":        test_flush();
       "registers":    test_registers();
       default:        fail($sformatf("no test named %s", test_name));
     endcase

@@ -751,6 +751,69 @@
     note($sformatf("%0d records delivered, %0d from rows above 2047", records_seen, late_records));
   endtask
 
+  // the end of the pipeline: a last pixel behind a gap, and clk_pix resets with pixels in flight
+
+  task automatic test_flush();
+    ccl_scene::scene pattern;
+    bit [63:0] word, expected;
+    bit known;
+    longint records_before, accesses;
+    int cut_columns [2] = '{39, 40};
+    watchdog_ns = 100_000;
+    power_up();
+
+    // a flat mask gives context 0 alone
+    table_write(0, 0, 1, 0, 64'd0);
+    table_write(1, 0, 1, 0, {36'd0, 14'd100, 14'd100});
+
+    // the last classified window of slice 0 holds a defect, and its pixel comes 30 cycles late
+    pattern = new(2);
+    pattern.add_defect(251, 2, 251, 2, 90);
+    stream_scene = pattern;
+    stream_defaults();
+    stream_last_gap[0] = 30;
+    records_before = records_seen;
+    swath(5, 8'h01, 8'h01);
+    if (records_seen != records_before + 1)
+      fail($sformatf("stimulus: %0d records from the swath with a late last pixel, one planted", records_seen - records_before));
+    table_read(0, 0, 0, 1, word);
+    expected = model.slices[0].table_read(0, 0, known);
+    if (word !== expected)
+      fail($sformatf("statistics word 0 after a late last pixel reads %h, the model holds %h", word, expected));
+
+    // The reset reaches the slices on the fourth clk_pix edge after rst_pix_n falls and clears every macro
+    // enable there, so no macro may see an access from the next edge on. The pixel in the input register at
+    // that edge is at stripe column 39 of row 4 (last of a line buffer word) or 40 (first of a difference word).
+    pattern = new(2);
+    stream_scene = pattern;
+    foreach (cut_columns[i]) begin
+      stream_defaults();
+      begin_swath(8, 8'h01, 8'h01);
+      while (stream_offered[0] < 4 * COLUMNS + cut_columns[i] - 1) @(posedge clk_pix);
+      #(0.3);
+      fork
+        pix_reset(40.0);
+        begin
+          repeat (4) @(posedge clk_pix);
+          @(negedge clk_pix);
+          accesses = ccl_macro_probe::accesses;
+        end
+      join
+      after_pix_reset();
+      streaming = 0;
+      pix_cycles(20);
+      if (ccl_macro_probe::accesses != accesses)
+        fail($sformatf("%0d macro accesses after a clk_pix reset reached the slices at column %0d, last in %s at %0.3f ns",
+                       ccl_macro_probe::accesses - accesses, cut_columns[i], ccl_macro_probe::last_macro,
+                       ccl_macro_probe::last_access));
+
+      // pixels cut by the reset may have updated word 0
+      model.slices[0].forget_stats();
+      table_write(0, 0, 1, 0, 64'd0);
+    end
+    expect_register(STATUS, STATE_IDLE, "after the resets in a swath");
+  endtask
+
   // a defect row across every slice and defects across slice boundaries, with backpressure
 
   function automatic ccl_scene::scene merge_scene(int rows);
