@@ -244,6 +244,28 @@ vt-check: $(SLICE)/synth/netlist.v $(TOP)/synth/netlist.v
 ir-slice ir-top: ir-%: power-measure
 	IR_LEVEL=$* taskset -c $(POWER_CPUS) openroad -threads 3 -no_splash -exit scripts/ir_drop.tcl > $(POWER)/ir_$*.log 2>&1; \
 	  status=$$?; grep -E '^(ir_drop|FIGURE)' $(POWER)/ir_$*.log; exit $$status
+
+# the same ratios on the routed netlists with their parasitics
+POWER_ROUTED := build/power_routed
+ROUTED_SLICE ?= build/route/ccl_slice/final
+ROUTED_TOP ?= build/toproute/final
+ROUTED_FILES := $(foreach dir,$(ROUTED_SLICE) $(ROUTED_TOP),$(dir)/6_final.v $(dir)/6_final.spef)
+power_routed = POWER_STAGE=routed POWER_DIR=$(POWER_ROUTED) SLICE_FINAL=$(ROUTED_SLICE) TOP_FINAL=$(ROUTED_TOP) \
+  scripts/power_ratio.sh $(1)
+.PHONY: power-sim-routed power-measure-routed power-check-routed sram-idle-check-routed
+
+power-sim-routed: $(ROUTED_FILES)
+	$(call power_routed,sim)
+
+power-measure-routed: power-sim-routed
+	$(call power_routed,measure)
+
+power-check-routed: power-measure-routed
+	$(call power_routed,summary)
+
+sram-idle-check-routed: power-sim-routed
+	python3 scripts/sram_idle.py check $(POWER_ROUTED)/sim/sram.vcd
+
 include mk/top_route.mk
 include mk/checks.mk
 

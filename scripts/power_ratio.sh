@@ -1,20 +1,40 @@
 #!/bin/bash
-# scripts/power_ratio.sh [sim|measure|summary]: gate-level workload runs, power of their windows at TT, figures
+# scripts/power_ratio.sh [sim|measure|summary]: gate-level workload runs, power of their windows at TT, figures;
+# POWER_STAGE=routed takes the routed netlists and their parasitics in place of the synthesized netlists
 set -euo pipefail
 
 step=${1:-all}
-power_dir=${POWER_DIR:-build/power}
-slice_netlist=${SLICE_NETLIST:-build/flow/ccl_slice/synth/netlist.v}
-slice_lib=${SLICE_LIB:-build/flow/ccl_slice/abstract/ccl_slice_SS.lib}
-top_netlist=${TOP_NETLIST:-build/flow/ccl_top/synth/netlist.v}
+stage=${POWER_STAGE:-synth}
 pin="taskset -c ${POWER_CPUS:-12-14}"
-export POWER_DIR=$power_dir
 export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 
 fail() {
   echo "power_ratio: FAIL, $*" >&2
   exit 1
 }
+
+# netlists of the stage, and the wires of the routed ones
+case $stage in
+  synth)
+    power_dir=${POWER_DIR:-build/power}
+    slice_netlist=${SLICE_NETLIST:-build/flow/ccl_slice/synth/netlist.v}
+    slice_lib=${SLICE_LIB:-build/flow/ccl_slice/abstract/ccl_slice_SS.lib}
+    top_netlist=${TOP_NETLIST:-build/flow/ccl_top/synth/netlist.v}
+    ;;
+  routed)
+    power_dir=${POWER_DIR:-build/power_routed}
+    slice_final=${SLICE_FINAL:-build/route/ccl_slice/final}
+    top_final=${TOP_FINAL:-build/toproute/final}
+    slice_netlist=${SLICE_NETLIST:-$slice_final/6_final.v}
+    top_netlist=${TOP_NETLIST:-$top_final/6_final.v}
+    export POWER_SLICE_SPEF=${SLICE_SPEF:-$slice_final/6_final.spef}
+    export POWER_TOP_SPEF=${TOP_SPEF:-$top_final/6_final.spef}
+    ;;
+  *)
+    fail "unknown stage $stage"
+    ;;
+esac
+export POWER_DIR=$power_dir POWER_STAGE=$stage
 
 seconds_since() {
   awk -v start="$1" -v now="$(date +%s.%N)" 'BEGIN { printf "%.1f", now - start }'
@@ -30,17 +50,6 @@ figure() {
 simulate() {
   rm -rf "$power_dir/netlists" "$power_dir/sim" "$power_dir/report"
   mkdir -p "$power_dir/netlists" "$power_dir/cells" "$power_dir/sim"
-
-  # netlists, with the top synthesized here until the flow has one
-  [ -f "$slice_netlist" ] || fail "no slice netlist $slice_netlist"
-  if [ ! -f "$top_netlist" ]; then
-    [ -f "$slice_lib" ] || fail "no slice timing view $slice_lib for the top synthesis"
-    $pin tools/power_sim.sh synth "$power_dir/top" "$slice_lib"
-    top_netlist=$power_dir/top/netlist.v
-  fi
-  cp "$top_netlist" "$power_dir/netlists/ccl_top.v"
-  grep -q '^module ccl_slice\b' "$top_netlist" || cp "$slice_netlist" "$power_dir/netlists/ccl_slice.v"
-  echo "power_ratio: $top_netlist and $slice_netlist"
 
   # models of the L and SL cells, copied from the kit's RVT models, which have the same function
   awk '
@@ -59,6 +68,27 @@ simulate() {
     /^`(timescale|celldefine|endcelldefine)/ { print }
   ' "$PLATFORM_DIR"/verilog/stdcell/asap7sc7p5t_{INVBUF,SIMPLE,AO,OA,SEQ}_RVT_TT_*.v > "$power_dir/cells/asap7.v"
   grep -q '^module ICGx1_ASAP7_75t_L ' "$power_dir/cells/asap7.v" || fail "no clock gate model among the cell models"
+
+  # netlists, with the top synthesized here until the flow has one
+  [ -f "$slice_netlist" ] || fail "no slice netlist $slice_netlist"
+  if [ ! -f "$top_netlist" ]; then
+    [ "$stage" = synth ] || fail "no top netlist $top_netlist"
+    [ -f "$slice_lib" ] || fail "no slice timing view $slice_lib for the top synthesis"
+    $pin tools/power_sim.sh synth "$power_dir/top" "$slice_lib"
+    top_netlist=$power_dir/top/netlist.v
+  fi
+  if [ "$stage" = routed ]; then
+    # taps, fillers and decaps have neither a model nor a Liberty view, so both netlists go without them
+    local models=("$power_dir/cells/asap7.v" model/macros/*.v)
+    python3 scripts/power_netlist.py "$slice_netlist" -o "$power_dir/netlists/ccl_slice.v" -m "${models[@]}" ||
+      fail "the slice netlist has cells that can't be simulated"
+    python3 scripts/power_netlist.py "$top_netlist" -o "$power_dir/netlists/ccl_top.v" -m "${models[@]}" "$slice_netlist" ||
+      fail "the top netlist has cells that can't be simulated"
+  else
+    cp "$top_netlist" "$power_dir/netlists/ccl_top.v"
+    grep -q '^module ccl_slice\b' "$top_netlist" || cp "$slice_netlist" "$power_dir/netlists/ccl_slice.v"
+  fi
+  echo "power_ratio: $top_netlist and $slice_netlist"
 
   # bench, macro models, netlists and the two probes
   python3 scripts/sram_idle.py probe --slice "$slice_netlist" --top "$top_netlist" -o "$power_dir/sim/sram_probe.sv"
@@ -117,6 +147,10 @@ simulate() {
 measure() {
   rm -rf "$power_dir/report"
   mkdir -p "$power_dir/report"
+  if [ "$stage" = routed ]; then
+    [ -f "$POWER_TOP_SPEF" ] || fail "no top parasitics $POWER_TOP_SPEF"
+    [ -f "$POWER_SLICE_SPEF" ] || fail "no slice parasitics $POWER_SLICE_SPEF"
+  fi
   local started window
   started=$(date +%s.%N)
   for window in full idle narrow; do

@@ -1,5 +1,7 @@
-# sta scripts/power_ratio.tcl, with POWER_WINDOW set to full, idle, narrow or summary
+# sta scripts/power_ratio.tcl, with POWER_WINDOW set to full, idle, narrow or summary, and with
+# POWER_STAGE=routed, POWER_TOP_SPEF and POWER_SLICE_SPEF for the routed netlists
 set power_dir [expr {[info exists ::env(POWER_DIR)] ? $::env(POWER_DIR) : "build/power"}]
+set stage [expr {[info exists ::env(POWER_STAGE)] ? $::env(POWER_STAGE) : "synth"}]
 set windows {full idle narrow}
 
 # targets, in percent of full load and in S
@@ -13,6 +15,9 @@ set annotated_limit 95.0
 
 # the narrow swath of the workload enables slices 0 to 3
 set narrow_off {4 5 6 7}
+
+# routed netlists: drivers with loads whose net has no parasitics
+set unannotated_limit 10
 
 proc fail {text} {
   puts "power_ratio: FAIL, $text"
@@ -52,6 +57,58 @@ proc read_netlists {power_dir} {
   link_design ccl_top
   create_clock -name clk_pix -period 1000 [get_ports clk_pix]
   create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+}
+
+# wires of the routed top and of each slice copy, and the clocks through their tree
+proc read_parasitics {window} {
+  global power_dir unannotated_limit
+  foreach {level name} {top POWER_TOP_SPEF slice POWER_SLICE_SPEF} {
+    if {![info exists ::env($name)]} {
+      fail "$name is not set"
+    }
+    if {![file exists $::env($name)]} {
+      fail "no parasitics of the $level ($::env($name))"
+    }
+  }
+  set copies [get_cells -quiet g_slice*u_slice]
+  if {[llength $copies] != 8} {
+    fail "[llength $copies] slice copies in the top netlist, not 8"
+  }
+  read_spef $::env(POWER_TOP_SPEF)
+  foreach copy $copies {
+    read_spef -path [get_full_name $copy] $::env(POWER_SLICE_SPEF)
+  }
+  set_propagated_clock [all_clocks]
+
+  # a driver whose net has no load has no wire to annotate
+  with_output_to_variable text {
+    report_parasitic_annotation -report_unannotated
+  }
+  file mkdir $power_dir/report
+  set chan [open $power_dir/report/$window.annotation.rpt w]
+  puts $chan $text
+  close $chan
+  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    fail "no count of unannotated drivers in the annotation report"
+  }
+  set loaded 0
+  foreach line [split $text \n] {
+    # drivers stand one space in, the loads that a partly annotated net misses two
+    if {![regexp {^ (\S.*)$} $line -> name]} {
+      continue
+    }
+    set name [string trim $name]
+    set pin [get_pins -quiet $name]
+    set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      incr loaded
+    }
+  }
+  puts "power_ratio: $window window parasitics, $unannotated drivers unannotated and $partial in part, $loaded of them with loads"
+  if {$loaded > $unannotated_limit} {
+    fail "$loaded drivers with loads lack parasitics in the $window window ($power_dir/report/$window.annotation.rpt)"
+  }
 }
 
 # leaf pins by the scope and name of their net, as the activity file names them
@@ -158,8 +215,14 @@ proc annotate {saif_file duration_ps scope} {
 }
 
 # owners: top, group<s> (stripe register, record register and fifo of slice s in the top),
-# slice<s>, patch<s> (its slice_feedthrough) and macro; a cell that synthesis named belongs to
-# the owner of every load it drives, and to the top or its slice where loads differ or are macros
+# slice<s>, patch<s> (its slice_feedthrough and the top's buffers into its patch inputs), patch
+# (the top's buffers to its patch outputs) and macro; a cell that synthesis or the router named
+# belongs to the owner of every load it drives, and to the top or its slice where loads differ or
+# are macros. Such a cell has no module path in its name and, unlike a register, no $ in it.
+proc added_cell {name} {
+  expr {[string first . $name] < 0 && [string first \$ $name] < 0}
+}
+
 proc named_owner {inst name slice} {
   if {[sta::Instance_liberty_cell $inst] ne "NULL"
       && [regexp {^fake(ram|regfile)} [get_name [sta::Instance_liberty_cell $inst]]]} {
@@ -169,7 +232,7 @@ proc named_owner {inst name slice} {
     if {[string match u_feedthrough.* $name]} {
       return patch$slice
     }
-    if {[regexp {^_\d+_$} $name]} {
+    if {[added_cell $name]} {
       return ""
     }
     return slice$slice
@@ -178,7 +241,7 @@ proc named_owner {inst name slice} {
       || [regexp {^u_merge\.g_slice\[(\d+)\]\.u_fifo\.} $name -> number]} {
     return group$number
   }
-  if {[regexp {^_\d+_$} $name]} {
+  if {[added_cell $name]} {
     return ""
   }
   return top
@@ -282,6 +345,9 @@ proc measure {window} {
   }
 
   read_netlists $power_dir
+  if {$::stage eq "routed"} {
+    read_parasitics $window
+  }
   set leaf_pins 0
   collect_nets [sta::top_instance] ""
   lassign [annotate $saif_file $duration_ps {ccl_tb dut}] clock_density unknown_pct
@@ -376,11 +442,15 @@ proc summarize {} {
     fail "no full-load power"
   }
 
-  # P of all slices, and S as a slice at full load less a slice that is off
+  # P of all slices with the top's own patch buffers, and S as a slice at full load less a slice that is off
   set patch 0.0
+  dict for {label value} $power(full) {
+    if {[string match patch* $label]} {
+      set patch [expr {$patch + 1000.0 * $value}]
+    }
+  }
   set group_sum 0.0
   foreach slice {0 1 2 3 4 5 6 7} {
-    set patch [expr {$patch + 1000.0 * [dict get $power(full) patch$slice]}]
     set group($slice) [expr {1000.0 * ([dict get $power(full) slice$slice] + [dict get $power(full) group$slice])}]
     set group_sum [expr {$group_sum + $group($slice)}]
   }
