@@ -277,3 +277,4 @@ signoff:
 	$(MAKE) flat-timing
 	$(MAKE) checks
 	$(MAKE) power-check sram-idle-check vt-check
+	$(MAKE) power-check-routed sram-idle-check-routed

@@ -193,6 +193,22 @@ the records below give their causes and fixes.
      - none
      - 0
      - 5,199 cells
+   * - p3
+     - power ratios, routed netlists, FAIL (narrow swath)
+     -
+     -
+     -
+     -
+     -
+     - 80.4 mW full load
+   * - r15
+     - slice sign-off PASS, flush run added
+     - +32.7
+     - 0
+     - +7.1 (FF)
+     - none
+     - 0
+     - 2,891 cells, 53.4%
 
 The committed pictures are the slice of run s12 after detailed placement (``ccl_slice_placed.png``),
 the routed slice of run r14 (``ccl_slice_routed.png``) and the routed top of run t24
@@ -216,3 +232,4 @@ Records
    t19_top_route
    r14_slice_resize
    t24_top_signoff
+   p3_power_routed

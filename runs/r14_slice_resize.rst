@@ -58,3 +58,15 @@ SIGNOFF PASS with 27 checks passed (``runs/ccl_slice_signoff.txt``). The drop ro
 narrower slice but stays under the 0.4% share. The mutant figures are those of r13 (86.7% and 80%,
 the same eight survivors), since the RTL and the testbench did not change. Hold at FF is 7.1 ps,
 which leaves about one picosecond over the 4 to 6 ps that flat timing can lose inside a block.
+
+Run r15 is the same layout signed off again, from a clean checkout of commit c6d2164, after the
+testbench gained its ``flush`` run (a last pixel 30 cycles late, and clk_pix resets with pixels in
+flight). It gives SIGNOFF PASS with the same timing, drop and area, and mutants of 96.7% (29 of 30)
+and 85% (17 of 20). Four survivors remain, and none changes a port:
+
+* 22 and 93 hold the datapath clock gate open. Every datapath register that matters loads only
+  under an enable that already opens the gate, so only power changes.
+* 92 loads the difference read address in cycles without a read, which the macro ignores.
+* 105 takes an input pixel in the cycle of ``ctl_swath``, which the top never sends while a slice
+  is in a swath. A testbench of the slice alone could drive it, but the specification does not
+  define that case.
