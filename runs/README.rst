@@ -209,10 +209,18 @@ the records below give their causes and fixes.
      - none
      - 0
      - 2,891 cells, 53.4%
+   * - t25
+     - top sign-off PASS, flush run added
+     - +11.1
+     - 0
+     - +9.7 (FF)
+     - none
+     - 0
+     - 5,199 cells
 
 The committed pictures are the slice of run s12 after detailed placement (``ccl_slice_placed.png``),
 the routed slice of run r14 (``ccl_slice_routed.png``) and the routed top of run t24
-(``ccl_top_routed.png``). The sign-off summaries of r14 and t24 are ``ccl_slice_signoff.txt`` and
+(``ccl_top_routed.png``). The sign-off summaries of r15 and t25 are ``ccl_slice_signoff.txt`` and
 ``ccl_top_signoff.txt``, and ``signoff.csv`` holds the figures that those runs recorded.
 
 Records

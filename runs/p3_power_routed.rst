@@ -17,6 +17,12 @@ The architecture asks for the patch bus to toggle in the narrow swath as in full
 can take it out of that window. ``F`` is 0.58 S against its budget of 0.5 S. Its parts were not
 broken down further in this run.
 
+Since ``P`` is the same in both windows, the narrow swath reaches 60% only if ``P`` falls by
+5.4 mW, a third of it. The wires alone account for most of the switching part: 257 nets over the
+1,092 um row at about 0.2 fF/um, toggling on half the cycles, come to about 7 mW. The rest is the
+eight register stages with their clock and the port buffers of each slice. No change was made for
+this run, and the miss stays open.
+
 .. list-table::
    :header-rows: 1
 

@@ -79,3 +79,7 @@ skew 13.2 ps at SS, clock-pin slew 30.7 ps at TT, static drop 1.25% (VDD) and 1.
 at TT on the workload with each slice at its own figure, coverage 100% of lines and branches,
 mutants 30 of 30 and 20 of 20, gatesim on 22 runs, and no DRC or LVS fault. The top's synthesis on
 the resized slice's views gives 12,728 cells, 16 more than at freeze.
+
+Run t25 signs off the same layout again from a clean checkout of commit c6d2164, with the
+testbench's new ``flush`` run, and gives SIGNOFF PASS with 29 checks passed and the same figures
+(gatesim on 24 runs, mutants 30 of 30 and 20 of 20). It took 49 minutes on six threads.
