@@ -707,6 +707,6 @@ RTL freeze
 
 The RTL is frozen at commit ``ac78f92``, with ``SLICES`` at 8. At freeze the slice synthesizes to
 15,678 cells and the top to 12,712 cells of its own. The slice's die and core are 129.6 x 64.8 um
-at 53.4% utilization routed (run r14), and the top's die is 1,092.5 x 99.36 um (run t23). The outline
+at 53.4% utilization routed (run r14), and the top's die is 1,092.5 x 99.36 um (run t24). The outline
 change of r14 came after freeze and left the RTL as it was. A later change
 to the RTL needs a reason from a report, a review or a failing test, and is recorded with its run.
