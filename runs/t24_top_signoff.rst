@@ -80,6 +80,11 @@ at TT on the workload with each slice at its own figure, coverage 100% of lines 
 mutants 30 of 30 and 20 of 20, gatesim on 22 runs, and no DRC or LVS fault. The top's synthesis on
 the resized slice's views gives 12,728 cells, 16 more than at freeze.
 
+A weakness stays: outside the status registers the stripe registers are placed freely, and slice
+0's ``pix_valid`` register stands at x = 302 um, 167 um east of its slice. Flat timing and
+sign-off meet with it, but the top does not keep to the 150 ps input budget that the slice was
+closed against for that pin.
+
 Run t25 signs off the same layout again from a clean checkout of commit c6d2164, with the
 testbench's new ``flush`` run, and gives SIGNOFF PASS with 29 checks passed and the same figures
 (gatesim on 24 runs, mutants 30 of 30 and 20 of 20). It took 49 minutes on six threads.
