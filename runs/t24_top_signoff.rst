@@ -81,9 +81,10 @@ mutants 30 of 30 and 20 of 20, gatesim on 22 runs, and no DRC or LVS fault. The 
 the resized slice's views gives 12,728 cells, 16 more than at freeze.
 
 A weakness stays: outside the status registers the stripe registers are placed freely, and slice
-0's ``pix_valid`` register stands at x = 302 um, 167 um east of its slice. Flat timing and
-sign-off meet with it, but the top does not keep to the 150 ps input budget that the slice was
-closed against for that pin.
+0's ``pix_valid`` register stands at x = 302 um, 167 um east of its slice. Its data reaches the
+slice's pin 228 ps after the register's clock at SS, against the 150 ps input budget that the slice
+was closed against. Flat timing meets on that path with +109.7 ps, and sign-off meets too, but the
+budget is not kept.
 
 Run t25 signs off the same layout again from a clean checkout of commit c6d2164, with the
 testbench's new ``flush`` run, and gives SIGNOFF PASS with 29 checks passed and the same figures
