@@ -83,27 +83,35 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_buffer -net_name scan_en_buffered
 insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net test_mode -buffer_name test_mode_buffer -net_name test_mode_buffered
 
-# each slice's status registers in a band of the spine under its sts_* pins, as the port budgets
-# assume; left free, the placer drew slice 0's busy register 450 um toward the centre, beyond the
-# slice's output budget. The band stays below the slices' halo. Other cells may not stand in a band, and with every
-# stripe register in them the global route overflowed, so only the status registers go there.
+# each slice's pixel and status registers in bands of the spine under its pix_* and sts_* pins, as
+# the port budgets assume. Left free, the placer drew slice 0's busy register 450 um and its
+# pix_valid register 167 um toward the centre, beyond the slice's budgets. The bands stay below the
+# slices' halo. Other cells may not stand in a band, and with every stripe register in them the
+# global route overflowed, so only these registers go there.
+set bands {
+  {pixel  pix_*  4.0 30.0}
+  {status *busy* 40.0 74.0}
+}
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set band_top [expr {round(($spine - $macro_halo) * $dbu)}]
 set band_bottom [expr {$band_top - round(4 * $row_height * $dbu)}]
 for {set slice 0} {$slice < $slices} {incr slice} {
   set box [[find_macro "g_slice?$slice?.u_slice"] getBBox]
-  set region [odb::dbRegion_create $block "stripe_$slice"]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {[$box xMin] + round(40 * $dbu)}] $band_bottom \
-    [expr {[$box xMin] + round(74 * $dbu)}] $band_top
-  set group [odb::dbGroup_create $region "stripe_$slice"]
-  foreach inst [$block getInsts] {
-    if {[string match "g_slice?$slice?.u_stripe.*busy*" [string map {\\ {}} [$inst getName]]] &&
-        [[$inst getMaster] isSequential]} {
-      $group addInst $inst
+  foreach band $bands {
+    lassign $band name pattern from to
+    set region [odb::dbRegion_create $block "stripe_${slice}_$name"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {[$box xMin] + round($from * $dbu)}] $band_bottom \
+      [expr {[$box xMin] + round($to * $dbu)}] $band_top
+    set group [odb::dbGroup_create $region "stripe_${slice}_$name"]
+    foreach inst [$block getInsts] {
+      if {[string match "g_slice?$slice?.u_stripe.$pattern" [string map {\\ {}} [$inst getName]]] &&
+          [[$inst getMaster] isSequential]} {
+        $group addInst $inst
+      }
     }
+    puts "stripe $slice: [llength [$group getInsts]] $name registers under its slice"
   }
-  puts "stripe $slice: [llength [$group getInsts]] status registers under its slice"
 }
 
 repair_tie_fanout -separation 1
