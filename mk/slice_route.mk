@@ -65,7 +65,7 @@ $(SLICE_ROUTE)/views/ccl_slice.lef: $(SLICE_ROUTE)/views.hash
 
 # sign-off of the routed slice, from a copy of its configuration that names the routed files
 $(SLICE_ROUTE)/ccl_slice.toml: signoff/ccl_slice.toml FORCE
-	sed -e 's|^def = .*|def = "$(SLICE_ROUTE)/final/6_final.def"\ngds = "$(SLICE_ROUTE)/final/6_final.gds"|' $< > $@.new
+	sed -e '/^gds = /d' -e 's|^def = .*|def = "$(SLICE_ROUTE)/final/6_final.def"\ngds = "$(SLICE_ROUTE)/final/6_final.gds"|' $< > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 slice-signoff: $(SLICE_ROUTE)/final/6_final.gds $(SLICE_ROUTE)/ccl_slice.toml
