@@ -269,10 +269,11 @@ sram-idle-check-routed: power-sim-routed
 include mk/top_route.mk
 include mk/checks.mk
 
-# every level from a clean checkout to GDS, each level's sign-off, then the project's own checks
+# every level from a clean checkout to GDS, each level's sign-off, then the project's own checks; the
+# slice's routed views are written before the top's make starts, since it picks the views that exist
 .PHONY: signoff
 signoff:
-	$(MAKE) slice-signoff
+	$(MAKE) slice-signoff slice-views
 	$(MAKE) top-signoff
 	$(MAKE) flat-timing
 	$(MAKE) checks
