@@ -52,8 +52,8 @@ Plan review
        entries are gated on write, ``slice_threshold`` has its own gate, and ``F`` is budgeted at
        ``0.5 S``.
      - ``make power-check`` on the synthesized netlists (runs p1, p2: 59.73%) and
-       ``make power-check-routed`` on the routed ones (run p3: 62.69%, open, the patch bus alone
-       is 2.25 S)
+       ``make power-check-routed`` on the routed ones (runs p3, p4: 62.69% and 63.01%, open, the patch bus
+       alone is 2.25 S)
    * - R5
      - At 2.5 to 2.8 W/mm2 over the slices, a top drop of 1.5 to 2.3% against a 1.6% share.
      - high
@@ -136,7 +136,7 @@ Second review
      - high
      - ``SLICES`` is fixed at 8. The size is set by the slice's own logic, and ``F + P <= 2S``
        stays the check.
-     - ``make power-check`` (run p2: narrow swath 59.73%); routed, run p3 misses at 62.69%
+     - ``make power-check`` (run p2: narrow swath 59.73%); routed, runs p3 and p4 miss at 62.69% and 63.01%
    * - S2
      - A reset synchronizer that asserts asynchronously reaches some flops before a
        ``clk_pix`` edge and others after it. A host threshold write in progress then clears its

@@ -660,9 +660,12 @@ back (t2, t3). The M6 straps stand at the heights of the slices' own M6 straps, 
 M6 pins clear, so that the bus crosses each channel straight. With the straps 2.16 um lower, 24
 patch nets shorted to them where an M7 strap drew a channel strap to a slice edge (t23).
 
-Each slice's two status registers (``slice_busy``, ``slice_refresh_busy``) stand in a band of four
-rows in the spine under the slice's ``sts_*`` pins. Placed freely, slice 0's busy register stood
-450 um away, toward the centre, and its path from ``sts_busy`` missed by 7.2 ps (t23).
+Each slice's 26 pixel registers (``pix_*``) and two status registers (``slice_busy``,
+``slice_refresh_busy``) stand in bands of four rows in the spine under the slice's ``pix_*`` and
+``sts_*`` pins. Placed freely, slice 0's busy register stood 450 um away, toward the centre, and its
+path from ``sts_busy`` missed by 7.2 ps (t23), and its ``pix_valid`` register stood 167 um away and
+reached the slice's pin 228 ps after its clock, against the 150 ps budget (t24). The other stripe
+registers are placed freely, since with all 301 of a slice in a band the global route overflowed.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -217,10 +217,26 @@ the records below give their causes and fixes.
      - none
      - 0
      - 5,199 cells
+   * - t26
+     - top with pixel-register bands, sign-off PASS
+     - +19.6
+     - 0
+     - +10.5 (FF)
+     - none
+     - 0
+     - 5,368 cells
+   * - p4
+     - power ratios, routed t26, FAIL (narrow swath)
+     -
+     -
+     -
+     -
+     -
+     - 80.9 mW full load
 
 The committed pictures are the slice of run s12 after detailed placement (``ccl_slice_placed.png``),
-the routed slice of run r14 (``ccl_slice_routed.png``) and the routed top of run t24
-(``ccl_top_routed.png``). The sign-off summaries of r15 and t25 are ``ccl_slice_signoff.txt`` and
+the routed slice of run r14 (``ccl_slice_routed.png``) and the routed top of run t26
+(``ccl_top_routed.png``). The sign-off summaries of r15 and t26 are ``ccl_slice_signoff.txt`` and
 ``ccl_top_signoff.txt``, and ``signoff.csv`` holds the figures that those runs recorded.
 
 Records

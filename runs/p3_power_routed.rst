@@ -1,5 +1,5 @@
-p3: power ratios on the routed netlists
-=======================================
+p3 and p4: power ratios on the routed netlists
+==============================================
 
 The workload run of the testbench was simulated on the routed netlists of the top (t24) and the
 slice (r14), taps, fillers and decaps left out, and standard-cell power at TT was taken over its
@@ -65,4 +65,10 @@ this run, and the miss stays open.
 
 The check was seen to fail on the slice's SPEF given as the top's (42,267 drivers with loads
 unannotated) and on a missing SPEF. The first routed run, on the layout of t21, gave 63.03% for
-the narrow swath and 4.97% for idle. The miss stays open in ``signoff/pending``.
+the narrow swath and 4.97% for idle.
+
+Run p4 is the same check on the top of t26, whose pixel and status registers stand in bands under
+their slices: full load 80.94 mW, idle 5.55%, narrow swath 63.01%, ``F`` 4.88 mW (0.66 S), ``P``
+16.71 mW and ``S`` 7.42 mW, so ``F + P`` is 2.91 S. The synthesized netlists still give 59.73% and
+2.17 S, so the power check of ``make signoff`` already fails there on the plan's ``F + P <= 2 S``
+condition. The miss stays open in ``signoff/pending``.

@@ -27,16 +27,16 @@ ccl_top,bench_idle_start_ns,16376.5
 ccl_top,bench_narrow_end_ns,25683
 ccl_top,bench_narrow_start_ns,20564
 ccl_top,bench_pixels_per_cycle,1
-ccl_top,cell_area_um2,5199.36
+ccl_top,cell_area_um2,5367.89
 ccl_top,core_area_um2,108554
 ccl_top,die_area_um2,108554
 ccl_top,excepted_endpoints,2722
 ccl_top,exceptions,16
-ccl_top,hold_slack_ns,0.009733
+ccl_top,hold_slack_ns,0.010524
 ccl_top,max_delays_ns,1
 ccl_top,period_ns,1
-ccl_top,power_mw,98.0688
-ccl_top,setup_slack_ns,0.011136
+ccl_top,power_mw,98.3318
+ccl_top,setup_slack_ns,0.019587
 ccl_top,synth_cells,12728
 ccl_top,timed_endpoints,32556
-ccl_top,wire_length_um,568703
+ccl_top,wire_length_um,578134

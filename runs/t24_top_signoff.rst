@@ -1,4 +1,4 @@
-t22 to t24: top sign-off, and the top on the resized slice
+t22 to t26: top sign-off, and the top on the resized slice
 ===========================================================
 
 Run t22 is the whole sign-off of the routed top of t21 with the landed testbench, taken from a clean
@@ -80,12 +80,30 @@ at TT on the workload with each slice at its own figure, coverage 100% of lines 
 mutants 30 of 30 and 20 of 20, gatesim on 22 runs, and no DRC or LVS fault. The top's synthesis on
 the resized slice's views gives 12,728 cells, 16 more than at freeze.
 
-A weakness stays: outside the status registers the stripe registers are placed freely, and slice
-0's ``pix_valid`` register stands at x = 302 um, 167 um east of its slice. Its data reaches the
-slice's pin 228 ps after the register's clock at SS, against the 150 ps input budget that the slice
-was closed against. Flat timing meets on that path with +109.7 ps, and sign-off meets too, but the
-budget is not kept.
+Outside the status registers the stripe registers were placed freely in t24, and slice 0's
+``pix_valid`` register stood at x = 302 um, 167 um east of its slice. Its data reached the slice's
+pin 228 ps after the register's clock at SS, against the 150 ps input budget that the slice was
+closed against, though flat timing met on that path with +109.7 ps. Run t26 puts each slice's 26
+pixel registers in a second four-row band under its ``pix_*`` pins.
 
 Run t25 signs off the same layout again from a clean checkout of commit c6d2164, with the
 testbench's new ``flush`` run, and gives SIGNOFF PASS with 29 checks passed and the same figures
 (gatesim on 24 runs, mutants 30 of 30 and 20 of 20). It took 49 minutes on six threads.
+
+Run t26 (commit 4433058) is the top with both bands, signed off from a clean checkout with
+``--record`` on four threads in 63 minutes: SIGNOFF PASS with 29 checks passed, setup +19.6 ps at
+SS, hold +10.5 ps at FF, port register skew 14.0 ps at SS, static drop 1.25% and 1.22%, 98.33 mW,
+coverage 100%, mutants 30 of 30 and 20 of 20, and no DRC or LVS fault. Slice 0's ``pix_valid``
+register now stands at x = 33 um and reaches the pin 132 ps after its clock, 139 ps after the mean
+arrival of the top's port registers, within the budget, and flat slack on that path is +212.6 ps.
+
+The t26 layout was also rebuilt by ``make signoff`` from a clean checkout of commit 8695d18 with
+eight threads in place of four, and came out with the same final DEF. That run's top sign-off
+passed every check but ``record``, since the figures of t26 were not yet in ``runs/signoff.csv``,
+and its figures equal those of t26. Its flat timing passes in func and shift at SS and FF (+10.2 ps
+setup at SS, +7.0 ps hold at FF; slice to slice at least +444.2 ps and +85.7 ps; port registers
+from 16.7 ps before to 19.6 ps after their mean), and scan shift (4 and 36 chains), the four-state
+reset runs and the Vt mix (7.55% SLVT) pass on its netlists. Two faults of ``make signoff`` itself
+were found on the way and fixed: the slice's sign-off copy named its GDS twice, and the top was
+built against the placed slice's abstract, because the routed views were not yet written when the
+top's make started (global route then missed by 59.4 ps).
