@@ -29,3 +29,8 @@ uncertainty_ns = [0.008, 0.030]
 macro_mw.fakeregfile_64x64 = 1.5
 macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.fakeram7_64x28 = 0.8
+
+# outline at RTL freeze: 129.6 x 64.8 um, 2:1, 53% utilization when routed
+[[goal]]
+figure = "die_area_um2"
+max = 8400

@@ -88,3 +88,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 1.0
+
+# outline at RTL freeze: eight slices at 6 um channels over the spine, 1,092.5 x 99.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 108600
