@@ -261,6 +261,7 @@ power-measure-routed: power-sim-routed
 	$(call power_routed,measure)
 
 power-check-routed: power-measure-routed
+	python3 scripts/power_breakdown.py $(POWER_ROUTED)/report $(ROUTED_TOP)/6_final.v -o $(POWER_ROUTED)/report/breakdown.tsv
 	$(call power_routed,summary)
 
 sram-idle-check-routed: power-sim-routed
@@ -269,13 +270,11 @@ sram-idle-check-routed: power-sim-routed
 include mk/top_route.mk
 include mk/checks.mk
 
-# every level from a clean checkout to GDS, each level's sign-off, then the project's own checks; the
-# slice's routed views are written before the top's make starts, since it picks the views that exist
+# every level from a clean checkout to GDS, each level's sign-off, then the project's own checks, each
+# run whatever came before it failed and counted at the end; the slice's routed views are written
+# before the top is built, since the top picks the views that exist
+SIGNOFF_STEPS := slice-views slice-signoff top-signoff flat-timing scan-shift reset-x vt-check \
+  power-check sram-idle-check power-check-routed sram-idle-check-routed
 .PHONY: signoff
 signoff:
-	$(MAKE) slice-signoff slice-views
-	$(MAKE) top-signoff
-	$(MAKE) flat-timing
-	$(MAKE) checks
-	$(MAKE) power-check sram-idle-check vt-check
-	$(MAKE) power-check-routed sram-idle-check-routed
+	scripts/run_steps $(SIGNOFF_STEPS)
