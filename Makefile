@@ -276,6 +276,7 @@ include mk/handoff.mk
 # before the top is built, since the top picks the views that exist
 SIGNOFF_STEPS := slice-views slice-signoff top-signoff flat-timing scan-shift reset-x vt-check \
   power-check sram-idle-check power-check-routed sram-idle-check-routed
+# SIGNOFF_FLAGS=--record has both levels' sign-off runs write their figures to runs/signoff.csv
 .PHONY: signoff
 signoff:
 	scripts/run_steps $(SIGNOFF_STEPS)

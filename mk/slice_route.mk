@@ -69,7 +69,7 @@ $(SLICE_ROUTE)/ccl_slice.toml: signoff/ccl_slice.toml FORCE
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 slice-signoff: $(SLICE_ROUTE)/final/6_final.gds $(SLICE_ROUTE)/ccl_slice.toml
-	$(PIN) signoff run $(SLICE_ROUTE)/ccl_slice.toml -j $(THREADS) --out build/route/so_slice \
+	$(PIN) signoff run $(SLICE_ROUTE)/ccl_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/route/so_slice \
 	  > build/route/so_slice.log 2>&1 || { tail -3 build/route/so_slice.log; false; }
 	@tail -1 build/route/so_slice.log
 

@@ -82,7 +82,7 @@ $(TOP_ROUTE)/ccl_top.toml: signoff/ccl_top.toml scripts/top_signoff_config.py $(
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 top-signoff: $(TOP_ROUTE)/final/6_final.gds $(TOP_ROUTE)/ccl_top.toml
-	$(PIN) signoff run $(TOP_ROUTE)/ccl_top.toml -j $(THREADS) --out $(TOP_ROUTE)/so_top \
+	$(PIN) signoff run $(TOP_ROUTE)/ccl_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(TOP_ROUTE)/so_top \
 	  > $(TOP_ROUTE)/so_top.log 2>&1 || { tail -3 $(TOP_ROUTE)/so_top.log; false; }
 	@tail -1 $(TOP_ROUTE)/so_top.log
 
