@@ -270,6 +270,7 @@ sram-idle-check-routed: power-sim-routed
 include mk/top_route.mk
 include mk/checks.mk
 include mk/handoff.mk
+include mk/size.mk
 
 # every level from a clean checkout to GDS, each level's sign-off, then the project's own checks, each
 # run whatever came before it failed and counted at the end; the slice's routed views are written
