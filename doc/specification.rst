@@ -505,6 +505,418 @@ The static IR drop at 1.25 times full load must be at most 3% per rail, which is
 full-load workload since the drop scales with current. The slice takes 0.4% and the top 2.0%.
 Macro power for analysis is 1.5 mW per 1R1W macro and 0.8 mW per threshold table, both estimates.
 
+IR drop at the required load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limit is 3% of the 0.7 V supply at TT (21 mV) on each rail, at 1.25 times the full-load
+workload with the patch bus toggling, for the drops of the slice and the top added. Each level's
+sign-off gives its worst static drop per rail with ideal supplies. The slice is fed at its M6
+supply pins. The top is fed at its bumps and carries each slice as a load at the slice's supply
+pins, drawing the power of the slice's own sign-off. The two worst drops are added wherever they
+lie.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rail
+     - worst drop
+     - at
+     - power of the run
+   * - slice (r15)
+     - VDD
+     - 0.288% (2.02 mV)
+     - threshold table
+     - 11.98 mW
+   * - slice (r15)
+     - VSS
+     - 0.278% (1.95 mV)
+     - threshold table
+     - 11.98 mW
+   * - top (t26)
+     - VDD
+     - 1.251% (8.76 mV)
+     - slice 4
+     - 98.33 mW
+   * - top (t26)
+     - VSS
+     - 1.217% (8.52 mV)
+     - slice 6
+     - 98.33 mW
+
+The power of the sign-off runs is not that of the full-load workload. Its activity comes from the
+testbench's workload run, simulated on the final netlist, and is averaged over the whole run of
+220.5 us rather than taken at a default toggle rate. The full-load swath, in which the patch bus
+carries a beat every cycle, takes only 5.1 us of that run (10,994 to 16,113 ns), so the standard
+cells are counted at their mean over reset, the table set-up, the three windows, the refreshes and
+the read-back of the statistics. Each macro draws the estimate above on top of its own Liberty
+power, and at the top each slice draws the total of its own run.
+
+At full load the standard cells are taken from the routed netlists' power in the full-load window
+(p4, and the breakdown by owner of p3, whose slice is that of r15), and the macros draw the
+estimates alone. Slice 0 draws the most of the eight slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power of the sign-off run (mW)
+     - full load with the patch bus toggling (mW)
+     - ratio
+   * - slice
+     - 11.98: 0.74 standard cells, 11.24 macros
+     - 19.63: 9.83 standard cells of slice 0 and its patch stage, 9.80 macros
+     - 1.64
+   * - top
+     - 98.33: 2.47 own standard cells, 8 x 11.98 slices
+     - 159.34: 80.94 standard cells of the top and its slices, 8 x 9.80 macros
+     - 1.62
+
+A static drop scales linearly with the currents, so each level's drop is scaled by its ratio and by
+1.25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - slice
+     - top
+     - both
+     - both at 1.25 times the sign-off load
+   * - VDD
+     - 0.59% (4.1 mV)
+     - 2.53% (17.7 mV)
+     - 3.13% (21.9 mV)
+     - 1.92%
+   * - VSS
+     - 0.57% (4.0 mV)
+     - 2.47% (17.3 mV)
+     - 3.04% (21.3 mV)
+     - 1.87%
+
+Both rails exceed the 3% limit at the required load. At the load of the sign-off runs they meet it
+with room to spare, so each level met its share of 0.4% or 2.0% at a load below full load. The
+figures are estimates. They rest on the macro estimates, and they scale the whole drop by the ratio
+of total power, whereas the standard cells' share of the slice's power rises from 6% to 50% at full
+load and their currents lie elsewhere than the macros'. A judged figure needs the IR runs of both
+levels on the full-load window.
+
+Size
+----
+
+The architecture estimated 24,000 cells in each slice and 11,000 of the top's own, 203,000 in all
+with eight slices. It took flops as 15% of the cells, about 6.7 cells a register. Cells here are
+standard cells without taps, fillers and decaps, and macros are counted apart. Each slice holds
+seven macros, 56 in all, which keep the 30,464 bits of its line buffers, difference delay and
+tables out of flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned
+     - synthesized
+     - placed
+     - placed with taps
+     - runs
+   * - ``ccl_slice``, each
+     - 24,000
+     - 15,678
+     - 20,121
+     - 21,926
+     - r14
+   * - ``ccl_top``, own cells
+     - 11,000
+     - 12,728
+     - 41,586
+     - 48,935
+     - t26
+   * - eight slices and the top
+     - 203,000
+     - 138,152
+     - 202,554
+     - 224,343
+     - r14, t26
+
+The placed total is 0.2% under the estimate, but the two levels miss it in opposite directions. A
+slice has the registers that the estimate assumed (3,524 against about 3,600) and less logic
+around them. The top has 5,956 registers, almost half of its cells, and the layout more than triples it. The synthesized
+figures are those of the netlists that r14 and t26 were built from.
+Every unit holds its function as specified, and nothing in the RTL serves only to add cells.
+
+Units
+~~~~~
+
+Each unit is synthesized alone, with the parameters that it has in the design and the level's
+libraries and settings, its ports given 100 ps of the cycle at its own clock (``make unit-sizes``,
+on the frozen RTL). A memory wrapper contains its macro, which counts as one cell. The own row of a
+level is the level with every unit left as a black box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - cells
+     - registers
+     - cells a register
+     - area (um2)
+   * - ``slice_ctrl``
+     - 1
+     - 661
+     - 146
+     - 4.5
+     - 87.7
+   * - ``slice_window``
+     - 1
+     - 4,364
+     - 1,250
+     - 3.5
+     - 637.7
+   * - ``slice_curvature``
+     - 1
+     - 3,358
+     - 415
+     - 8.1
+     - 450.8
+   * - ``slice_density``
+     - 1
+     - 1,722
+     - 55
+     - 31.3
+     - 191.8
+   * - ``slice_stats``
+     - 1
+     - 2,708
+     - 669
+     - 4.0
+     - 390.1
+   * - ``slice_compare``
+     - 1
+     - 1,024
+     - 354
+     - 2.9
+     - 157.0
+   * - ``slice_threshold``
+     - 1
+     - 1,894
+     - 378
+     - 5.0
+     - 275.7
+   * - ``slice_feedthrough``
+     - 1
+     - 518
+     - 257
+     - 2.0
+     - 86.7
+   * - ``ram_1r1w_64x64``
+     - 5
+     - 4
+     - 0
+     -
+     - 229.9
+   * - ``ram_1r1w_128x64``
+     - 1
+     - 4
+     - 0
+     -
+     - 275.8
+   * - ``ram_1rw_64x28``
+     - 1
+     - 2
+     - 0
+     -
+     - 75.5
+   * - ``ccl_slice``, own
+     - 1
+     - 7
+     - 0
+     -
+     - 0.9
+   * - slice units, sum
+     -
+     - 16,282
+     - 3,524
+     -
+     - 3,779.0
+   * - ``ccl_slice`` synthesized whole
+     -
+     - 15,685
+     - 3,524
+     -
+     - 3,752.0
+   * - ``top_stripe``
+     - 8
+     - 617
+     - 298
+     - 2.1
+     - 102.3
+   * - ``record_fifo``
+     - 8
+     - 601
+     - 313
+     - 1.9
+     - 119.2
+   * - ``merge_node``, four inputs
+     - 2
+     - 540
+     - 132
+     - 4.1
+     - 77.1
+   * - ``merge_node``, two inputs
+     - 1
+     - 479
+     - 131
+     - 3.7
+     - 67.2
+   * - ``top_merge``, own
+     - 1
+     - 8
+     - 1
+     -
+     - 0.8
+   * - ``top_swath``
+     - 1
+     - 209
+     - 44
+     - 4.8
+     - 26.9
+   * - ``top_regs``
+     - 1
+     - 2,779
+     - 616
+     - 4.5
+     - 387.6
+   * - ``reset_sync``
+     - 2
+     - 5
+     - 2
+     -
+     - 0.8
+   * - ``ccl_top``, own
+     - 1
+     - 53
+     - 8
+     -
+     - 5.4
+   * - top units, sum
+     -
+     - 14,362
+     - 5,956
+     -
+     - 2,416.3
+   * - ``ccl_top`` synthesized whole, own cells (t26)
+     -
+     - 12,728
+     - 5,956
+     -
+     - 2,324.8
+
+The slice's counts include its seven macros (15,678 standard cells synthesized whole). The
+registers of the units add up exactly to those of each level. The cells add up to 3.8% more than
+the slice synthesized whole and 12.8% more than the top. Flops are DFFHQN cells, whose output is
+inverted, and synthesis keeps the polarity of every register, so a unit alone drives each
+registered output port through an inverter that the whole level can fold into the logic reading
+the port. The units drive 1,058 port bits of the slice and 3,365 of the top through an inverter or
+buffer, and each level lies between the sum less these drivers and the sum. ``make unit-sizes``
+fails when a level leaves that range by more than 2% or when the registers differ.
+
+The sizes follow from the RTL as below.
+
+* ``slice_window``: the four line buffers and the difference delay are five 64x64 register files,
+  so only the 5x5 window (400 flops), two banked words of each buffer and of the delay (640), the
+  words being assembled (128) and the addresses are flops. The logic is mostly the lane choices
+  that take a 16-bit distance or an 8-bit difference out of a word.
+* ``slice_curvature``: the first differences are clamped to 9 bits and the second to 10 before any
+  product, so the squares are 9 by 9 bits and each 10 by 17 bit product is built from two 10 by 9
+  halves. The bin comes from seven comparisons of ``8N`` with ``3D`` shifted left by 0 to 6, so
+  no divider is built. The six partial products make it the unit with the most logic a register.
+* ``slice_density``: 25 comparisons of a 17-bit magnitude with the edge level, a 25-input count and
+  seven comparisons with the density edges, behind only 55 registers. The bin is the number of
+  edges passed, so neither a table nor a divider is needed.
+* ``slice_stats``: the 128 context words are a 128x64 register file. The flops are the side band
+  of row, column and difference through the context stages (about 320), the three-deep forwarding
+  of 64-bit updates (192) and the registered read (64). The weight ``2^-k`` is a one-hot choice of
+  eight shifts of one sum, and the square of the difference is 8 by 8 bits.
+* ``slice_compare``: the thresholds are a 64x28 single-port table, two contexts to a word. The
+  logic is a 10 by 10 square of the deviation in quarter grey levels, one 20-bit comparison and
+  the record with its registers.
+* ``slice_threshold``: the square of the 20-bit mean is built from three 10 by 10 products and the
+  gain is one 28 by 8 product, over seven stages. The threshold scales the variance, so neither a
+  divider nor a square root is built.
+* ``slice_ctrl``: the row and column counters, swath framing, the arbitration of the table ports
+  between refresh and host and the 64-bit read-back register. Alone it also spends 64 buffers on
+  the host write data, which passes straight through it to the statistics table.
+* ``slice_feedthrough``: the 256 patch data flops under one clock gate and the valid flop, each
+  with its output inverter and no other logic.
+* Memory wrappers: each holds its macro and one clock gate a port, and the 384 write-mask pins of
+  the register files are tied high.
+* ``ccl_slice`` own: the datapath and threshold clock gates and the ties of the scan outputs, which
+  the layout stitches.
+* ``top_stripe``: each slice has its own copy of the configuration (122 bits), the table command
+  and write data (73), the table read data (64), the stripe register (26) and its command and
+  status flops, so that every slice is fed from registers under it. The eight copies hold 2,384
+  of the top's 5,956 registers and carry almost no logic.
+* ``record_fifo``: a record register and four entries of 61 bits under each slice, with its
+  pointers and five clock gates. The eight FIFOs hold 2,504 registers.
+* ``merge_node`` and ``top_merge``: each node holds two 64-bit entries and its round robin, and
+  the choice of one 64-bit input is most of its logic. The merge adds only the busy flag.
+* ``top_swath``: the sequencer state, the 16-bit swath count and the pulses to each slice.
+* ``top_regs``: the register file, eight 16-bit drop counters, 128 bits of table write and read
+  data, the held and captured transfer on each side of the crossing and the read-back choice,
+  which takes one of eight 64-bit table words.
+* ``reset_sync`` and ``ccl_top`` own: two plain flops for each synchronizer, the eight reset
+  registers of the spine stage and 36 buffers that tie the scan outputs.
+
+Layout
+~~~~~~
+
+The layout adds buffers to both levels, and to the top far more than the 20% of area that the
+estimate allowed. The top's nets run along the 1,092.5 um row, so its slew, capacitance and
+length repair, hold buffers and setup buffers stand mostly in the spine (10,552, 5,612 and 6,838)
+and the rest in the channels. The slice grows by 28%, mostly by hold and port buffers, and its
+ties are split to one a load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - ``ccl_slice`` (r14)
+     - ``ccl_top`` (t26)
+   * - from synthesis, ties split
+     - 15,957
+     - 12,650
+   * - slew, capacitance and length repair
+     - 1
+     - 11,994
+   * - hold buffers
+     - 2,200
+     - 7,771
+   * - setup buffers
+     - 820
+     - 7,578
+   * - port buffers
+     - 872
+     - 900
+   * - clock tree
+     - 118
+     - 604
+   * - gates rebuilt by timing repair
+     - 152
+     - 87
+   * - scan enable and test mode buffers
+     - 1
+     - 2
+   * - placed
+     - 20,121
+     - 41,586
+   * - taps
+     - 1,805
+     - 7,349
+
+``make placed-cells`` counts the placed cells, taps, fillers, decaps and macros of each level
+from its final DEF.
+
 Floorplan and budgets
 ---------------------
 
@@ -713,3 +1125,148 @@ The RTL is frozen at commit ``ac78f92``, with ``SLICES`` at 8. At freeze the sli
 at 53.4% utilization routed (run r14), and the top's die is 1,092.5 x 99.36 um (run t24). The outline
 change of r14 came after freeze and left the RTL as it was. A later change
 to the RTL needs a reason from a report, a review or a failing test, and is recorded with its run.
+
+Test plan
+---------
+
+The testbench drives ``ccl_top`` at its ports and compares every defect record, patch beat, host
+acknowledge, register and table word with the reference model, cycle by cycle where the
+specification fixes the cycle. Beside the top it holds one ``ccl_slice`` of its own, which is
+driven at the slice ports on a clock that runs only in the run that uses it, so that pulses,
+table accesses and resets that the top never sends together can be applied. A run is named by its
+plusargs. A run with a random start begins from random flip-flop and memory contents, which the
+simulator sets from its seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - run
+     - drives
+     - checks
+   * - ``test=workload``
+     - a full swath of 20 rows on eight slices and a narrow one on four, with a patch beat in every
+       cycle, and 4,000 idle cycles between them
+     - records against the model with the 22-cycle latency, ``252 (R - 4)`` classified pixels a
+       slice counted in the statistics, the pixel rate, and the windows for power
+   * - ``test=idle_enables``
+     - a swath, 4,000 idle cycles, a config write and a register read, then a table read
+     - no macro access from the end of the refresh to the next swath or table access
+   * - ``test=patch``
+     - bursts of 1, 3 and 100 beats with gaps of 1 to 50 cycles, a reset between bursts, and one
+       beat in each of the six cycles after ``rst_pix_n`` rises
+     - every beat and its data 8 cycles later, the data held between beats, and no beat taken
+       while the slices are in reset
+   * - ``test=resets``, random start
+     - each reset alone at its minimum length from the start, each reset alone and both together
+       in a swath with records, beats and a host transfer in flight, requests raised in each reset
+       and in the first cycle after it, and a reset in ``test_mode``
+     - register reset values, the outcome of every cut transfer, no acknowledge while a reset is
+       seen, table contents kept through a ``clk_pix`` reset, and a later swath against the model
+   * - ``test=reset_sweep``
+     - ``rst_pix_n`` in every ``clk_pix`` cycle of a register read, a register write and a threshold
+       table write, ``rst_reg_n`` in every ``clk_pix`` cycle of a read and a write, and both resets
+       in every cycle of a write
+     - one acknowledge or none as the reset rules give, read data 0 or true, the register old or
+       new, threshold word 0 unchanged, and the word written old or new
+   * - ``test=swaths``, random start
+     - the first swath after the start with discs of radius 4, 8 and 16 and one defect a slice,
+       then a swath on four slices with stripes fed to all eight, gaps, late and trailing pixels and
+       a framing error
+     - records, ``ERROR``, ``DROPS``, ``OVERFLOW``, statistics and thresholds against the model
+   * - ``test=hazards``
+     - distances that repeat the context in runs and return to it after one and two others, at
+       weights 1 and 1/8, and an edge level of 32,768
+     - records and every statistics word against the model
+   * - ``test=merge``
+     - a defect row across every slice and defects across slice boundaries, with ``defect_ready``
+       at 50% and held low into ``DRAIN``, and ``DROPS0`` written while slice 0 drops
+     - at least four records a slice from the row, ``DROPS``, ``OVERFLOW``, and ``DRAIN`` held
+       while records wait
+   * - ``test=statistics``
+     - four swaths at every weight and threshold setting, words near saturation, and thresholds
+       on either side of a step of the gain
+     - every statistics and threshold word against the model
+   * - ``test=flush``, random start
+     - a last pixel 30 cycles late, ``rst_pix_n`` with pixels in flight, then the slice of its own:
+       ``rst_n`` for one cycle from the start, a table write in the first cycle after it,
+       ``ctl_swath`` in the first cycle after a reset, ``ctl_swath`` with a pixel in a swath that
+       has started, and ``rst_n`` for three cycles in a swath
+     - the late record and the statistics, no macro access after a reset, and at the slice of its
+       own every record, beat and ``tab_ack`` against the model, ``sts_busy`` and ``sts_done``,
+       no macro access while idle, and the statistics read back
+   * - ``test=long_swath``
+     - 2,053 rows on one slice, with defects around row 2,048 (top only)
+     - one record on each classified defect row and none from the guard rows
+   * - ``test=registers``, random start
+     - every register and field, unlisted addresses, table access, and every host access in
+       ``SWATH``, ``DRAIN`` and right behind ``REFRESH``
+     - reset values after both resets from the start, field widths, and the outcome of every
+       access that the interface lists
+
+The slice's level runs every run but ``test=long_swath``, through the slice instances in the top
+and the slice of its own.
+
+Where the interface leaves a slice case open, the runs read it as follows. The slice is in the new
+swath from the cycle of ``ctl_swath`` on, as ``sts_done`` is low from that cycle, so a pixel in that
+cycle without ``sol`` comes before the swath's first ``sol`` and is not taken, and ``sts_busy`` stays
+low. The slice's ``rst_n`` needs one cycle, which is the last step of the ``rst_pix_n`` derivation.
+
+Reset cases
+~~~~~~~~~~~
+
+The synchronized ``clk_pix`` reset rises on the second ``clk_pix`` edge after ``rst_pix_n`` rises and
+reaches the slices through the spine stage on the third, so the slices first run on the fourth edge.
+The first patch beat taken after a reset is the one sampled on that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - case
+     - run
+     - checked
+   * - ``rst_pix_n`` alone in a swath
+     - ``test=resets``
+     - a read in flight returns 0 or its true data, the registers are at reset values, and the
+       memories keep their contents
+   * - ``rst_reg_n`` alone in a swath
+     - ``test=resets``
+     - the swath goes on against the model, and the open transfer is never acknowledged
+   * - the slice's ``rst_n`` alone in a swath
+     - ``test=flush``
+     - no record or beat after the reset edge, ``sts_busy`` and ``sts_done`` low, and no macro
+       access
+   * - host request in the first cycle after ``rst_pix_n``, ``rst_reg_n`` or both
+     - ``test=resets``
+     - performed once and acknowledged once
+   * - pixel in the first cycle after ``rst_pix_n``
+     - ``test=resets``
+     - the stripes keep running through and after the reset and no pixel is taken outside
+       ``SWATH``
+   * - patch beat in the first cycle after ``rst_pix_n``
+     - ``test=patch``
+     - the beat sampled on the fourth edge leaves 8 cycles later, and earlier ones are not taken
+   * - ``ctl_swath``, a pixel, a patch beat or a table access in the first cycle after the slice's
+       ``rst_n``
+     - ``test=flush``
+     - the swath that follows against the model, the pixel not taken, the beat one cycle later,
+       and the table word read back
+   * - ``rst_reg_n`` (30 ns) then ``rst_pix_n`` (40 ns), each alone from a random start
+     - ``test=resets``
+     - every register at its reset value, and the rest of the run
+   * - both resets together (40 ns) from a random start
+     - ``test=registers``, ``test=swaths``
+     - every register at its reset value, and the first swath against the model
+   * - the slice's ``rst_n`` for one cycle from a random start
+     - ``test=flush``
+     - every slice output low, and the rest of the slice's run
+   * - ``rst_pix_n`` in each cycle of a transfer between clocks
+     - ``test=reset_sweep``
+     - a read, a write and a threshold table write, as above
+   * - ``rst_reg_n`` in each cycle of a transfer between clocks
+     - ``test=reset_sweep``
+     - a read and a write, swept in ``clk_pix`` steps over every ``reg_clk`` cycle
+   * - both resets in each cycle of a transfer between clocks
+     - ``test=reset_sweep``
+     - a write, with ``ROWS`` back at its reset value

@@ -1,0 +1,338 @@
+Context classifier integration notes
+====================================
+
+``ccl_top`` is a hard block that classifies the pixels of one imaging channel. The chip holds two
+instances, one per channel, and each is a closed layout with its own eight slices, power grid,
+clock trees, reset synchronizers and scan chains. These notes give what the chip must provide
+around an instance and what it can rely on. The function, ports and registers are given in the
+*Context classifier specification* and the *Context classifier interface*.
+
+Each figure names the run that gave it, as the run records keep them: t26 is the routed top and its
+sign-off, r14 the routed slice and r15 its sign-off, and p4 the power of the routed netlists of t26.
+Figures marked as estimates rest on the estimated power or the typical-only timing views of the
+SRAM macros (see `Memories`_).
+
+Outline and pins
+----------------
+
+The block is 1,092.528 x 99.36 um with its origin at the lower left, and was signed off in R0
+(t26). The eight slices stand in one row along the north edge, from y = 34.56 um to the edge, and
+the spine below them holds the top's logic and clock trees. Slice ``s`` stands at
+x = 6.048 + 135.648 s um and is 129.6 um wide, so the channels between slices and at the west end
+are 6.048 um and the east end is 7.344 um. The pins stand as follows (t26).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - position (um)
+   * - ``patch_in_valid``, ``patch_in_data``
+     - west
+     - M4 and M6, bits alternating
+     - y = 70.57 to 98.96
+   * - ``patch_out_valid``, ``patch_out_data``
+     - east
+     - M4 and M6
+     - each bit at the height of the same bit of ``patch_in``
+   * - ``stripe_*`` of slice ``s``, ``scan_in`` and ``scan_out`` 4 s to 4 s + 3
+     - south
+     - M5
+     - under slice ``s``
+   * - ``clk_pix``, ``reg_clk``, ``rst_pix_n``, ``rst_reg_n``, ``host_*``, ``defect_*``,
+       ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` 32 to 35
+     - south
+     - M5
+     - x = 456 to 602
+
+The north edge has no pin. The 431 pins of the south edge stand at least four M5 tracks apart.
+The layout reaches 23 nm past the south and north edges (M5 furthest), where the rails at the row
+edges and the via stacks of the straps stand (t26). A neighbour must keep its spacing from those
+shapes, or share the rails' nets where it abuts.
+
+Layers and supply
+-----------------
+
+The top routes signals on M2 to M7 over its whole outline and has rails on M1 and M2, so the block
+is a routing blockage on M1 to M7 for the chip. M8 and M9 hold only the block's supply mesh, and no
+signal of the chip may cross the block on them. The chip's signals therefore go round the block
+and reach its pins from the south, west and east. The straps above M6 are these (t26).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - place
+   * - M7
+     - vertical
+     - 0.544
+     - both rails at a 10.8 um pitch over the whole outline, joined to each slice's M6 supply pins
+   * - M8
+     - horizontal
+     - 1.6
+     - VSS at y = 5, 30, 55 and 80 um, VDD 2.6 um above each
+   * - M9
+     - vertical
+     - 1.6
+     - VSS at x = 10 + 50 k um and VDD at x = 35 + 50 k um, k from 0 to 21, from y = 4.2 (VSS) or
+       6.8 (VDD) to 80.8 or 83.4 um
+
+Sign-off fed each rail at ideal bumps over its own M9 straps. Every strap has a bump at y = 25 um
+and one at y = 75 um, so each rail has 44 bumps at a 50 um pitch both ways, and the columns of the
+two rails alternate 25 um apart. A bump is taken as a 16 um pad, fed every 2 um along 16 um of its
+strap (the upper VSS pads stop where the strap ends, at 80.8 um). The supply is 0.7 V at TT. The
+slice was signed off with its M6 supply pins as ideal sources, and the top with each slice drawing
+its own sign-off power at those pins, so the drops of the two levels add. The drop in the bumps,
+the package and any die-level grid is outside these figures and is the chip's own.
+
+The static drop at the required load is derived in the *Context classifier specification*
+(section Power, IR drop at the required load). That estimate exceeds the 3% limit on both rails,
+so no part of the limit is left for the chip's bumps and package.
+
+.. list-table::
+   :header-rows: 1
+
+   * - power at TT, one instance
+     - value
+     - source
+   * - standard cells at full load, patch bus toggling
+     - 80.9 mW
+     - p4
+   * - 56 macros at full rate, estimate
+     - 78.4 mW
+     - 1.5 mW a 1R1W macro and 0.8 mW a threshold table (specification, Power)
+   * - full load, estimate
+     - 159.3 mW, 228 mA a rail
+     - p4
+   * - 1.25 times full load, estimate
+     - 199.2 mW, 285 mA a rail, 6.5 mA a bump
+     - p4
+   * - standard cells in idle between swaths
+     - 4.5 mW
+     - p4
+   * - sign-off power over the whole workload run, estimate
+     - 98.3 mW
+     - t26
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional
+     - shift
+     - insertion delay at SS, TT, FF (ps)
+     - skew at port registers, SS (ps)
+   * - ``clk_pix``
+     - 1.0 GHz
+     - 100 MHz
+     - 472, 356, 289
+     - 14.0 over 280 registers, 50 allowed
+   * - ``reg_clk``
+     - 100 MHz, asynchronous to ``clk_pix``
+     - 100 MHz
+     - 65, 47, 37
+     - 0.6 over 83 registers
+
+The insertion delay is the mean arrival of the clock at the top's registers after its port (t26),
+and every port budget counts from it. The top's tree is balanced to the slices. Their clock pins
+are reached about 300 ps after the port at SS and the slice's own tree adds 174 ps (r15), so the
+slices' registers and the top's see one edge. The chip's tree must bring the clock to the partner
+registers of each interface (the renderer, the alignment block, the review-image buffer, the
+defect consumer and the host) at that arrival, within a skew that the chip keeps for itself,
+because the budgets below hold no clock skew between the block and its partners. The slew at the
+clock pins is at most 29.1 ps at TT (t26). The crossings between ``reg_clk`` and ``clk_pix`` are
+inside the block.
+
+The constraints set each port delay against a register near the mean arrival, through a helper of
+the sign-off command. A timer without it can take the same delays against the clock at the port
+with the insertion delay above added.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+   * - ``rst_pix_n``
+     - 40 ns
+   * - ``rst_reg_n``
+     - 30 ns
+   * - both together
+     - 40 ns
+
+Both resets are asynchronous and active low, and each passes a two-stage synchronizer in its own
+domain, so the chip can drive them from any clock or none. The minimum lengths are derived in the
+*Context classifier specification* (section Resets). They count clock periods, so both clocks must
+run while a reset is low. The 40 ns of ``rst_pix_n`` are four ``reg_clk`` periods, which the host
+port needs to see the reset and drop its request. The path from each reset pin to its synchronizer
+is bounded to 1 ns and has no hold check. In ``test_mode`` the synchronizers are bypassed and the
+reset pins act on the next clock edge. While a domain is in reset its ports take nothing.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - clock
+     - shifted out
+   * - 0 to 31 (chain 4 s + c is chain c of slice s)
+     - 881
+     - ``clk_pix``
+     - inverted
+   * - 32
+     - 1,955
+     - ``clk_pix``
+     - inverted
+   * - 33 and 34
+     - 1,956
+     - ``clk_pix``
+     - as shifted in
+   * - 35
+     - 89
+     - ``reg_clk``
+     - inverted
+
+An instance has 34,148 scan flops (t26, the scan shift run on its netlists). An inverted chain
+returns the complement of the bits shifted in. Chains shift at 100 MHz on both clocks, so a load of
+the longest chain takes 1,956 cycles, 19.56 us. ``scan_en`` high opens every clock gate and selects
+the scan inputs, and ``test_mode`` high bypasses the reset synchronizers. Both are constants in each
+signed-off mode (low in functional mode, high in shift), so the switch between shift and capture is
+not timed and needs a margin of the chip's own. The modes signed off are functional and scan shift.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the top's registers, with each input driven by a
+``BUFx2_ASAP7_75t_R`` and each output loaded with 5 fF. Every port has its own buffer in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input max, min (ps)
+     - output max, min (ps)
+   * - ``stripe_*``
+     - ``clk_pix``
+     - 550, 0
+     -
+   * - ``defect_ready``
+     - ``clk_pix``
+     - 400, 0
+     -
+   * - ``defect_valid``, ``defect_data``
+     - ``clk_pix``
+     -
+     - 400, 0
+   * - ``patch_in_*``
+     - ``clk_pix``
+     - 550, 0
+     -
+   * - ``patch_out_*``
+     - ``clk_pix``
+     -
+     - 500, 0
+   * - ``host_req``, ``host_write``, ``host_addr``, ``host_wdata``
+     - ``reg_clk``
+     - 4,000, 0
+     -
+   * - ``host_ack``, ``host_rdata``
+     - ``reg_clk``
+     -
+     - 4,000, 0
+   * - ``scan_in`` and ``scan_out`` 0 to 34, functional mode
+     - ``clk_pix``
+     - 550, 0
+     - 400, 0
+   * - ``scan_in`` and ``scan_out`` 35, functional mode
+     - ``reg_clk``
+     - 550, 0
+     - 400, 0
+   * - ``scan_in``, ``scan_out``, shift mode
+     - the chain's clock
+     - 4,000, 0
+     - 4,000, 0
+   * - ``rst_pix_n``, ``rst_reg_n``
+     - none
+     - 1,000 to the synchronizer
+     -
+
+In shift mode every other port keeps its functional budget at the 10 ns period. The slice's
+budgets against the top are derived in the *Context classifier specification* (section Floorplan
+and budgets, Port budgets) and are met inside the block, so the chip needs them only if it places a
+slice on its own.
+
+Memories
+--------
+
+Each slice holds five ``fakeregfile_64x64``, one ``fakeregfile_128x64`` and one
+``fakeram7_64x28``, so an instance holds 56 macros and the die 112. The kit gives them an abstract
+and a typical Liberty view, and no layout. The block's GDS holds them as empty cells, so the chip
+must merge their layouts before DRC and LVS of the die. Their timing at SS and FF is the typical
+view with 10% derates, so every slack through a macro is an estimate. Their power for analysis is
+1.5 mW for each 1R1W macro and 0.8 mW for each threshold table at full rate, which is an estimate
+too, and every power and IR figure of the block rests on it.
+
+Views that differ from the kit's
+--------------------------------
+
+Statistics table abstract
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow reads ``fakeregfile_128x64`` from a run-time copy of the kit's abstract in which each of its
+88 M4 supply bars is cut back by 0.048 um at both ends, to x = 0.096 to 8.264 um in place of 0.048
+to 8.312 um. At full length the bars stood so near the signal pins on the macro's pin edge that the
+router could not reach 80 of them. The M5 straps meet the bars on the shortened part, so the supply
+holds with the full bars. The router's M4 wires at the pin edge were checked only against the
+shortened bars, and the empty macro cell kept them out of DRC. When the real layout is merged, the
+M4 spacing between the bar ends and the wires into the pins must be checked, in each of the eight
+slices.
+
+Slice abstract in the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's abstract obstructs M1 to M6 from 23 nm below its outline to 23 nm above it, where the
+via stacks of its straps reach. With that abstract the M5 obstruction covered every south pin of
+the slice, so the top routes against a copy whose M5 obstruction stops at the outline (t12). The
+slice's GDS is merged into the top's unchanged, and DRC of the merged layout found no fault beyond
+those of a stock block (t26), so nothing changes inside the block. A chip that places a slice on its
+own must read the slice's hand-off abstract, not the top's copy. Along the block's north edge the
+same 23 nm is the overhang given under `Outline and pins`_.
+
+Two instances on one die
+------------------------
+
+Each instance signs off on its own, and the two share no signal of the block. With two on the die
+the following changes.
+
+* Bumps. Each instance needs its own 44 bumps a rail over its own M9 straps, at the points given
+  under `Layers and supply`_ in the block's coordinates. Two instances in R0 share one bump grid
+  when their offset is a multiple of 50 um both ways. The upper instance can also be mirrored
+  (MX) so that the two north edges, which carry no pins, face each other. Its bump rows then fall
+  at 24.36 and 74.36 um from its origin, so an origin 100.64 um above the lower instance's keeps
+  both on one grid and leaves 1.28 um between the north edges. Two instances in R0 stacked at a
+  150 um pitch leave a 50.64 um channel for the upper one's south pins.
+* Supply. The drop inside each instance is unchanged, since each draws only through its own bumps,
+  but the two instances' current through the package adds. At TT the two draw 318.7 mW at full
+  load and 398.3 mW at 1.25 times full load, estimates.
+* Clocks. Each ``clk_pix`` and ``reg_clk`` port is a sink with the insertion delay given above.
+  No data passes between the instances, so their clocks need be balanced only to their own
+  partners. A partner shared by both, such as one host on ``reg_clk``, must meet the budgets of
+  both.
+* Resets. The instances can share their reset pins. Each synchronizes on its own, so the two can
+  leave reset one clock cycle apart, which neither depends on.
+* Host port. Each instance has its own port with the same address map and the same ``ID`` value
+  (0x0CC10108), so the chip's decoding must tell them apart.
+* Scan. The die has 72 chains and 68,296 scan flops. The chip can join chains, and an inverted
+  chain stays inverted.
