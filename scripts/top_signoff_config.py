@@ -83,7 +83,7 @@ else:
     sys.exit(f"{def_file}: the bumps of the two rails overlap in every plan")
 print("bump rows: " + ", ".join(f"{net} at y {', '.join(f'{row:g}' for row in rows)} um" for net, rows in rows_of.items()))
 
-lines = ["", "[power]"] + [f"sources.{net} = [{', '.join(points)}]" for net, points in sources.items()]
+lines = ["", "[power.sources]"] + [f"{net} = [{', '.join(points)}]" for net, points in sources.items()]
 text = text.rstrip("\n") + "\n" + "\n".join(lines) + "\n"
 
 open(out, "w").write(text)

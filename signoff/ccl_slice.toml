@@ -67,3 +67,8 @@ reason = "scan flops are swapped in after the floorplan and stitched into four c
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice's reset comes synchronized from the top, so it has no synchronizer for test_mode to bypass"
+
+# power and IR drop at the full-load workload, the load that the IR limit is set for
+[power]
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"

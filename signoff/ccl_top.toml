@@ -125,3 +125,8 @@ from = ["rst_pix_n", "rst_reg_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each into its own two-flop synchronizer"
 
+
+# power and IR drop at the full-load workload, the load that the IR limit is set for
+[power]
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"
