@@ -34,11 +34,13 @@ set_output_delay {*}$at_registers -max 150 $spine_outputs
 set_output_delay {*}$at_registers -min 0 $spine_outputs
 
 # patch bus from the west neighbour's patch register or the top's west port, and to the east
-# neighbour's patch register or the top's east port
+# neighbour's patch register or the top's east port; most of the hold margin between slices is
+# asked of the output side, where the bus's wire across the slice gives it, since the patch registers
+# take their pins with no cell between
 set_input_delay {*}$at_registers -max 560 [get_ports patch_in_*]
-set_input_delay {*}$at_registers -min 0 [get_ports patch_in_*]
+set_input_delay {*}$at_registers -min 60 [get_ports patch_in_*]
 set_output_delay {*}$at_registers -max 550 [get_ports patch_out_*]
-set_output_delay {*}$at_registers -min -40 [get_ports patch_out_*]
+set_output_delay {*}$at_registers -min -70 [get_ports patch_out_*]
 
 # scan ports keep the spine's budgets; test_mode is unread in the slice
 set_input_delay {*}$at_registers -max 150 [get_ports {scan_in* test_mode}]

@@ -37,6 +37,6 @@ set spine_outputs [get_ports {rec_* sts_* tab_ack tab_rdata*}]
 set_output_delay {*}$at_registers -max 150 $spine_outputs
 set_output_delay {*}$at_registers -min 0 $spine_outputs
 set_input_delay {*}$at_registers -max 560 [get_ports patch_in_*]
-set_input_delay {*}$at_registers -min 0 [get_ports patch_in_*]
+set_input_delay {*}$at_registers -min 60 [get_ports patch_in_*]
 set_output_delay {*}$at_registers -max 550 [get_ports patch_out_*]
-set_output_delay {*}$at_registers -min -40 [get_ports patch_out_*]
+set_output_delay {*}$at_registers -min -70 [get_ports patch_out_*]

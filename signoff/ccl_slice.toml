@@ -9,12 +9,12 @@ gds = "build/route/ccl_slice/final/6_final.gds"
 # port budgets, derived in the specification's section on floorplan and budgets
 [[timing.port]]
 name = "patch_in_*"
-input_ns = [0.0, 0.56]
+input_ns = [0.06, 0.56]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "patch_out_*"
-output_ns = [-0.04, 0.55]
+output_ns = [-0.07, 0.55]
 load_ff = 5
 
 [[timing.port]]

@@ -15,7 +15,35 @@ read_constraints $func_sdc 1 {estimate_parasitics -placement}
 
 # setup at the slow corner first, then hold at both
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+
+# the patch bus's hold is repaired at the route stage, once the wire across the slice has its
+# repeaters: before them its delay reads short, and delay cells put in here would stay for good
+set patch_nets {}
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {![string match patch_* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    lappend patch_nets $net
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+        set driver [[$iterm getInst] findITerm A]
+      }
+    }
+    set net [expr {$driver eq "NULL" ? "NULL" : [$driver getNet]}]
+  }
+}
+foreach net $patch_nets {
+  $net setDoNotTouch 1
+}
+repair_hold $hold_margin
+foreach net $patch_nets {
+  $net setDoNotTouch 0
+}
+puts "patch bus nets left to the route stage's hold repair: [llength $patch_nets]"
 detailed_placement
 check_placement -verbose
 global_connect

@@ -16,7 +16,7 @@ if {[worst_slack max] < 0} {
   repair_timing -setup
 }
 if {[worst_slack min] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
 }
 detailed_placement
 check_placement -verbose

@@ -61,8 +61,24 @@ foreach inst [$block getInsts] {
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_buffer -net_name scan_en_buffered
 
-# the patch bus's port buffers and logic stay at its edges, so that it crosses the macro row once: the
-# input buffers and the reset gates in the column, the output buffers in a strip at the east edge
+# the patch bus's inputs go unbuffered: each pin is a few microns from its register in the column
+set patch_buffers {}
+foreach bterm [$block getBTerms] {
+  if {[string match patch_in* [$bterm getName]]} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "BUFx2_ASAP7_75t_L"} {
+        lappend patch_buffers [[$iterm getInst] getName]
+      }
+    }
+  }
+}
+if {[llength $patch_buffers] != 257} {
+  error "[llength $patch_buffers] input buffers found on the patch bus, not 257"
+}
+remove_buffers {*}$patch_buffers
+
+# the patch bus's logic and output buffers stay at its edges, so that it crosses the macro row once: the
+# reset gates in the column, the output buffers in a strip at the east edge
 set east_region [odb::dbRegion_create $block patch_out_column]
 $east_region setRegionType INCLUSIVE
 odb::dbBox_create $east_region {*}[lmap edge $patch_out_column {expr {round($edge * $dbu)}}]
@@ -98,6 +114,23 @@ foreach bterm [$block getBTerms] {
       }
     }
   }
+}
+
+# the clock gates beside the clock pin, so that the free-running part of the tree stays short and a
+# disabled slice clocks little more than its control; the patch bus's gate stays in its column
+set gate_region [odb::dbRegion_create $block clock_gates]
+$gate_region setRegionType INCLUSIVE
+odb::dbBox_create $gate_region {*}[lmap edge $clock_gate_box {expr {round($edge * $dbu)}}]
+set gate_group [odb::dbGroup_create $gate_region clock_gates]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getGroup] eq "NULL"} {
+    $gate_group addInst $inst
+    incr gates
+  }
+}
+if {$gates != 15} {
+  error "$gates clock gates found outside the patch column, not 15"
 }
 
 # tie cells next to their loads

@@ -32,6 +32,9 @@ set patch_band {36.0 64.42}
 set patch_column {0.0 36.0 7.0 64.8}
 set patch_out_column {122.6 36.0 129.6 64.8}
 
+# clock gates in a box above the clock pin
+set clock_gate_box {54.0 1.08 66.0 4.32}
+
 # south pins by interface, west to east, as {ports, from x, to x}
 set south_pins {
   {{pix_* rst_n}                                                          6.0  28.0}
@@ -57,7 +60,7 @@ set macro_orientations {R0 MY}
 
 # clock tree
 set min_clock_layer M4
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_skew 30
 # hold inside a block reads a few ps worse in flat timing than alone
 set hold_margin 6

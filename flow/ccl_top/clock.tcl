@@ -20,7 +20,7 @@ report_top_stage $route_dir/clock 4_clock_tree
 
 # setup first, then hold in both modes at both corners
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

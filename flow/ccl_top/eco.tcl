@@ -17,7 +17,7 @@ if {[worst_slack max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
 if {[worst_slack min] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
 }
 detailed_placement
 check_placement -verbose

@@ -17,7 +17,7 @@ report_top_stage $route_dir/route 5_1_global_before
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $route_dir/route/congestion_repair.rpt

@@ -34,6 +34,18 @@ proc set_route_layers {} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 }
 
+# hold is padded with the kit's delay cells, which the platform bars with its other weak cells: one
+# pads as much as two or three buffers, at a fraction of their power
+proc repair_hold {margin} {
+  set cells [get_lib_cells HB*xp67_ASAP7_75t_R]
+  if {[llength $cells] < 4} {
+    error "[llength $cells] delay cells found, fewer than 4"
+  }
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $cells
+}
+
 # worst setup and hold slack of each corner, and their sums, in one line each
 proc corner_slacks {} {
   set lines {}

@@ -11,7 +11,7 @@ set block_libs [list $slice_dir/ccl_slice_SS.lib]
 
 # clock trees and repair
 set min_clock_layer M4
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_skew 30
 set hold_margin 6
 # the routed top is repaired to this much setup slack, since sign-off extracts the wires afresh
