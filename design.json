@@ -72,9 +72,9 @@
       "+test=hazards",
       "+test=merge",
       "+test=statistics",
-      "+test=flush",
+      "+test=flush +verilator+rand+reset+2 +verilator+seed+3",
       "+test=long_swath",
-      "+test=registers +reg_period_ns=9.73"
+      "+test=registers +reg_period_ns=9.73 +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -60,8 +60,8 @@
       "+test=hazards",
       "+test=merge",
       "+test=statistics",
-      "+test=flush",
-      "+test=registers +reg_period_ns=9.73"
+      "+test=flush +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=registers +reg_period_ns=9.73 +verilator+rand+reset+2 +verilator+seed+7"
     ],
     "instance": "dut.g_slice[0].u_slice"
   },

@@ -33,7 +33,9 @@ Plan review
      - high
      - Every gate enable is ORed with its domain's synchronized reset, and the minimum reset
        length covers the deepest gated pipeline.
-     - ``test=resets``, ``make reset-x``
+     - ``test=resets`` (each reset alone from a random start), ``test=registers`` and ``test=swaths``
+       (both resets together from a random start), ``test=flush`` (the slice's ``rst_n`` for one cycle
+       from a random start), ``make reset-x``
    * - R3
      - With ``rst_pix_n`` low alone the ``reg_clk`` side still took requests, and a reset just
        after the acknowledge was raised cut it to about 1 ns, so the access ran again after the
@@ -42,7 +44,8 @@ Plan review
      - The ``clk_pix`` reset is synchronized into ``reg_clk``, the port acknowledges nothing while
        it is seen, and a cut transfer is acknowledged afterwards with ``host_rdata`` 0 and not
        performed again. ``rst_pix_n`` lasts at least four ``reg_clk`` periods.
-     - ``test=resets``
+     - ``test=resets`` (requests raised in and after a ``clk_pix`` reset), ``test=reset_sweep``
+       (``rst_pix_n`` in every ``clk_pix`` cycle of a read and a write)
    * - R4
      - With ``F`` 14 mW, ``P`` 13 mW and ``2S`` 20 to 26 mW the narrow swath came to 60.3 to
        62.6%, over the 60% target, and a refresh under the datapath gate added 6 points to a
@@ -68,7 +71,9 @@ Plan review
      - medium
      - Two guard rows at each end of a swath. Only centres in rows 2 to ``R-3`` and columns 2 to
        253 are classified.
-     - ``test=geometry``
+     - ``test=swaths`` (the first swath after a random start, whose line buffers hold no written word),
+       ``test=long_swath`` (no record from the guard rows) and ``test=workload`` (``252 (R - 4)``
+       classified pixels a slice, counted in the statistics)
    * - R7
      - Counting classified pixels gives at most 252/256 a cycle, so a limit of 1.0 always failed.
      - medium
@@ -81,20 +86,21 @@ Plan review
        ``D = 0`` left the bin to a comparator's tie rule.
      - medium
      - The specification fixes the stencils with the coefficient 1/2, and ``D = 0`` has bin 0.
-     - ``test=geometry`` (discs of radius 4, 8 and 16)
+     - ``test=swaths`` (discs of radius 4, 8 and 16, each octant of the contour binned)
    * - R9
      - Equal defects in two identical slices gave equal records, since the record filled the
        stream word.
      - medium
      - The slice sends 61 bits and the merge adds the slice number.
-     - ``test=geometry`` (one defect per slice)
+     - ``test=swaths`` (one defect per slice on a row of its own, slice number and column checked)
    * - R10
      - In a flat region one context lasts a whole row, so a read and a write of the statistics
        table meet on one address on one edge, which the macro leaves undefined.
      - medium
      - The read is not issued when its context matches an update in flight, and the macro model
        returns an unknown word on such a collision.
-     - ``test=contexts``
+     - ``test=hazards`` (runs such as A,A,A,A and returns such as A,B,A and A,B,C,A, with the
+       statistics read back), where a collision would read the macro model's unknown word
    * - R11
      - A line defect across every stripe gives eight records a cycle against one out.
      - medium
@@ -145,7 +151,8 @@ Second review
      - high
      - Plain two-flop synchronizers without an asynchronous clear, so both assertion and release
        are synchronous. Their delay is in the minimum reset length.
-     - ``test=resets``, and the timing run (no asynchronous reset arc is left to time)
+     - ``test=reset_sweep`` (``rst_pix_n`` in every cycle of a threshold table write, word 0 read
+       back), and the timing run (no asynchronous reset arc is left to time)
    * - S3
      - ``DRAIN`` had no exit condition. Leaving it on the slices' status alone stops a FIFO's
        clock while it still holds records behind a low ``defect_ready``, so its head record is
@@ -159,4 +166,4 @@ Second review
        capturing it, so a mixed word was acknowledged as valid.
      - high
      - The ``clk_pix`` return data register has no reset and is loaded only by a new transfer.
-     - ``test=resets`` (``rst_pix_n`` swept over every cycle of a host read)
+     - ``test=reset_sweep`` (``rst_pix_n`` swept over every cycle of a host read)

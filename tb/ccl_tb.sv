@@ -96,6 +96,82 @@ module ccl_tb;
     .scan_out        (scan_out)
   );
 
+  // a slice at its own ports, on a clock that runs only in the runs that drive it
+
+  bit           slice_clock_on;
+  wire          slice_clk = clk_pix & slice_clock_on;
+  logic         slice_rst_n;
+  logic         slice_pix_valid;
+  logic         slice_pix_sol;
+  logic [15:0]  slice_pix_dist;
+  logic [7:0]   slice_pix_diff;
+  logic         slice_patch_in_valid;
+  logic [255:0] slice_patch_in_data;
+  logic [15:0]  slice_rows;
+  logic         ctl_swath;
+  logic         ctl_refresh;
+  logic [1:0]   ctl_swath_id;
+  logic         tab_req;
+  logic         tab_write;
+  logic         tab_table;
+  logic [6:0]   tab_addr;
+  logic [63:0]  tab_wdata;
+
+  wire          slice_rec_valid;
+  wire  [60:0]  slice_rec_data;
+  wire          slice_patch_out_valid;
+  wire  [255:0] slice_patch_out_data;
+  wire          sts_done;
+  wire          sts_busy;
+  wire          sts_refresh_busy;
+  wire          sts_sol_error;
+  wire          tab_ack;
+  wire  [63:0]  tab_rdata;
+  wire  [3:0]   slice_scan_out;
+
+  config_t      slice_cfg;
+
+  ccl_slice single_slice (
+    .clk_pix           (slice_clk),
+    .rst_n             (slice_rst_n),
+    .pix_valid         (slice_pix_valid),
+    .pix_sol           (slice_pix_sol),
+    .pix_dist          (slice_pix_dist),
+    .pix_diff          (slice_pix_diff),
+    .rec_valid         (slice_rec_valid),
+    .rec_data          (slice_rec_data),
+    .patch_in_valid    (slice_patch_in_valid),
+    .patch_in_data     (slice_patch_in_data),
+    .patch_out_valid   (slice_patch_out_valid),
+    .patch_out_data    (slice_patch_out_data),
+    .cfg_edge_level    (slice_cfg.edge_level),
+    .cfg_density_edges (slice_cfg.density_edges),
+    .cfg_weight_k      (slice_cfg.weight_k),
+    .cfg_rows          (slice_rows),
+    .cfg_thr_gain      (slice_cfg.thr_gain),
+    .cfg_thr_min_count (slice_cfg.thr_min_count),
+    .cfg_thr_min       (slice_cfg.thr_min),
+    .cfg_thr_default   (slice_cfg.thr_default),
+    .ctl_swath         (ctl_swath),
+    .ctl_refresh       (ctl_refresh),
+    .ctl_swath_id      (ctl_swath_id),
+    .sts_done          (sts_done),
+    .sts_busy          (sts_busy),
+    .sts_refresh_busy  (sts_refresh_busy),
+    .sts_sol_error     (sts_sol_error),
+    .tab_req           (tab_req),
+    .tab_write         (tab_write),
+    .tab_table         (tab_table),
+    .tab_addr          (tab_addr),
+    .tab_wdata         (tab_wdata),
+    .tab_ack           (tab_ack),
+    .tab_rdata         (tab_rdata),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (4'd0),
+    .scan_out          (slice_scan_out)
+  );
+
   initial begin
     pix_period = 1.0;
     void'($value$plusargs("period_ns=%f", pix_period));
@@ -191,6 +267,7 @@ module ccl_tb;
   // patch bus
 
   int       patch_mode;
+  bit       patch_refused;
   int       patch_burst_left;
   int       patch_gap_left;
   bit       patch_valid_log [0:15];
@@ -297,6 +374,10 @@ module ccl_tb;
           if (patch_burst_left == 0) patch_gap_left = $urandom_range(1, 50);
         end
       end
+      3: begin
+        patch_in_valid = 1;
+        patch_mode = 0;
+      end
       default: ;
     endcase
     if (patch_in_valid || patch_mode != 0) patch_in_data = random_beat();
@@ -378,7 +459,8 @@ module ccl_tb;
     if (pix_checks && pix_reset_count < 0) note_delivery();
     drive_patch();
     model.step(stripe_valid, stripe_sol, stripe_dist, stripe_diff, defect_ready);
-    patch_valid_log[pix_cycle % 16] = patch_in_valid;
+    patch_valid_log[pix_cycle % 16] = patch_in_valid && !patch_refused;
+    patch_refused = 0;
     patch_data_log[pix_cycle % 16] = patch_in_data;
     if (patch_in_valid) patch_beats_in++;
     pix_cycle++;
@@ -466,6 +548,52 @@ module ccl_tb;
       host_addr = 12'($urandom);
       host_wdata = $urandom;
     end
+  end
+
+  // single slice: records and patch beats due at a time, checked at each falling edge
+
+  typedef struct {
+    realtime    due;
+    bit [60:0]  data;
+  } slice_record_t;
+
+  bit            slice_checks;
+  bit            slice_quiet;
+  slice_record_t slice_expected [$];
+  realtime       slice_beat_due [$];
+  logic [255:0]  slice_beat_data [$];
+  longint        slice_records;
+  longint        slice_beats;
+
+  function automatic bit slice_now(realtime due);
+    return $realtime > due - 0.1 && $realtime < due + 0.1;
+  endfunction
+
+  always @(negedge clk_pix) if (model != null && slice_checks) begin
+    if (slice_expected.size() != 0 && slice_now(slice_expected[0].due)) begin
+      if (slice_rec_valid !== 1'b1)
+        fail($sformatf("single slice: rec_valid is %b, the model has record %h", slice_rec_valid, slice_expected[0].data));
+      else if (slice_rec_data !== slice_expected[0].data)
+        fail($sformatf("single slice: rec_data %h, the model has %h", slice_rec_data, slice_expected[0].data));
+      else
+        slice_records++;
+      void'(slice_expected.pop_front());
+    end else if (slice_rec_valid !== 1'b0) begin
+      fail($sformatf("single slice: rec_valid is %b with no record due", slice_rec_valid));
+    end
+    if (slice_beat_due.size() != 0 && slice_now(slice_beat_due[0])) begin
+      if (slice_patch_out_valid !== 1'b1 || slice_patch_out_data !== slice_beat_data[0])
+        fail($sformatf("single slice: the beat of the cycle before is not at patch_out (valid %b)", slice_patch_out_valid));
+      else
+        slice_beats++;
+      void'(slice_beat_due.pop_front());
+      void'(slice_beat_data.pop_front());
+    end else if (slice_patch_out_valid !== 1'b0) begin
+      fail($sformatf("single slice: patch_out_valid is %b with no beat due", slice_patch_out_valid));
+    end
+    if (slice_quiet && (sts_busy !== 1'b0 || sts_refresh_busy !== 1'b0 || sts_sol_error !== 1'b0 || tab_ack !== 1'b0))
+      fail($sformatf("single slice: sts_busy %b, sts_refresh_busy %b, sts_sol_error %b, tab_ack %b with nothing in the slice",
+                     sts_busy, sts_refresh_busy, sts_sol_error, tab_ack));
   end
 
   // a transfer: raised on the next reg_clk cycle, ended by its acknowledge
@@ -759,6 +887,7 @@ module ccl_tb;
     latency_checked = 0;
     latency_uncontended = 0;
     patch_mode = 0;
+    patch_refused = 0;
     patch_burst_left = 0;
     patch_gap_left = 0;
     patch_beats_in = 0;
@@ -793,6 +922,31 @@ module ccl_tb;
     scan_en = 0;
     test_mode = 0;
     scan_in = 0;
+    slice_clock_on = 0;
+    slice_rst_n = 1;
+    slice_pix_valid = 0;
+    slice_pix_sol = 0;
+    slice_pix_dist = 0;
+    slice_pix_diff = 0;
+    slice_patch_in_valid = 0;
+    slice_patch_in_data = 0;
+    slice_rows = 16'd6;
+    slice_cfg = reset_config();
+    ctl_swath = 0;
+    ctl_refresh = 0;
+    ctl_swath_id = 0;
+    tab_req = 0;
+    tab_write = 0;
+    tab_table = 0;
+    tab_addr = 0;
+    tab_wdata = 0;
+    slice_checks = 0;
+    slice_quiet = 0;
+    slice_expected.delete();
+    slice_beat_due.delete();
+    slice_beat_data.delete();
+    slice_records = 0;
+    slice_beats = 0;
     rst_pix_n = 0;
     rst_reg_n = 0;
     shadow_reset();
@@ -817,7 +971,10 @@ module ccl_tb;
       "merge":        test_merge();
       "long_swath":   test_long_swath();
       "statistics":   test_statistics();
-      "flush":        test_flush();
+      "flush": begin
+        test_flush();
+        test_single_slice();
+      end
       "registers":    test_registers();
       default:        fail($sformatf("no test named %s", test_name));
     endcase

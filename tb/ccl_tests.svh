@@ -247,8 +247,24 @@
     pix_cycles(2000);
     patch_mode = 0;
     pix_cycles(30);
-    if (patch_beats_in != patch_beats_out)
-      fail($sformatf("%0d patch beats in, %0d out", patch_beats_in, patch_beats_out));
+
+    // one beat in each cycle around the end of a reset
+    // The slices leave reset on the third clk_pix edge after rst_pix_n rises (two synchronizer stages and the
+    // spine stage), so a beat sampled on an earlier edge is not taken and the beat driven after it is the first.
+    for (int offset = 0; offset < 6; offset++) begin
+      @(posedge clk_pix);
+      #(0.3);
+      pix_reset(40.0);
+      after_pix_reset();
+      repeat (offset) @(posedge clk_pix);
+      patch_refused = offset < 3;
+      patch_mode = 3;
+      pix_cycles(12);
+      if (patch_mode != 0) fail("bench: the single beat was not driven");
+    end
+    note($sformatf("%0d beats after the resets", patch_beats_out));
+    if (patch_beats_in != patch_beats_out + 3)
+      fail($sformatf("%0d patch beats in, %0d out, with 3 offered in reset", patch_beats_in, patch_beats_out));
     for (int kind = 0; kind < 3; kind++)
       if (patch_bursts[kind] < 3) fail($sformatf("stimulus: only %0d bursts of kind %0d", patch_bursts[kind], kind));
     note($sformatf("%0d beats in bursts of 1, 3 and 100 beats: %0d, %0d, %0d", patch_beats_out,
@@ -326,9 +342,21 @@
     longint acks, transfers;
     watchdog_ns = 600_000;
 
-    // both resets at their minimum length from a random start
-    power_up();
-    check_reset_values("after power-up");
+    // each reset alone at its minimum length from the random start, rst_reg_n first, so that the clk_pix
+    // side is still in its random state when its own reset comes
+    rst_pix_n = 1;
+    #(30.0);
+    rst_reg_n = 1;
+    repeat (3) @(posedge reg_clk);
+    host_checks = 1;
+    pix_cycles(20);
+    @(posedge clk_pix);
+    #(0.3);
+    pix_reset(40.0);
+    after_pix_reset();
+    pix_cycles(20);
+    pix_checks = 1;
+    check_reset_values("after each reset alone from a random start");
 
     // the memories keep their contents through a clk_pix reset
     clear_statistics();
@@ -552,6 +580,93 @@
       end
     note($sformatf("reads cut with data 0: %0d, performed before the reset: %0d", cut_reads, true_reads));
     if (cut_reads == 0 || true_reads == 0) fail("stimulus: the sweep did not reach both outcomes of a cut read");
+
+    // rst_pix_n in every cycle of a threshold table write: word 0 keeps its value, the word written is old or new
+    begin
+      bit [63:0] word;
+      bit [63:0] first_word = {36'd0, 14'h0AB, 14'h1CD};
+      bit [63:0] old_word = {36'd0, 14'h2A5, 14'h35A};
+      bit [63:0] new_word = {36'd0, 14'h15A, 14'h0A5};
+      int written;
+      written = 0;
+      for (int offset = 0; offset < span; offset++) begin
+        table_write(1, 2, 0, 0, first_word);
+        table_write(1, 2, 0, 9, old_word);
+        host_write_register(TAB_WDATA_LO, new_word[31:0]);
+        pix_cycles(3);
+        repeat (2) @(posedge reg_clk);
+        transfers = host_transfers;
+        acks = host_acks;
+        raise_transfer(1, TAB_CMD, 32'(COMMAND_WRITE | COMMAND_THRESHOLD | (14'd2 << 10) | 14'd9));
+        #(reg_period / 2.0 + real'(offset) * pix_period + 0.3);
+        if (host_transfers == transfers) fail("bench: the swept request was not raised in time");
+        pix_reset(40.0);
+        after_pix_reset();
+        collect_transfer(acks, data);
+        table_read(1, 2, 0, 1, word);
+        if (word !== first_word)
+          fail($sformatf("threshold word 0 reads %h after rst_pix_n %0d cycles into a write of word 9", word, offset));
+        table_read(1, 2, 9, 1, word);
+        if (word === new_word) written++;
+        else if (word !== old_word)
+          fail($sformatf("threshold word 9 reads %h after rst_pix_n %0d cycles into its write", word, offset));
+      end
+      note($sformatf("threshold writes cut by rst_pix_n: %0d performed, %0d not", written, span - written));
+      if (written == 0 || written == span) fail("stimulus: the sweep did not reach both outcomes of a cut table write");
+    end
+
+    // rst_reg_n in every cycle of a host read and a host write: no acknowledge once the reset is seen, and a
+    // write may have been performed
+    begin
+      int performed, completed;
+      performed = 0;
+      completed = 0;
+      for (int write = 0; write < 2; write++)
+        for (int offset = 0; offset < span; offset++) begin
+          config_write(ROWS, 77);
+          pix_cycles(3);
+          repeat (2) @(posedge reg_clk);
+          transfers = host_transfers;
+          acks = host_acks;
+          if (write) raise_transfer(1, ROWS, 99);
+          else raise_transfer(0, ROWS, 0);
+          #(reg_period / 2.0 + real'(offset) * pix_period + 0.3);
+          if (host_transfers == transfers) fail("bench: the swept request was not raised in time");
+          reg_reset(30.0);
+
+          // the host drops a request that was not acknowledged before its reset
+          if (host_acks == acks) host_abort = 1;
+          else completed++;
+          repeat (8) @(posedge reg_clk);
+          if (host_acks > acks + 1) fail($sformatf("%0d acknowledges for one transfer", host_acks - acks));
+          host_read(ROWS, data);
+          if (data == 99 && write) performed++;
+          else if (data != 77)
+            fail($sformatf("ROWS reads %h after rst_reg_n %0d cycles into a %s", data, offset, write ? "write of 99" : "read"));
+        end
+      note($sformatf("transfers cut by rst_reg_n: %0d acknowledged before the reset was seen, %0d writes performed",
+                     completed, performed));
+      if (performed == 0) fail("stimulus: no write cut by rst_reg_n was performed");
+      if (completed == 0 || completed == 2 * span) fail("stimulus: the sweep did not reach both outcomes of a cut transfer");
+    end
+
+    // both resets in every cycle of a host write: never acknowledged after the resets, and the registers are cleared
+    for (int offset = 0; offset < span; offset++) begin
+      config_write(ROWS, 77);
+      pix_cycles(3);
+      repeat (2) @(posedge reg_clk);
+      transfers = host_transfers;
+      acks = host_acks;
+      raise_transfer(1, ROWS, 99);
+      #(reg_period / 2.0 + real'(offset) * pix_period + 0.3);
+      if (host_transfers == transfers) fail("bench: the swept request was not raised in time");
+      both_reset(40.0);
+      after_pix_reset();
+      if (host_acks == acks) host_abort = 1;
+      repeat (8) @(posedge reg_clk);
+      if (host_acks > acks + 1) fail($sformatf("%0d acknowledges for one transfer", host_acks - acks));
+      expect_register(ROWS, 16, $sformatf("both resets %0d cycles into a write of ROWS", offset));
+    end
     if (acks_in_reset != 0) fail($sformatf("%0d acknowledges in reset", acks_in_reset));
   endtask
 
@@ -1235,4 +1350,232 @@
       check_thresholds(2 * round);
       check_thresholds(2 * round + 1);
     end
+  endtask
+
+  // a slice at its own ports: the pulses, table accesses and resets that the top never sends together
+
+  slice_model single_model;
+
+  // each step drives now and returns at the next falling edge
+  task automatic slice_step(bit valid, bit sol, shortint distance, byte difference, bit beat, bit swath_pulse);
+    bit has_record;
+    bit [60:0] record;
+    slice_pix_valid = valid;
+    slice_pix_sol = sol;
+    slice_pix_dist = valid ? distance : 16'($urandom);
+    slice_pix_diff = valid ? difference : 8'($urandom);
+    ctl_swath = swath_pulse;
+    slice_patch_in_valid = beat;
+    slice_patch_in_data = random_beat();
+    if (slice_rst_n && beat) begin
+      slice_beat_due.push_back($realtime + pix_period);
+      slice_beat_data.push_back(slice_patch_in_data);
+    end
+    if (slice_rst_n && swath_pulse) begin
+      single_model.start_swath(int'(slice_rows), ctl_swath_id, slice_cfg);
+    end else if (slice_rst_n && valid) begin
+      if (single_model.take(sol, distance, difference, has_record, record) && has_record)
+        slice_expected.push_back('{$realtime + real'(SLICE_LATENCY) * pix_period, record});
+    end
+    @(negedge clk_pix);
+  endtask
+
+  task automatic slice_idle(int cycles);
+    repeat (cycles) slice_step(0, 0, 0, 0, 0, 0);
+  endtask
+
+  // pixel n of the swath from the scene, at stripe 0
+  task automatic slice_pixel(int n, bit beat);
+    int row, column;
+    row = n / COLUMNS;
+    column = n % COLUMNS;
+    slice_step(1, column == 0, stream_scene.distance(column - 2, row), stream_scene.difference(column - 2, row), beat, 0);
+  endtask
+
+  // the pixels first to last of the swath, with gaps and beats; returns with the last one driven
+  task automatic slice_pixels(int first, int last, int gaps);
+    for (int n = first; n <= last; n++) begin
+      while ($urandom_range(99) < gaps) slice_step(0, 0, 0, 0, $urandom_range(2) == 0, 0);
+      slice_pixel(n, $urandom_range(2) == 0);
+    end
+  endtask
+
+  // rst_n low for the given cycles; whatever is in flight is lost, so the model forgets it
+  task automatic slice_reset(int cycles, bit traffic);
+    slice_rst_n = 0;
+    while (slice_expected.size() != 0 && slice_expected[$].due > $realtime + 0.5 * pix_period) void'(slice_expected.pop_back());
+    while (slice_beat_due.size() != 0 && slice_beat_due[$] > $realtime + 0.5 * pix_period) begin
+      void'(slice_beat_due.pop_back());
+      void'(slice_beat_data.pop_back());
+    end
+    single_model.clear();
+    if (traffic) single_model.forget_stats();
+    repeat (cycles) slice_step(traffic, 0, 16'($urandom), 8'($urandom), traffic, 0);
+    slice_rst_n = 1;
+  endtask
+
+  // tab_req for one cycle, tab_ack within four
+  task automatic slice_table(bit write, bit threshold_table, int word, bit [63:0] data, output bit [63:0] result);
+    int waited;
+    bit quiet;
+    quiet = slice_quiet;
+    slice_quiet = 0;
+    tab_req = 1;
+    tab_write = write;
+    tab_table = threshold_table;
+    tab_addr = 7'(word);
+    tab_wdata = data;
+    slice_step(0, 0, 0, 0, 0, 0);
+    tab_req = 0;
+    waited = 0;
+    while (tab_ack !== 1'b1) begin
+      waited++;
+      if (waited > 3) begin
+        fail($sformatf("single slice: no tab_ack within 4 cycles of tab_req for word %0d", word));
+        break;
+      end
+      slice_step(0, 0, 0, 0, 0, 0);
+    end
+    result = tab_rdata;
+    if (write) single_model.table_write(threshold_table, 7'(word), data);
+    tab_write = 1'($urandom);
+    tab_addr = 7'($urandom);
+    tab_wdata = {$urandom, $urandom};
+    slice_step(0, 0, 0, 0, 0, 0);
+    if (tab_ack !== 1'b0) fail("single slice: tab_ack longer than one cycle");
+    slice_quiet = quiet;
+  endtask
+
+  task automatic slice_tables(bit [13:0] threshold);
+    bit [63:0] ignored;
+    for (int word = 0; word < CONTEXTS; word++) slice_table(1, 0, word, 64'd0, ignored);
+    for (int word = 0; word < THRESHOLD_WORDS; word++) slice_table(1, 1, word, {36'd0, threshold, threshold}, ignored);
+  endtask
+
+  task automatic slice_compare_statistics(string what);
+    bit [63:0] data, expected;
+    bit known;
+    for (int word = 0; word < CONTEXTS; word++) begin
+      expected = single_model.table_read(0, 7'(word), known);
+      if (!known) continue;
+      slice_table(0, 0, word, 64'd0, data);
+      if (data !== expected)
+        fail($sformatf("single slice, %s: statistics word %0d reads %h, the model holds %h", what, word, data, expected));
+    end
+  endtask
+
+  // no pulse, pixel or access may reach a macro while the slice is idle
+  task automatic slice_hold_idle(int cycles, bit pixels, string what);
+    longint accesses;
+    accesses = ccl_macro_probe::accesses;
+    slice_quiet = 1;
+    repeat (cycles) slice_step(pixels, $urandom_range(1), 16'($urandom), 8'($urandom), 0, 0);
+    slice_quiet = 0;
+    if (ccl_macro_probe::accesses != accesses)
+      fail($sformatf("single slice, %s: %0d macro accesses, last in %s at %0.3f ns", what, ccl_macro_probe::accesses - accesses,
+                     ccl_macro_probe::last_macro, ccl_macro_probe::last_access));
+  endtask
+
+  task automatic slice_wait_records();
+    int waited;
+    waited = 0;
+    slice_idle(20);
+    while (slice_expected.size() != 0 || slice_beat_due.size() != 0) begin
+      slice_idle(1);
+      if (++waited > 100) begin
+        fail("single slice: records or beats still due 100 cycles after the last pixel");
+        break;
+      end
+    end
+    slice_idle(4);
+  endtask
+
+  task automatic test_single_slice();
+    bit [63:0] word;
+    int rows, pixels;
+    longint accesses;
+    rows = 6;
+    pixels = COLUMNS * rows;
+    single_model = new(0);
+    slice_cfg = reset_config();
+    slice_cfg.weight_k = 3'd2;
+    slice_rows = 16'(rows);
+    stream_scene = random_scene(rows, 2, 2);
+    for (int d = 0; d < 6; d++) begin
+      int column;
+      column = $urandom_range(2, 249);
+      stream_scene.add_defect(column, $urandom_range(2, rows - 3), column + 1, rows - 3, $urandom_range(50, 90));
+    end
+
+    // from the random start, the clock starts with rst_n low for a single edge
+    @(negedge clk_pix);
+    slice_rst_n = 0;
+    slice_clock_on = 1;
+    @(negedge clk_pix);
+    slice_rst_n = 1;
+    slice_checks = 1;
+
+    // a table write in the first cycle after the reset, then every word
+    slice_table(1, 0, 5, 64'h1357_9BDF_2468_ACE0, word);
+    slice_table(0, 0, 5, 64'd0, word);
+    if (word !== 64'h1357_9BDF_2468_ACE0) fail($sformatf("single slice: a write in the first cycle after rst_n reads back %h", word));
+    slice_tables(14'd60);
+    slice_hold_idle(40, 1, "idle after the table writes");
+
+    // ctl_swath in the first cycle after a reset, with a pixel that it must not take, then the swath at once
+    slice_reset(1, 0);
+    ctl_swath_id = 2'd1;
+    slice_step(1, 0, 16'($urandom), 8'($urandom), 1, 1);
+    slice_pixels(0, pixels - 1, 5);
+    slice_wait_records();
+    if (sts_done !== 1'b1) fail("single slice: sts_done is low after the swath");
+    if (single_model.classified != 252 * (rows - 4))
+      fail($sformatf("single slice: the model classified %0d pixels in %0d rows", single_model.classified, rows));
+    slice_hold_idle(30, 1, "after the swath");
+
+    // ctl_swath in a swath that has started: the pixel with the pulse starts no swath of its own
+    ctl_swath_id = 2'd2;
+    slice_step(0, 0, 0, 0, 0, 1);
+    slice_pixels(0, 2 * COLUMNS + 37, 5);
+    slice_wait_records();
+    slice_quiet = 1;
+    if (sts_done !== 1'b0) fail("single slice: sts_done is high in a swath");
+    ctl_swath_id = 2'd3;
+    accesses = ccl_macro_probe::accesses;
+    slice_step(1, 0, 16'($urandom), 8'($urandom), 0, 1);
+    if (sts_done !== 1'b0) fail("single slice: sts_done is high after ctl_swath");
+    slice_hold_idle(24, 0, "after ctl_swath with a pixel in a swath");
+    slice_quiet = 0;
+    slice_pixels(0, pixels - 1, 5);
+    slice_wait_records();
+    slice_compare_statistics("after a swath restarted by ctl_swath");
+
+    // rst_n alone in mid-traffic, with records and beats in flight
+    ctl_swath_id = 2'd0;
+    slice_step(0, 0, 0, 0, 0, 1);
+    slice_pixels(0, 4 * COLUMNS + 120, 3);
+    slice_reset(3, 1);
+    accesses = ccl_macro_probe::accesses;
+
+    // the first cycle after it: a beat is taken, a pixel is not
+    slice_quiet = 1;
+    slice_step(1, 1, 16'($urandom), 8'($urandom), 1, 0);
+    slice_hold_idle(30, 1, "after rst_n in a swath");
+    if (ccl_macro_probe::accesses != accesses)
+      fail($sformatf("single slice: %0d macro accesses after rst_n in a swath", ccl_macro_probe::accesses - accesses));
+    if (sts_done !== 1'b0) fail("single slice: sts_done is high after rst_n");
+    slice_quiet = 0;
+
+    // the pixels cut by the reset may have updated any word, so the table is written again
+    slice_tables(14'd60);
+    ctl_swath_id = 2'd1;
+    slice_step(0, 0, 0, 0, 0, 1);
+    slice_pixels(0, pixels - 1, 10);
+    slice_wait_records();
+    slice_compare_statistics("after rst_n in a swath");
+    if (single_model.unknown_used) fail("stimulus: the single slice classified with a word that the bench had not written");
+    if (slice_records < 10) fail($sformatf("stimulus: %0d records from the single slice", slice_records));
+    note($sformatf("single slice: %0d records and %0d beats checked", slice_records, slice_beats));
+    slice_checks = 0;
+    slice_clock_on = 0;
   endtask
