@@ -8,7 +8,8 @@ around an instance and what it can rely on. The function, ports and registers ar
 *Context classifier specification* and the *Context classifier interface*.
 
 Each figure names the run that gave it, as the run records keep them: t26 is the routed top and its
-sign-off, r14 the routed slice and r15 its sign-off, and p4 the power of the routed netlists of t26.
+sign-off, r14 the routed slice and r15 its sign-off, p4 the power of the routed netlists of t26, and
+i1 the power and IR drop of both levels on the full-load swath.
 Figures marked as estimates rest on the estimated power or the typical-only timing views of the
 SRAM macros (see `Memories`_).
 
@@ -88,9 +89,10 @@ slice was signed off with its M6 supply pins as ideal sources, and the top with 
 its own sign-off power at those pins, so the drops of the two levels add. The drop in the bumps,
 the package and any die-level grid is outside these figures and is the chip's own.
 
-The static drop at the required load is derived in the *Context classifier specification*
-(section Power, IR drop at the required load). That estimate exceeds the 3% limit on both rails,
-so no part of the limit is left for the chip's bumps and package.
+The static drop at the required load is given in the *Context classifier specification* (section
+Power, IR drop at the required load). Measured on the full-load swath, the two levels together
+drop 5.18% on VDD and 5.05% on VSS at 1.25 times full load, over the 3% limit, so no part of the
+limit is left for the chip's bumps and package (i1, estimates).
 
 .. list-table::
    :header-rows: 1
@@ -99,17 +101,18 @@ so no part of the limit is left for the chip's bumps and package.
      - value
      - source
    * - standard cells at full load, patch bus toggling
-     - 80.9 mW
-     - p4
-   * - 56 macros at full rate, estimate
-     - 78.4 mW
-     - 1.5 mW a 1R1W macro and 0.8 mW a threshold table (specification, Power)
+     - 82.1 mW
+     - i1
+   * - 56 macros at full load, estimate
+     - 175.7 mW
+     - i1, 97.3 mW of Liberty power with 1.5 mW a 1R1W macro and 0.8 mW a threshold table added
+       (specification, Power)
    * - full load, estimate
-     - 159.3 mW, 228 mA a rail
-     - p4
+     - 257.8 mW, 368 mA a rail
+     - i1
    * - 1.25 times full load, estimate
-     - 199.2 mW, 285 mA a rail, 6.5 mA a bump
-     - p4
+     - 322.2 mW, 460 mA a rail, 10.5 mA a bump
+     - i1
    * - standard cells in idle between swaths
      - 4.5 mW
      - p4
@@ -324,8 +327,8 @@ the following changes.
   both on one grid and leaves 1.28 um between the north edges. Two instances in R0 stacked at a
   150 um pitch leave a 50.64 um channel for the upper one's south pins.
 * Supply. The drop inside each instance is unchanged, since each draws only through its own bumps,
-  but the two instances' current through the package adds. At TT the two draw 318.7 mW at full
-  load and 398.3 mW at 1.25 times full load, estimates.
+  but the two instances' current through the package adds. At TT the two draw 515.6 mW at full
+  load and 644.5 mW at 1.25 times full load, estimates (i1).
 * Clocks. Each ``clk_pix`` and ``reg_clk`` port is a sink with the insertion delay given above.
   No data passes between the instances, so their clocks need be balanced only to their own
   partners. A partner shared by both, such as one host on ``reg_clk``, must meet the budgets of

@@ -515,91 +515,87 @@ supply pins. The top is fed at its bumps and carries each slice as a load at the
 pins, drawing the power of the slice's own sign-off. The two worst drops are added wherever they
 lie.
 
+Power and drop are taken over the full-load swath of the testbench's workload run, from
+``full_start_ns`` to ``full_end_ns`` (10,994 to 16,113 ns), which the sign-off configurations give
+as their power window. Over the whole run of 220.5 us the activity is the mean over reset, the
+table set-up, the three windows, the refreshes and the read-back of the statistics, and the slice
+draws 11.98 mW and the top 98.33 mW (r15, t26). A static drop scales linearly with the currents,
+so the drop at 1.25 times full load is 1.25 times the drop at full load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - standard cells (mW)
+     - macros, Liberty (mW)
+     - macros, added estimate (mW)
+     - full load (mW)
+   * - slice
+     - 9.70
+     - 12.16
+     - 9.80
+     - 31.66
+   * - top
+     - 4.49
+     - 8 x 31.66 (slices)
+     -
+     - 257.79
+
+Each macro draws its Liberty power in the window and the estimate given under `Power`_ on top of
+it, so 69% of the slice's power and every figure below are estimates (i1).
+
 .. list-table::
    :header-rows: 1
 
    * - level
      - rail
-     - worst drop
+     - worst drop at full load
      - at
-     - power of the run
-   * - slice (r15)
-     - VDD
-     - 0.288% (2.02 mV)
-     - threshold table
-     - 11.98 mW
-   * - slice (r15)
-     - VSS
-     - 0.278% (1.95 mV)
-     - threshold table
-     - 11.98 mW
-   * - top (t26)
-     - VDD
-     - 1.251% (8.76 mV)
-     - slice 4
-     - 98.33 mW
-   * - top (t26)
-     - VSS
-     - 1.217% (8.52 mV)
-     - slice 6
-     - 98.33 mW
-
-The power of the sign-off runs is not that of the full-load workload. Its activity comes from the
-testbench's workload run, simulated on the final netlist, and is averaged over the whole run of
-220.5 us rather than taken at a default toggle rate. The full-load swath, in which the patch bus
-carries a beat every cycle, takes only 5.1 us of that run (10,994 to 16,113 ns), so the standard
-cells are counted at their mean over reset, the table set-up, the three windows, the refreshes and
-the read-back of the statistics. Each macro draws the estimate above on top of its own Liberty
-power, and at the top each slice draws the total of its own run.
-
-At full load the standard cells are taken from the routed netlists' power in the full-load window
-(p4, and the breakdown by owner of p3, whose slice is that of r15), and the macros draw the
-estimates alone. Slice 0 draws the most of the eight slices.
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - power of the sign-off run (mW)
-     - full load with the patch bus toggling (mW)
-     - ratio
+     - share
    * - slice
-     - 11.98: 0.74 standard cells, 11.24 macros
-     - 19.63: 9.83 standard cells of slice 0 and its patch stage, 9.80 macros
-     - 1.64
+     - VDD
+     - 0.852% (5.96 mV)
+     - threshold table
+     - 0.4%
+   * - slice
+     - VSS
+     - 0.822% (5.76 mV)
+     - threshold table
+     - 0.4%
    * - top
-     - 98.33: 2.47 own standard cells, 8 x 11.98 slices
-     - 159.34: 80.94 standard cells of the top and its slices, 8 x 9.80 macros
-     - 1.62
-
-A static drop scales linearly with the currents, so each level's drop is scaled by its ratio and by
-1.25.
+     - VDD
+     - 3.295% (23.07 mV)
+     - slice 4
+     - 2.0%
+   * - top
+     - VSS
+     - 3.214% (22.50 mV)
+     - slice 6
+     - 2.0%
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - slice
-     - top
-     - both
-     - both at 1.25 times the sign-off load
+     - both at full load
+     - both at 1.25 times full load
+     - limit
    * - VDD
-     - 0.59% (4.1 mV)
-     - 2.53% (17.7 mV)
-     - 3.13% (21.9 mV)
-     - 1.92%
+     - 4.15% (29.03 mV)
+     - 5.18% (36.29 mV)
+     - 3%
    * - VSS
-     - 0.57% (4.0 mV)
-     - 2.47% (17.3 mV)
-     - 3.04% (21.3 mV)
-     - 1.87%
+     - 4.04% (28.26 mV)
+     - 5.05% (35.32 mV)
+     - 3%
 
-Both rails exceed the 3% limit at the required load. At the load of the sign-off runs they meet it
-with room to spare, so each level met its share of 0.4% or 2.0% at a load below full load. The
-figures are estimates. They rest on the macro estimates, and they scale the whole drop by the ratio
-of total power, whereas the standard cells' share of the slice's power rises from 6% to 50% at full
-load and their currents lie elsewhere than the macros'. A judged figure needs the IR runs of both
-levels on the full-load window.
+Both levels miss their shares at full load, and both rails miss the limit. In the slice the worst
+drop lies at the threshold table, whose 3.04 mW the sign-off feeds into the middle of its M4 supply
+bars. The worst standard cell drops 2.48 mV (0.354%) on VDD and 2.22 mV (0.318%) on VSS, in the
+rows above the highest M6 supply pin, so the slice's own grid meets its share except at the
+macro. In the top the worst drop is that of a whole slice, 13.9 to 23.1 mV over the eight on
+VDD, and is spread over the grid. The slices' M6 pins and the top's M8 straps carry the current along the row,
+and M7 and M9 carry the rest. The top alone must fall to 0.61 times its drop to meet 2.0%.
 
 Size
 ----
