@@ -61,13 +61,16 @@ foreach inst [$block getInsts] {
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_buffer -net_name scan_en_buffered
 
-# the patch bus's inputs go unbuffered: each pin is a few microns from its register in the column
+# the patch bus's input buffers are the kit's smallest delay cell: each pin is a few microns from its
+# register, and the cell's delay keeps the register's hold without padding, at a fraction of a
+# buffer's power
+set delay_cell [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
 set patch_buffers {}
 foreach bterm [$block getBTerms] {
   if {[string match patch_in* [$bterm getName]]} {
     foreach iterm [[$bterm getNet] getITerms] {
       if {[[[$iterm getInst] getMaster] getName] eq "BUFx2_ASAP7_75t_L"} {
-        lappend patch_buffers [[$iterm getInst] getName]
+        lappend patch_buffers [$iterm getInst]
       }
     }
   }
@@ -75,10 +78,12 @@ foreach bterm [$block getBTerms] {
 if {[llength $patch_buffers] != 257} {
   error "[llength $patch_buffers] input buffers found on the patch bus, not 257"
 }
-remove_buffers {*}$patch_buffers
+foreach buffer $patch_buffers {
+  $buffer swapMaster $delay_cell
+}
 
-# the patch bus's logic and output buffers stay at its edges, so that it crosses the macro row once: the
-# reset gates in the column, the output buffers in a strip at the east edge
+# the patch bus's port buffers and logic stay at its edges, so that it crosses the macro row once: the
+# input buffers and the reset gates in the column, the output buffers in a strip at the east edge
 set east_region [odb::dbRegion_create $block patch_out_column]
 $east_region setRegionType INCLUSIVE
 odb::dbBox_create $east_region {*}[lmap edge $patch_out_column {expr {round($edge * $dbu)}}]
