@@ -271,12 +271,15 @@ include mk/top_route.mk
 include mk/checks.mk
 include mk/handoff.mk
 include mk/size.mk
+include mk/pins.mk
+include mk/abstract.mk
+include mk/pictures.mk
 
 # every level from a clean checkout to GDS, each level's sign-off, then the project's own checks, each
 # run whatever came before it failed and counted at the end; the slice's routed views are written
 # before the top is built, since the top picks the views that exist
 SIGNOFF_STEPS := slice-views slice-signoff top-signoff flat-timing scan-shift reset-x vt-check \
-  power-check sram-idle-check power-check-routed sram-idle-check-routed
+  power-check sram-idle-check power-check-routed sram-idle-check-routed pin-check abstract-check
 # SIGNOFF_FLAGS=--record has both levels' sign-off runs write their figures to runs/signoff.csv
 .PHONY: signoff
 signoff:

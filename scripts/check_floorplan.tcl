@@ -180,6 +180,57 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# every pin shape where the committed pin table has it
+set pin_table [expr {[info exists ::env(FLOORPLAN_PINS)] ? $::env(FLOORPLAN_PINS) : "doc/pins/$design.csv"}]
+set units [$tech getDbUnitsPerMicron]
+proc shape_text {shape} {
+  lassign $shape layer x0 y0 x1 y1
+  set microns [lmap value [list $x0 $y0 $x1 $y1] {format %.3f [expr {$value / double($::units)}]}]
+  return "$layer ([join $microns { }])"
+}
+if {![file readable $pin_table]} {
+  miss "no pin table $pin_table"
+} else {
+  set planned [dict create]
+  set table_file [open $pin_table]
+  foreach line [split [read $table_file] \n] {
+    if {$line eq "" || [string match #* $line] || [string match pin,* $line]} {
+      continue
+    }
+    lassign [split $line ,] name group edge layer position x0 y0 x1 y1
+    dict lappend planned $name [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]]
+  }
+  close $table_file
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {![dict exists $planned $name]} {
+      miss "pin $name is not in $pin_table"
+      continue
+    }
+    set table_shapes [dict get $planned $name]
+    dict unset planned $name
+    if {[lsort $shapes] eq [lsort $table_shapes]} {
+      continue
+    }
+    if {[llength $shapes] == 1 && [llength $table_shapes] == 1} {
+      miss "pin $name is at [shape_text [lindex $shapes 0]], the pin table has [shape_text [lindex $table_shapes 0]]"
+    } else {
+      set lost [lmap shape $table_shapes {expr {$shape in $shapes ? [continue] : [shape_text $shape]}}]
+      set gained [lmap shape $shapes {expr {$shape in $table_shapes ? [continue] : [shape_text $shape]}}]
+      miss "pin $name differs from the pin table: lost [join $lost {, }], gained [join $gained {, }]"
+    }
+  }
+  foreach name [dict keys $planned] {
+    miss "pin $name of the pin table is missing"
+  }
+}
+
 # grid layers, by the straps and rails; via stacks leave short pads on the layers between
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
