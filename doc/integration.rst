@@ -152,7 +152,7 @@ because the budgets below hold no clock skew between the block and its partners.
 clock pins is at most 29.1 ps at TT (t26). The crossings between ``reg_clk`` and ``clk_pix`` are
 inside the block.
 
-The constraints set each port delay against a register near the mean arrival, through a helper of
+The constraints set each port delay against a register near the mean arrival, through a procedure of
 the sign-off command. A timer without it can take the same delays against the clock at the port
 with the insertion delay above added.
 

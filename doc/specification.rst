@@ -501,6 +501,12 @@ power (its own logic and its group in the top), the narrow swath with four of ei
 ``0.5 S``. Idle power between swaths must be at most 15% of full load. The figures are measured at
 TT on the testbench's workloads (full load, idle, narrow swath).
 
+The ratios are judged on the routed netlists of both levels with their extracted wires
+(``make power-check-routed``). The same ratios on the synthesized netlists are an early estimate,
+and the split into ``F``, ``P`` and ``S`` is a diagnostic that the power record breaks down part by
+part: neither is a target. The patch bus's wires alone draw about 6.7 mW at full load, and the
+routed narrow swath stays above 60% (p11).
+
 The static IR drop at 1.25 times full load must be at most 3% per rail, which is 2.4% at the
 full-load workload since the drop scales with current. The slice takes 0.4% and the top 2.0%.
 Macro power for analysis is 1.5 mW per 1R1W macro and 0.8 mW per threshold table, both estimates.
@@ -618,26 +624,28 @@ tables out of flops.
    * - ``ccl_slice``, each
      - 24,000
      - 15,678
-     - 20,121
-     - 21,926
-     - r14
+     - 18,792
+     - 20,597
+     - r16
    * - ``ccl_top``, own cells
      - 11,000
-     - 12,728
-     - 41,586
-     - 48,935
-     - t26
+     - 12,712
+     - 44,532
+     - 51,881
+     - t27
    * - eight slices and the top
      - 203,000
-     - 138,152
-     - 202,554
-     - 224,343
-     - r14, t26
+     - 138,136
+     - 194,868
+     - 216,657
+     - r16, t27
 
-The placed total is 0.2% under the estimate, but the two levels miss it in opposite directions. A
+The placed total is 4% under the estimate, and the two levels miss it in opposite directions. A
 slice has the registers that the estimate assumed (3,524 against about 3,600) and less logic
-around them. The top has 5,956 registers, almost half of its cells, and the layout more than triples it. The synthesized
-figures are those of the netlists that r14 and t26 were built from.
+around them. The top has 5,956 registers, almost half of its cells, and the layout more than
+triples it. The synthesized figures are those of the netlists that r16 and t27 were built from.
+The planned size is therefore about 19,000 cells a slice and 45,000 at the top as placed, 195,000 in
+all.
 Every unit holds its function as specified, and nothing in the RTL serves only to add cells.
 
 Units
@@ -869,43 +877,43 @@ Layout
 
 The layout adds buffers to both levels, and to the top far more than the 20% of area that the
 estimate allowed. The top's nets run along the 1,092.5 um row, so its slew, capacitance and
-length repair, hold buffers and setup buffers stand mostly in the spine (10,552, 5,612 and 6,838)
-and the rest in the channels. The slice grows by 28%, mostly by hold and port buffers, and its
-ties are split to one a load.
+length repair, hold cells and setup buffers stand mostly in the spine (at t26, 10,552, 5,612 and
+6,838 of them) and the rest in the channels. The slice grows by 18%, mostly by hold delay cells and
+port buffers, and its ties are split to one a load.
 
 .. list-table::
    :header-rows: 1
 
    * - cells
-     - ``ccl_slice`` (r14)
-     - ``ccl_top`` (t26)
+     - ``ccl_slice`` (r16)
+     - ``ccl_top`` (t27)
    * - from synthesis, ties split
-     - 15,957
-     - 12,650
+     - 15,989
+     - 12,594
    * - slew, capacitance and length repair
-     - 1
-     - 11,994
-   * - hold buffers
-     - 2,200
-     - 7,771
+     - 19
+     - 14,006
+   * - hold buffers and delay cells
+     - 1,092
+     - 7,957
    * - setup buffers
-     - 820
-     - 7,578
+     - 541
+     - 7,922
    * - port buffers
      - 872
      - 900
    * - clock tree
-     - 118
-     - 604
+     - 180
+     - 1,018
    * - gates rebuilt by timing repair
-     - 152
-     - 87
+     - 98
+     - 133
    * - scan enable and test mode buffers
      - 1
      - 2
    * - placed
-     - 20,121
-     - 41,586
+     - 18,792
+     - 44,532
    * - taps
      - 1,805
      - 7,349
@@ -953,6 +961,8 @@ and macros, to 53% (r14).
      - 129.6 x 64.8 um, 8,398 um2
    * - utilization by cells, taps and macros, routed (r14)
      - 53.4%
+   * - the same with the delay cells of p11, in the same outline (r16)
+     - 51.7%
 
 The row of eight slices with its channels and ends is 1,092.5 um long.
 
@@ -1013,6 +1023,12 @@ channel of the top in a straight line. Its pins alternate between M4 and M6, 0.1
 each layer and clear of the M6 supply straps. The 257 patch registers and their clock gate are
 held in a column 7 um wide at the west edge beside line buffer 0 (s10), where they sit at about
 60% density. Every other pin is on the south edge, on M5, grouped by the unit that it serves.
+
+The patch inputs pass through the kit's smallest delay cell (HB1xp67) as their port buffer, which
+gives the registers their hold time without padding. The slice's other 15 clock gates stand in a box
+12 x 3.24 um above the clock pin, and the trees use BUFx4 and BUFx8. Hold is padded with the kit's
+HB delay cells, which the platform's list of weak cells otherwise bars. These choices come from the
+power runs p6 to p11, which cut the patch bus from 16.7 to 12.8 mW.
 
 .. list-table::
    :header-rows: 1
@@ -1097,14 +1113,18 @@ same edge within the 30 ps allowed at port registers. An SDFHx1 flop of the top 
      - output 150, min 0
      - the same wire to a register under the slice, its setup time (28) and the skew.
    * - ``patch_out_*``
-     - output 550, min -40
+     - output 550, min -70
      - the top's east port leaves 500 ps outside, and its buffer and 6 um take 50 ps, so the pin is
-       reached by 420 ps. The slice reaches it at 306 ps (s12). The minimum holds the data 48 ps
-       past the edge, for the next slice's hold time and 30 ps of skew between slices.
+       reached by 420 ps. The slice reaches it at 306 ps (s12). The minimum holds the data 78 ps
+       past the edge, which the register, the wire across the slice and its buffers give at FF
+       (86 ps, p6).
    * - ``patch_in_*``
-     - input 560, min 0
+     - input 560, min 60
      - the later of the west neighbour's pin (420) and a 6 um channel (1, t8), and the top's west
-       port at 550 with 6 um and its buffer. The top's port has a minimum of 0.
+       port at 550 with 6 um and its buffer. The minimum is the west neighbour's 78 ps less 18 ps
+       for the skew between two slices' clock pins, which the top's tree holds to 11 ps (t26). It
+       covers the patch registers' hold, since they are clocked up to 35 ps (SS) after the mean
+       arrival. The top's west port has a minimum of 0, so the top pads slice 0's patch inputs.
    * - ``scan_in``, ``scan_out`` in shift mode
      - 4,500, min 0
      - the top's 4 ns port budget and up to 600 um of the top's wires.

@@ -233,6 +233,78 @@ the records below give their causes and fixes.
      -
      -
      - 80.9 mW full load
+   * - p5
+     - power of t26 part by part (p4 again), FAIL (narrow swath 63.01%)
+     -
+     -
+     -
+     -
+     -
+     - 80.9 mW full load
+   * - p6
+     - power, patch budgets toward the outputs, FAIL (62.75%)
+     -
+     -
+     -
+     -
+     -
+     - 80.4 mW full load
+   * - p7
+     - power, no patch port buffers, FAIL (64.14%)
+     -
+     -
+     -
+     -
+     -
+     - 85.2 mW full load
+   * - p8
+     - power, no patch input buffers, FAIL (62.00%)
+     -
+     -
+     -
+     -
+     -
+     - 80.5 mW full load
+   * - p9
+     - power, p8 with gates by the clock pin and smaller tree buffers, FAIL (61.86%)
+     -
+     -
+     -
+     -
+     -
+     - 78.6 mW full load
+   * - p10
+     - power, p8 with patch hold after the repeaters, FAIL (62.06%)
+     -
+     -
+     -
+     -
+     -
+     - 80.5 mW full load
+   * - p11
+     - power, p9 and p10 with delay cells for hold, FAIL (61.09%)
+     -
+     -
+     -
+     -
+     -
+     - 76.0 mW full load
+   * - i1
+     - power and IR drop of r15 and t26 at the full-load workload, FAIL (both shares)
+     -
+     -
+     -
+     -
+     -
+     - 31.7 and 257.8 mW
+   * - m1
+     - slice and top function runs with the new reset cases, mutants 96.7% and 90% (slice)
+     -
+     -
+     -
+     -
+     -
+     - 
 
 The committed pictures are the slice of run s12 after detailed placement (``ccl_slice_placed.png``),
 the routed slice of run r14 (``ccl_slice_routed.png``) and the routed top of run t26
@@ -257,3 +329,6 @@ Records
    r14_slice_resize
    t24_top_signoff
    p3_power_routed
+   p5_power_attempts
+   i1_ir_full_load
+   m1_mutants
