@@ -204,16 +204,16 @@ Stripe
      - -0.192
      - 3
      - 33.360 0.000 33.384 0.084
-   * - ``stripe_valid``
+   * - ``stripe_sol``
      - 0
      - S
      - M5
-     - 134.364
+     - 51.612
      -
      -
      - 1
-     - 134.352 0.000 134.376 0.084
-   * - ``stripe_sol``
+     - 51.600 0.000 51.624 0.084
+   * - ``stripe_valid``
      - 0
      - S
      - M5
@@ -250,7 +250,16 @@ Stripe
      - 1
      - 156.624 0.000 156.648 0.084
    * - ``stripe_dist``
-     - 16
+     - 20
+     - S
+     - M5
+     - 157.212
+     -
+     -
+     - 1
+     - 157.200 0.000 157.224 0.084
+   * - ``stripe_dist``
+     - 19
      - S
      - M5
      - 157.404
@@ -258,6 +267,15 @@ Stripe
      -
      - 1
      - 157.392 0.000 157.416 0.084
+   * - ``stripe_dist``
+     - 16
+     - S
+     - M5
+     - 157.596
+     -
+     -
+     - 1
+     - 157.584 0.000 157.608 0.084
    * - ``stripe_dist``
      - 25
      - S
@@ -268,13 +286,13 @@ Stripe
      - 1
      - 157.776 0.000 157.800 0.084
    * - ``stripe_dist``
-     - 18 to 20
+     - 18
      - S
      - M5
      - 157.980
-     - 157.212
-     - -0.384
-     - 3
+     -
+     -
+     - 1
      - 157.968 0.000 157.992 0.084
    * - ``stripe_dist``
      - 17
@@ -475,58 +493,22 @@ Stripe
      - 1
      - 294.096 0.000 294.120 0.084
    * - ``stripe_dist``
-     - 43
+     - 43 to 47
      - S
      - M5
      - 294.300
-     -
-     -
-     - 1
-     - 294.288 0.000 294.312 0.084
-   * - ``stripe_dist``
-     - 44
-     - S
-     - M5
-     - 294.492
-     -
-     -
-     - 1
-     - 294.480 0.000 294.504 0.084
-   * - ``stripe_dist``
-     - 47
-     - S
-     - M5
-     - 294.684
-     -
-     -
-     - 1
-     - 294.672 0.000 294.696 0.084
-   * - ``stripe_dist``
-     - 45
-     - S
-     - M5
-     - 294.876
-     -
-     -
-     - 1
-     - 294.864 0.000 294.888 0.084
-   * - ``stripe_dist``
-     - 46
-     - S
-     - M5
      - 295.068
-     -
-     -
-     - 1
-     - 295.056 0.000 295.080 0.084
+     - 0.192
+     - 5
+     - 294.288 0.000 294.312 0.084
    * - ``stripe_sol``
-     - 2 to 5
+     - 2 to 4
      - S
      - M5
      - 302.556
-     - 709.788
+     - 574.044
      - 135.744
-     - 4
+     - 3
      - 302.544 0.000 302.568 0.084
    * - ``stripe_diff``
      - 20 to 23
@@ -541,11 +523,11 @@ Stripe
      - 16 to 19
      - S
      - M5
-     - 304.476
-     - 303.900
+     - 304.668
+     - 304.092
      - -0.192
      - 4
-     - 304.464 0.000 304.488 0.084
+     - 304.656 0.000 304.680 0.084
    * - ``stripe_valid``
      - 2
      - S
@@ -601,16 +583,7 @@ Stripe
      - 1
      - 428.688 0.000 428.712 0.084
    * - ``stripe_dist``
-     - 51
-     - S
-     - M5
-     - 428.892
-     -
-     -
-     - 1
-     - 428.880 0.000 428.904 0.084
-   * - ``stripe_dist``
-     - 50
+     - 57
      - S
      - M5
      - 429.084
@@ -618,15 +591,6 @@ Stripe
      -
      - 1
      - 429.072 0.000 429.096 0.084
-   * - ``stripe_dist``
-     - 57
-     - S
-     - M5
-     - 429.276
-     -
-     -
-     - 1
-     - 429.264 0.000 429.288 0.084
    * - ``stripe_dist``
      - 55
      - S
@@ -637,13 +601,13 @@ Stripe
      - 1
      - 429.456 0.000 429.480 0.084
    * - ``stripe_dist``
-     - 49
+     - 49 to 51
      - S
      - M5
      - 429.660
-     -
-     -
-     - 1
+     - 428.892
+     - -0.384
+     - 3
      - 429.648 0.000 429.672 0.084
    * - ``stripe_dist``
      - 53
@@ -700,43 +664,79 @@ Stripe
      - 1
      - 430.800 0.000 430.824 0.084
    * - ``stripe_diff``
-     - 28 to 31
+     - 31
      - S
      - M5
-     - 439.260
      - 438.684
-     - -0.192
-     - 4
-     - 439.248 0.000 439.272 0.084
+     -
+     -
+     - 1
+     - 438.672 0.000 438.696 0.084
    * - ``stripe_diff``
-     - 24 to 27
+     - 30
+     - S
+     - M5
+     - 438.876
+     -
+     -
+     - 1
+     - 438.864 0.000 438.888 0.084
+   * - ``stripe_diff``
+     - 27 to 29
+     - S
+     - M5
+     - 439.836
+     - 439.068
+     - -0.384
+     - 3
+     - 439.824 0.000 439.848 0.084
+   * - ``stripe_diff``
+     - 26
+     - S
+     - M5
+     - 440.028
+     -
+     -
+     - 1
+     - 440.016 0.000 440.040 0.084
+   * - ``stripe_diff``
+     - 24
      - S
      - M5
      - 440.220
-     - 439.644
-     - -0.192
-     - 4
+     -
+     -
+     - 1
      - 440.208 0.000 440.232 0.084
+   * - ``stripe_diff``
+     - 25
+     - S
+     - M5
+     - 440.412
+     -
+     -
+     - 1
+     - 440.400 0.000 440.424 0.084
    * - ``stripe_valid``
      - 3
      - S
      - M5
-     - 481.116
+     - 474.204
      -
      -
      - 1
-     - 481.104 0.000 481.128 0.084
+     - 474.192 0.000 474.216 0.084
    * - ``stripe_dist``
-     - 70
+     - 72 to 74
      - S
      - M5
      - 563.484
-     -
-     -
-     - 1
+     - 563.100
+     - -0.192
+     - 3
      - 563.472 0.000 563.496 0.084
    * - ``stripe_dist``
-     - 64
+     - 70
      - S
      - M5
      - 563.676
@@ -745,7 +745,7 @@ Stripe
      - 1
      - 563.664 0.000 563.688 0.084
    * - ``stripe_dist``
-     - 74
+     - 68
      - S
      - M5
      - 563.868
@@ -754,7 +754,7 @@ Stripe
      - 1
      - 563.856 0.000 563.880 0.084
    * - ``stripe_dist``
-     - 68
+     - 64
      - S
      - M5
      - 564.060
@@ -763,7 +763,7 @@ Stripe
      - 1
      - 564.048 0.000 564.072 0.084
    * - ``stripe_dist``
-     - 72
+     - 67
      - S
      - M5
      - 564.252
@@ -772,7 +772,7 @@ Stripe
      - 1
      - 564.240 0.000 564.264 0.084
    * - ``stripe_dist``
-     - 67
+     - 66
      - S
      - M5
      - 564.444
@@ -781,7 +781,7 @@ Stripe
      - 1
      - 564.432 0.000 564.456 0.084
    * - ``stripe_dist``
-     - 73
+     - 71
      - S
      - M5
      - 564.636
@@ -790,7 +790,7 @@ Stripe
      - 1
      - 564.624 0.000 564.648 0.084
    * - ``stripe_dist``
-     - 71
+     - 65
      - S
      - M5
      - 564.828
@@ -798,15 +798,6 @@ Stripe
      -
      - 1
      - 564.816 0.000 564.840 0.084
-   * - ``stripe_dist``
-     - 66
-     - S
-     - M5
-     - 565.020
-     -
-     -
-     - 1
-     - 565.008 0.000 565.032 0.084
    * - ``stripe_dist``
      - 69
      - S
@@ -817,32 +808,14 @@ Stripe
      - 1
      - 565.200 0.000 565.224 0.084
    * - ``stripe_dist``
-     - 65
+     - 75 to 77
      - S
      - M5
      - 565.404
-     -
-     -
-     - 1
+     - 566.172
+     - 0.384
+     - 3
      - 565.392 0.000 565.416 0.084
-   * - ``stripe_dist``
-     - 75
-     - S
-     - M5
-     - 565.596
-     -
-     -
-     - 1
-     - 565.584 0.000 565.608 0.084
-   * - ``stripe_dist``
-     - 76
-     - S
-     - M5
-     - 565.788
-     -
-     -
-     - 1
-     - 565.776 0.000 565.800 0.084
    * - ``stripe_dist``
      - 79
      - S
@@ -853,32 +826,14 @@ Stripe
      - 1
      - 565.968 0.000 565.992 0.084
    * - ``stripe_dist``
-     - 77
-     - S
-     - M5
-     - 566.172
-     -
-     -
-     - 1
-     - 566.160 0.000 566.184 0.084
-   * - ``stripe_dist``
      - 78
      - S
      - M5
-     - 566.364
+     - 568.476
      -
      -
      - 1
-     - 566.352 0.000 566.376 0.084
-   * - ``stripe_valid``
-     - 4
-     - S
-     - M5
-     - 573.852
-     -
-     -
-     - 1
-     - 573.840 0.000 573.864 0.084
+     - 568.464 0.000 568.488 0.084
    * - ``stripe_diff``
      - 36 to 39
      - S
@@ -888,6 +843,15 @@ Stripe
      - -0.192
      - 4
      - 574.800 0.000 574.824 0.084
+   * - ``stripe_valid``
+     - 4
+     - S
+     - M5
+     - 575.004
+     -
+     -
+     - 1
+     - 574.992 0.000 575.016 0.084
    * - ``stripe_diff``
      - 32 to 35
      - S
@@ -901,22 +865,13 @@ Stripe
      - 90
      - S
      - M5
-     - 699.036
-     -
-     -
-     - 1
-     - 699.024 0.000 699.048 0.084
-   * - ``stripe_dist``
-     - 88
-     - S
-     - M5
      - 699.228
      -
      -
      - 1
      - 699.216 0.000 699.240 0.084
    * - ``stripe_dist``
-     - 84
+     - 88
      - S
      - M5
      - 699.420
@@ -925,7 +880,7 @@ Stripe
      - 1
      - 699.408 0.000 699.432 0.084
    * - ``stripe_dist``
-     - 80
+     - 86
      - S
      - M5
      - 699.612
@@ -934,7 +889,7 @@ Stripe
      - 1
      - 699.600 0.000 699.624 0.084
    * - ``stripe_dist``
-     - 86
+     - 84
      - S
      - M5
      - 699.804
@@ -943,7 +898,7 @@ Stripe
      - 1
      - 699.792 0.000 699.816 0.084
    * - ``stripe_dist``
-     - 83
+     - 80
      - S
      - M5
      - 699.996
@@ -952,7 +907,7 @@ Stripe
      - 1
      - 699.984 0.000 700.008 0.084
    * - ``stripe_dist``
-     - 82
+     - 83
      - S
      - M5
      - 700.188
@@ -961,7 +916,7 @@ Stripe
      - 1
      - 700.176 0.000 700.200 0.084
    * - ``stripe_dist``
-     - 89
+     - 82
      - S
      - M5
      - 700.380
@@ -970,7 +925,7 @@ Stripe
      - 1
      - 700.368 0.000 700.392 0.084
    * - ``stripe_dist``
-     - 87
+     - 89
      - S
      - M5
      - 700.572
@@ -980,6 +935,15 @@ Stripe
      - 700.560 0.000 700.584 0.084
    * - ``stripe_dist``
      - 81
+     - S
+     - M5
+     - 700.764
+     -
+     -
+     - 1
+     - 700.752 0.000 700.776 0.084
+   * - ``stripe_dist``
+     - 87
      - S
      - M5
      - 700.956
@@ -997,50 +961,14 @@ Stripe
      - 1
      - 701.136 0.000 701.160 0.084
    * - ``stripe_dist``
-     - 91
+     - 91 to 95
      - S
      - M5
      - 701.340
-     -
-     -
-     - 1
-     - 701.328 0.000 701.352 0.084
-   * - ``stripe_dist``
-     - 92
-     - S
-     - M5
-     - 701.532
-     -
-     -
-     - 1
-     - 701.520 0.000 701.544 0.084
-   * - ``stripe_dist``
-     - 95
-     - S
-     - M5
-     - 701.724
-     -
-     -
-     - 1
-     - 701.712 0.000 701.736 0.084
-   * - ``stripe_dist``
-     - 93
-     - S
-     - M5
-     - 701.916
-     -
-     -
-     - 1
-     - 701.904 0.000 701.928 0.084
-   * - ``stripe_dist``
-     - 94
-     - S
-     - M5
      - 702.108
-     -
-     -
-     - 1
-     - 702.096 0.000 702.120 0.084
+     - 0.192
+     - 5
+     - 701.328 0.000 701.352 0.084
    * - ``stripe_valid``
      - 5
      - S
@@ -1050,15 +978,24 @@ Stripe
      -
      - 1
      - 704.400 0.000 704.424 0.084
+   * - ``stripe_sol``
+     - 5
+     - S
+     - M5
+     - 709.596
+     -
+     -
+     - 1
+     - 709.584 0.000 709.608 0.084
    * - ``stripe_diff``
      - 44 to 47
      - S
      - M5
-     - 710.556
-     - 709.980
+     - 710.364
+     - 709.788
      - -0.192
      - 4
-     - 710.544 0.000 710.568 0.084
+     - 710.352 0.000 710.376 0.084
    * - ``stripe_diff``
      - 40 to 43
      - S
@@ -1081,13 +1018,22 @@ Stripe
      - 104
      - S
      - M5
+     - 834.396
+     -
+     -
+     - 1
+     - 834.384 0.000 834.408 0.084
+   * - ``stripe_dist``
+     - 100
+     - S
+     - M5
      - 834.588
      -
      -
      - 1
      - 834.576 0.000 834.600 0.084
    * - ``stripe_dist``
-     - 100
+     - 106
      - S
      - M5
      - 834.780
@@ -1096,7 +1042,7 @@ Stripe
      - 1
      - 834.768 0.000 834.792 0.084
    * - ``stripe_dist``
-     - 106
+     - 96
      - S
      - M5
      - 834.972
@@ -1114,14 +1060,14 @@ Stripe
      - 1
      - 835.152 0.000 835.176 0.084
    * - ``stripe_dist``
-     - 96
+     - 99
      - S
      - M5
-     - 835.356
+     - 835.548
      -
      -
      - 1
-     - 835.344 0.000 835.368 0.084
+     - 835.536 0.000 835.560 0.084
    * - ``stripe_dist``
      - 105
      - S
@@ -1132,25 +1078,25 @@ Stripe
      - 1
      - 835.728 0.000 835.752 0.084
    * - ``stripe_dist``
-     - 103
+     - 98
      - S
      - M5
-     - 836.124
+     - 835.932
      -
      -
      - 1
-     - 836.112 0.000 836.136 0.084
+     - 835.920 0.000 835.944 0.084
    * - ``stripe_dist``
-     - 97 to 99
+     - 103
      - S
      - M5
      - 836.316
-     - 835.548
-     - -0.384
-     - 3
+     -
+     -
+     - 1
      - 836.304 0.000 836.328 0.084
    * - ``stripe_dist``
-     - 101
+     - 97
      - S
      - M5
      - 836.508
@@ -1159,7 +1105,7 @@ Stripe
      - 1
      - 836.496 0.000 836.520 0.084
    * - ``stripe_dist``
-     - 107
+     - 101
      - S
      - M5
      - 836.700
@@ -1168,7 +1114,7 @@ Stripe
      - 1
      - 836.688 0.000 836.712 0.084
    * - ``stripe_dist``
-     - 108
+     - 107
      - S
      - M5
      - 836.892
@@ -1177,7 +1123,7 @@ Stripe
      - 1
      - 836.880 0.000 836.904 0.084
    * - ``stripe_dist``
-     - 111
+     - 108
      - S
      - M5
      - 837.084
@@ -1186,49 +1132,40 @@ Stripe
      - 1
      - 837.072 0.000 837.096 0.084
    * - ``stripe_dist``
-     - 109
+     - 109 to 111
      - S
      - M5
      - 837.468
-     -
-     -
-     - 1
+     - 837.852
+     - 0.192
+     - 3
      - 837.456 0.000 837.480 0.084
-   * - ``stripe_dist``
-     - 110
-     - S
-     - M5
-     - 837.660
-     -
-     -
-     - 1
-     - 837.648 0.000 837.672 0.084
    * - ``stripe_sol``
      - 6
      - S
      - M5
-     - 844.956
+     - 845.148
      -
      -
      - 1
-     - 844.944 0.000 844.968 0.084
+     - 845.136 0.000 845.160 0.084
    * - ``stripe_diff``
-     - 51 to 55
+     - 52 to 55
      - S
      - M5
      - 845.916
-     - 845.148
+     - 845.340
      - -0.192
-     - 5
+     - 4
      - 845.904 0.000 845.928 0.084
    * - ``stripe_diff``
-     - 48 to 50
+     - 48 to 51
      - S
      - M5
      - 846.108
-     - 846.492
+     - 846.684
      - 0.192
-     - 3
+     - 4
      - 846.096 0.000 846.120 0.084
    * - ``stripe_valid``
      - 7
@@ -1288,13 +1225,40 @@ Stripe
      - 121
      - S
      - M5
+     - 971.100
+     -
+     -
+     - 1
+     - 971.088 0.000 971.112 0.084
+   * - ``stripe_dist``
+     - 115
+     - S
+     - M5
+     - 971.292
+     -
+     -
+     - 1
+     - 971.280 0.000 971.304 0.084
+   * - ``stripe_dist``
+     - 119
+     - S
+     - M5
      - 971.484
      -
      -
      - 1
      - 971.472 0.000 971.496 0.084
    * - ``stripe_dist``
-     - 119
+     - 114
+     - S
+     - M5
+     - 971.676
+     -
+     -
+     - 1
+     - 971.664 0.000 971.688 0.084
+   * - ``stripe_dist``
+     - 113
      - S
      - M5
      - 971.868
@@ -1303,41 +1267,32 @@ Stripe
      - 1
      - 971.856 0.000 971.880 0.084
    * - ``stripe_dist``
-     - 113 to 115
-     - S
-     - M5
-     - 972.060
-     - 971.292
-     - -0.384
-     - 3
-     - 972.048 0.000 972.072 0.084
-   * - ``stripe_dist``
      - 117
      - S
      - M5
-     - 972.444
+     - 972.060
      -
      -
      - 1
-     - 972.432 0.000 972.456 0.084
+     - 972.048 0.000 972.072 0.084
    * - ``stripe_dist``
      - 123 to 127
      - S
      - M5
-     - 972.636
-     - 973.404
+     - 972.444
+     - 973.212
      - 0.192
      - 5
-     - 972.624 0.000 972.648 0.084
+     - 972.432 0.000 972.456 0.084
    * - ``stripe_sol``
      - 7
      - S
      - M5
-     - 978.396
+     - 978.588
      -
      -
      - 1
-     - 978.384 0.000 978.408 0.084
+     - 978.576 0.000 978.600 0.084
    * - ``stripe_diff``
      - 60 to 63
      - S
@@ -1348,7 +1303,7 @@ Stripe
      - 4
      - 981.456 0.000 981.480 0.084
    * - ``stripe_diff``
-     - 57
+     - 58
      - S
      - M5
      - 981.660
@@ -1366,7 +1321,7 @@ Stripe
      - 1
      - 981.840 0.000 981.864 0.084
    * - ``stripe_diff``
-     - 58
+     - 57
      - S
      - M5
      - 982.044
@@ -1399,44 +1354,152 @@ Defect stream
      - pitch (um)
      - count
      - box of the first (um)
+   * - ``defect_data``
+     - 58
+     - S
+     - M5
+     - 562.908
+     -
+     -
+     - 1
+     - 562.896 0.000 562.920 0.084
+   * - ``defect_data``
+     - 54
+     - S
+     - M5
+     - 565.020
+     -
+     -
+     - 1
+     - 565.008 0.000 565.032 0.084
+   * - ``defect_data``
+     - 42
+     - S
+     - M5
+     - 565.596
+     -
+     -
+     - 1
+     - 565.584 0.000 565.608 0.084
+   * - ``defect_data``
+     - 18
+     - S
+     - M5
+     - 566.364
+     -
+     -
+     - 1
+     - 566.352 0.000 566.376 0.084
+   * - ``defect_data``
+     - 11
+     - S
+     - M5
+     - 566.556
+     -
+     -
+     - 1
+     - 566.544 0.000 566.568 0.084
+   * - ``defect_data``
+     - 0
+     - S
+     - M5
+     - 566.748
+     -
+     -
+     - 1
+     - 566.736 0.000 566.760 0.084
+   * - ``defect_data``
+     - 27
+     - S
+     - M5
+     - 566.940
+     -
+     -
+     - 1
+     - 566.928 0.000 566.952 0.084
+   * - ``defect_data``
+     - 28
+     - S
+     - M5
+     - 567.132
+     -
+     -
+     - 1
+     - 567.120 0.000 567.144 0.084
+   * - ``defect_data``
+     - 32
+     - S
+     - M5
+     - 567.516
+     -
+     -
+     - 1
+     - 567.504 0.000 567.528 0.084
+   * - ``defect_data``
+     - 33
+     - S
+     - M5
+     - 567.708
+     -
+     -
+     - 1
+     - 567.696 0.000 567.720 0.084
+   * - ``defect_data``
+     - 38
+     - S
+     - M5
+     - 567.900
+     -
+     -
+     - 1
+     - 567.888 0.000 567.912 0.084
+   * - ``defect_data``
+     - 45
+     - S
+     - M5
+     - 568.092
+     -
+     -
+     - 1
+     - 568.080 0.000 568.104 0.084
+   * - ``defect_data``
+     - 51
+     - S
+     - M5
+     - 568.284
+     -
+     -
+     - 1
+     - 568.272 0.000 568.296 0.084
+   * - ``defect_data``
+     - 55
+     - S
+     - M5
+     - 568.668
+     -
+     -
+     - 1
+     - 568.656 0.000 568.680 0.084
+   * - ``defect_data``
+     - 56
+     - S
+     - M5
+     - 568.860
+     -
+     -
+     - 1
+     - 568.848 0.000 568.872 0.084
+   * - ``defect_data``
+     - 9
+     - S
+     - M5
+     - 569.052
+     -
+     -
+     - 1
+     - 569.040 0.000 569.064 0.084
    * - ``defect_ready``
      -
-     - S
-     - M5
-     - 585.756
-     -
-     -
-     - 1
-     - 585.744 0.000 585.768 0.084
-   * - ``defect_valid``
-     -
-     - S
-     - M5
-     - 585.948
-     -
-     -
-     - 1
-     - 585.936 0.000 585.960 0.084
-   * - ``defect_data``
-     - 62
-     - S
-     - M5
-     - 587.292
-     -
-     -
-     - 1
-     - 587.280 0.000 587.304 0.084
-   * - ``defect_data``
-     - 5
-     - S
-     - M5
-     - 587.484
-     -
-     -
-     - 1
-     - 587.472 0.000 587.496 0.084
-   * - ``defect_data``
-     - 57
      - S
      - M5
      - 587.676
@@ -1444,8 +1507,8 @@ Defect stream
      -
      - 1
      - 587.664 0.000 587.688 0.084
-   * - ``defect_data``
-     - 49
+   * - ``defect_valid``
+     -
      - S
      - M5
      - 587.868
@@ -1454,268 +1517,7 @@ Defect stream
      - 1
      - 587.856 0.000 587.880 0.084
    * - ``defect_data``
-     - 42
-     - S
-     - M5
-     - 588.060
-     -
-     -
-     - 1
-     - 588.048 0.000 588.072 0.084
-   * - ``defect_data``
-     - 36
-     - S
-     - M5
-     - 588.444
-     -
-     -
-     - 1
-     - 588.432 0.000 588.456 0.084
-   * - ``defect_data``
-     - 19
-     - S
-     - M5
-     - 588.636
-     -
-     -
-     - 1
-     - 588.624 0.000 588.648 0.084
-   * - ``defect_data``
-     - 26
-     - S
-     - M5
-     - 589.212
-     -
-     -
-     - 1
-     - 589.200 0.000 589.224 0.084
-   * - ``defect_data``
-     - 41
-     - S
-     - M5
-     - 589.404
-     -
-     -
-     - 1
-     - 589.392 0.000 589.416 0.084
-   * - ``defect_data``
-     - 47
-     - S
-     - M5
-     - 589.596
-     -
-     -
-     - 1
-     - 589.584 0.000 589.608 0.084
-   * - ``defect_data``
-     - 31
-     - S
-     - M5
-     - 589.788
-     -
-     -
-     - 1
-     - 589.776 0.000 589.800 0.084
-   * - ``defect_data``
-     - 53
-     - S
-     - M5
-     - 589.980
-     -
-     -
-     - 1
-     - 589.968 0.000 589.992 0.084
-   * - ``defect_data``
-     - 55
-     - S
-     - M5
-     - 590.172
-     -
-     -
-     - 1
-     - 590.160 0.000 590.184 0.084
-   * - ``defect_data``
-     - 9
-     - S
-     - M5
-     - 590.364
-     -
-     -
-     - 1
-     - 590.352 0.000 590.376 0.084
-   * - ``defect_data``
-     - 7
-     - S
-     - M5
-     - 590.556
-     -
-     -
-     - 1
-     - 590.544 0.000 590.568 0.084
-   * - ``defect_data``
-     - 6
-     - S
-     - M5
-     - 590.748
-     -
-     -
-     - 1
-     - 590.736 0.000 590.760 0.084
-   * - ``defect_data``
-     - 60
-     - S
-     - M5
-     - 590.940
-     -
-     -
-     - 1
-     - 590.928 0.000 590.952 0.084
-   * - ``defect_data``
-     - 14
-     - S
-     - M5
-     - 591.132
-     -
-     -
-     - 1
-     - 591.120 0.000 591.144 0.084
-   * - ``defect_data``
-     - 44
-     - S
-     - M5
-     - 591.324
-     -
-     -
-     - 1
-     - 591.312 0.000 591.336 0.084
-   * - ``defect_data``
-     - 28
-     - S
-     - M5
-     - 591.516
-     -
-     -
-     - 1
-     - 591.504 0.000 591.528 0.084
-   * - ``defect_data``
-     - 32
-     - S
-     - M5
-     - 591.708
-     -
-     -
-     - 1
-     - 591.696 0.000 591.720 0.084
-   * - ``defect_data``
-     - 52
-     - S
-     - M5
-     - 591.900
-     -
-     -
-     - 1
-     - 591.888 0.000 591.912 0.084
-   * - ``defect_data``
-     - 21
-     - S
-     - M5
-     - 592.092
-     -
-     -
-     - 1
-     - 592.080 0.000 592.104 0.084
-   * - ``defect_data``
-     - 61
-     - S
-     - M5
-     - 592.284
-     -
-     -
-     - 1
-     - 592.272 0.000 592.296 0.084
-   * - ``defect_data``
-     - 56
-     - S
-     - M5
-     - 592.476
-     -
-     -
-     - 1
-     - 592.464 0.000 592.488 0.084
-   * - ``defect_data``
-     - 34
-     - S
-     - M5
-     - 592.668
-     -
-     -
-     - 1
-     - 592.656 0.000 592.680 0.084
-   * - ``defect_data``
-     - 2
-     - S
-     - M5
-     - 592.860
-     -
-     -
-     - 1
-     - 592.848 0.000 592.872 0.084
-   * - ``defect_data``
-     - 20
-     - S
-     - M5
-     - 593.052
-     -
-     -
-     - 1
-     - 593.040 0.000 593.064 0.084
-   * - ``defect_data``
-     - 25
-     - S
-     - M5
-     - 593.244
-     -
-     -
-     - 1
-     - 593.232 0.000 593.256 0.084
-   * - ``defect_data``
-     - 22
-     - S
-     - M5
-     - 593.436
-     -
-     -
-     - 1
-     - 593.424 0.000 593.448 0.084
-   * - ``defect_data``
-     - 13
-     - S
-     - M5
-     - 594.012
-     -
-     -
-     - 1
-     - 594.000 0.000 594.024 0.084
-   * - ``defect_data``
-     - 0
-     - S
-     - M5
-     - 594.588
-     -
-     -
-     - 1
-     - 594.576 0.000 594.600 0.084
-   * - ``defect_data``
-     - 30
-     - S
-     - M5
-     - 594.780
-     -
-     -
-     - 1
-     - 594.768 0.000 594.792 0.084
-   * - ``defect_data``
-     - 4
+     - 62
      - S
      - M5
      - 594.972
@@ -1724,52 +1526,16 @@ Defect stream
      - 1
      - 594.960 0.000 594.984 0.084
    * - ``defect_data``
-     - 59
+     - 61
      - S
      - M5
-     - 595.164
+     - 595.740
      -
      -
      - 1
-     - 595.152 0.000 595.176 0.084
+     - 595.728 0.000 595.752 0.084
    * - ``defect_data``
-     - 24
-     - S
-     - M5
-     - 595.356
-     -
-     -
-     - 1
-     - 595.344 0.000 595.368 0.084
-   * - ``defect_data``
-     - 15
-     - S
-     - M5
-     - 595.548
-     -
-     -
-     - 1
-     - 595.536 0.000 595.560 0.084
-   * - ``defect_data``
-     - 45
-     - S
-     - M5
-     - 595.932
-     -
-     -
-     - 1
-     - 595.920 0.000 595.944 0.084
-   * - ``defect_data``
-     - 50
-     - S
-     - M5
-     - 596.124
-     -
-     -
-     - 1
-     - 596.112 0.000 596.136 0.084
-   * - ``defect_data``
-     - 51
+     - 39
      - S
      - M5
      - 596.316
@@ -1778,16 +1544,7 @@ Defect stream
      - 1
      - 596.304 0.000 596.328 0.084
    * - ``defect_data``
-     - 63
-     - S
-     - M5
-     - 596.508
-     -
-     -
-     - 1
-     - 596.496 0.000 596.520 0.084
-   * - ``defect_data``
-     - 23
+     - 60
      - S
      - M5
      - 596.700
@@ -1796,7 +1553,7 @@ Defect stream
      - 1
      - 596.688 0.000 596.712 0.084
    * - ``defect_data``
-     - 33
+     - 40
      - S
      - M5
      - 596.892
@@ -1805,16 +1562,7 @@ Defect stream
      - 1
      - 596.880 0.000 596.904 0.084
    * - ``defect_data``
-     - 8
-     - S
-     - M5
-     - 597.084
-     -
-     -
-     - 1
-     - 597.072 0.000 597.096 0.084
-   * - ``defect_data``
-     - 1
+     - 44
      - S
      - M5
      - 597.276
@@ -1823,16 +1571,7 @@ Defect stream
      - 1
      - 597.264 0.000 597.288 0.084
    * - ``defect_data``
-     - 18
-     - S
-     - M5
-     - 597.468
-     -
-     -
-     - 1
-     - 597.456 0.000 597.480 0.084
-   * - ``defect_data``
-     - 17
+     - 29
      - S
      - M5
      - 597.660
@@ -1841,16 +1580,16 @@ Defect stream
      - 1
      - 597.648 0.000 597.672 0.084
    * - ``defect_data``
-     - 10 to 12
+     - 49
      - S
      - M5
      - 597.852
-     - 593.628
-     - -2.112
-     - 3
+     -
+     -
+     - 1
      - 597.840 0.000 597.864 0.084
    * - ``defect_data``
-     - 29
+     - 37
      - S
      - M5
      - 598.044
@@ -1859,7 +1598,7 @@ Defect stream
      - 1
      - 598.032 0.000 598.056 0.084
    * - ``defect_data``
-     - 16
+     - 35
      - S
      - M5
      - 598.236
@@ -1868,7 +1607,7 @@ Defect stream
      - 1
      - 598.224 0.000 598.248 0.084
    * - ``defect_data``
-     - 27
+     - 34
      - S
      - M5
      - 598.428
@@ -1877,34 +1616,25 @@ Defect stream
      - 1
      - 598.416 0.000 598.440 0.084
    * - ``defect_data``
-     - 35
+     - 19
      - S
      - M5
-     - 598.620
+     - 599.004
      -
      -
      - 1
-     - 598.608 0.000 598.632 0.084
+     - 598.992 0.000 599.016 0.084
    * - ``defect_data``
-     - 37 to 39
+     - 63
      - S
      - M5
      - 599.388
-     - 588.252
-     - -5.568
-     - 3
-     - 599.376 0.000 599.400 0.084
-   * - ``defect_data``
-     - 3
-     - S
-     - M5
-     - 599.964
      -
      -
      - 1
-     - 599.952 0.000 599.976 0.084
+     - 599.376 0.000 599.400 0.084
    * - ``defect_data``
-     - 40
+     - 30
      - S
      - M5
      - 600.156
@@ -1913,7 +1643,16 @@ Defect stream
      - 1
      - 600.144 0.000 600.168 0.084
    * - ``defect_data``
-     - 43
+     - 31
+     - S
+     - M5
+     - 600.348
+     -
+     -
+     - 1
+     - 600.336 0.000 600.360 0.084
+   * - ``defect_data``
+     - 17
      - S
      - M5
      - 600.540
@@ -1922,7 +1661,7 @@ Defect stream
      - 1
      - 600.528 0.000 600.552 0.084
    * - ``defect_data``
-     - 46
+     - 26
      - S
      - M5
      - 600.732
@@ -1931,7 +1670,7 @@ Defect stream
      - 1
      - 600.720 0.000 600.744 0.084
    * - ``defect_data``
-     - 48
+     - 16
      - S
      - M5
      - 600.924
@@ -1940,7 +1679,7 @@ Defect stream
      - 1
      - 600.912 0.000 600.936 0.084
    * - ``defect_data``
-     - 54
+     - 1
      - S
      - M5
      - 601.116
@@ -1949,7 +1688,7 @@ Defect stream
      - 1
      - 601.104 0.000 601.128 0.084
    * - ``defect_data``
-     - 58
+     - 7
      - S
      - M5
      - 601.308
@@ -1957,6 +1696,258 @@ Defect stream
      -
      - 1
      - 601.296 0.000 601.320 0.084
+   * - ``defect_data``
+     - 5
+     - S
+     - M5
+     - 601.500
+     -
+     -
+     - 1
+     - 601.488 0.000 601.512 0.084
+   * - ``defect_data``
+     - 8
+     - S
+     - M5
+     - 601.692
+     -
+     -
+     - 1
+     - 601.680 0.000 601.704 0.084
+   * - ``defect_data``
+     - 4
+     - S
+     - M5
+     - 601.884
+     -
+     -
+     - 1
+     - 601.872 0.000 601.896 0.084
+   * - ``defect_data``
+     - 53
+     - S
+     - M5
+     - 602.076
+     -
+     -
+     - 1
+     - 602.064 0.000 602.088 0.084
+   * - ``defect_data``
+     - 13
+     - S
+     - M5
+     - 602.268
+     -
+     -
+     - 1
+     - 602.256 0.000 602.280 0.084
+   * - ``defect_data``
+     - 52
+     - S
+     - M5
+     - 602.460
+     -
+     -
+     - 1
+     - 602.448 0.000 602.472 0.084
+   * - ``defect_data``
+     - 6
+     - S
+     - M5
+     - 602.652
+     -
+     -
+     - 1
+     - 602.640 0.000 602.664 0.084
+   * - ``defect_data``
+     - 57
+     - S
+     - M5
+     - 602.844
+     -
+     -
+     - 1
+     - 602.832 0.000 602.856 0.084
+   * - ``defect_data``
+     - 25
+     - S
+     - M5
+     - 603.036
+     -
+     -
+     - 1
+     - 603.024 0.000 603.048 0.084
+   * - ``defect_data``
+     - 10
+     - S
+     - M5
+     - 603.228
+     -
+     -
+     - 1
+     - 603.216 0.000 603.240 0.084
+   * - ``defect_data``
+     - 22
+     - S
+     - M5
+     - 603.420
+     -
+     -
+     - 1
+     - 603.408 0.000 603.432 0.084
+   * - ``defect_data``
+     - 24
+     - S
+     - M5
+     - 603.612
+     -
+     -
+     - 1
+     - 603.600 0.000 603.624 0.084
+   * - ``defect_data``
+     - 15
+     - S
+     - M5
+     - 603.804
+     -
+     -
+     - 1
+     - 603.792 0.000 603.816 0.084
+   * - ``defect_data``
+     - 12
+     - S
+     - M5
+     - 603.996
+     -
+     -
+     - 1
+     - 603.984 0.000 604.008 0.084
+   * - ``defect_data``
+     - 50
+     - S
+     - M5
+     - 604.188
+     -
+     -
+     - 1
+     - 604.176 0.000 604.200 0.084
+   * - ``defect_data``
+     - 48
+     - S
+     - M5
+     - 604.380
+     -
+     -
+     - 1
+     - 604.368 0.000 604.392 0.084
+   * - ``defect_data``
+     - 43
+     - S
+     - M5
+     - 604.572
+     -
+     -
+     - 1
+     - 604.560 0.000 604.584 0.084
+   * - ``defect_data``
+     - 14
+     - S
+     - M5
+     - 604.764
+     -
+     -
+     - 1
+     - 604.752 0.000 604.776 0.084
+   * - ``defect_data``
+     - 20
+     - S
+     - M5
+     - 604.956
+     -
+     -
+     - 1
+     - 604.944 0.000 604.968 0.084
+   * - ``defect_data``
+     - 2
+     - S
+     - M5
+     - 605.340
+     -
+     -
+     - 1
+     - 605.328 0.000 605.352 0.084
+   * - ``defect_data``
+     - 21
+     - S
+     - M5
+     - 605.532
+     -
+     -
+     - 1
+     - 605.520 0.000 605.544 0.084
+   * - ``defect_data``
+     - 23
+     - S
+     - M5
+     - 605.724
+     -
+     -
+     - 1
+     - 605.712 0.000 605.736 0.084
+   * - ``defect_data``
+     - 36
+     - S
+     - M5
+     - 605.916
+     -
+     -
+     - 1
+     - 605.904 0.000 605.928 0.084
+   * - ``defect_data``
+     - 3
+     - S
+     - M5
+     - 606.108
+     -
+     -
+     - 1
+     - 606.096 0.000 606.120 0.084
+   * - ``defect_data``
+     - 41
+     - S
+     - M5
+     - 606.300
+     -
+     -
+     - 1
+     - 606.288 0.000 606.312 0.084
+   * - ``defect_data``
+     - 46
+     - S
+     - M5
+     - 606.492
+     -
+     -
+     - 1
+     - 606.480 0.000 606.504 0.084
+   * - ``defect_data``
+     - 47
+     - S
+     - M5
+     - 606.684
+     -
+     -
+     - 1
+     - 606.672 0.000 606.696 0.084
+   * - ``defect_data``
+     - 59
+     - S
+     - M5
+     - 606.876
+     -
+     -
+     - 1
+     - 606.864 0.000 606.888 0.084
 
 Patch bus west
 --------------
@@ -2564,403 +2555,7 @@ Register port
      - count
      - box of the first (um)
    * - ``host_wdata``
-     - 31
-     - S
-     - M5
-     - 520.284
-     -
-     -
-     - 1
-     - 520.272 0.000 520.296 0.084
-   * - ``host_wdata``
-     - 30
-     - S
-     - M5
-     - 520.476
-     -
-     -
-     - 1
-     - 520.464 0.000 520.488 0.084
-   * - ``host_wdata``
-     - 20 to 24
-     - S
-     - M5
-     - 521.436
-     - 520.668
-     - -0.192
-     - 5
-     - 521.424 0.000 521.448 0.084
-   * - ``host_wdata``
-     - 26
-     - S
-     - M5
-     - 521.628
-     -
-     -
-     - 1
-     - 521.616 0.000 521.640 0.084
-   * - ``host_wdata``
-     - 18
-     - S
-     - M5
-     - 521.820
-     -
-     -
-     - 1
-     - 521.808 0.000 521.832 0.084
-   * - ``host_wdata``
-     - 16
-     - S
-     - M5
-     - 522.012
-     -
-     -
-     - 1
-     - 522.000 0.000 522.024 0.084
-   * - ``host_wdata``
-     - 25
-     - S
-     - M5
-     - 522.204
-     -
-     -
-     - 1
-     - 522.192 0.000 522.216 0.084
-   * - ``host_wdata``
-     - 27
-     - S
-     - M5
-     - 522.396
-     -
-     -
-     - 1
-     - 522.384 0.000 522.408 0.084
-   * - ``host_wdata``
-     - 29
-     - S
-     - M5
-     - 522.588
-     -
-     -
-     - 1
-     - 522.576 0.000 522.600 0.084
-   * - ``host_wdata``
-     - 28
-     - S
-     - M5
-     - 522.972
-     -
-     -
-     - 1
-     - 522.960 0.000 522.984 0.084
-   * - ``host_wdata``
-     - 19
-     - S
-     - M5
-     - 523.164
-     -
-     -
-     - 1
-     - 523.152 0.000 523.176 0.084
-   * - ``host_wdata``
-     - 17
-     - S
-     - M5
-     - 523.356
-     -
-     -
-     - 1
-     - 523.344 0.000 523.368 0.084
-   * - ``host_rdata``
-     - 31
-     - S
-     - M5
-     - 523.548
-     -
-     -
-     - 1
-     - 523.536 0.000 523.560 0.084
-   * - ``host_rdata``
-     - 30
-     - S
-     - M5
-     - 523.740
-     -
-     -
-     - 1
-     - 523.728 0.000 523.752 0.084
-   * - ``host_rdata``
-     - 28
-     - S
-     - M5
-     - 523.932
-     -
-     -
-     - 1
-     - 523.920 0.000 523.944 0.084
-   * - ``host_rdata``
-     - 27
-     - S
-     - M5
-     - 524.316
-     -
-     -
-     - 1
-     - 524.304 0.000 524.328 0.084
-   * - ``host_rdata``
-     - 25
-     - S
-     - M5
-     - 524.508
-     -
-     -
-     - 1
-     - 524.496 0.000 524.520 0.084
-   * - ``host_rdata``
-     - 24
-     - S
-     - M5
-     - 524.700
-     -
-     -
-     - 1
-     - 524.688 0.000 524.712 0.084
-   * - ``host_rdata``
-     - 26
-     - S
-     - M5
-     - 524.892
-     -
-     -
-     - 1
-     - 524.880 0.000 524.904 0.084
-   * - ``host_wdata``
-     - 8
-     - S
-     - M5
-     - 525.084
-     -
-     -
-     - 1
-     - 525.072 0.000 525.096 0.084
-   * - ``host_rdata``
-     - 29
-     - S
-     - M5
-     - 525.276
-     -
-     -
-     - 1
-     - 525.264 0.000 525.288 0.084
-   * - ``host_rdata``
      - 23
-     - S
-     - M5
-     - 525.468
-     -
-     -
-     - 1
-     - 525.456 0.000 525.480 0.084
-   * - ``host_rdata``
-     - 22
-     - S
-     - M5
-     - 525.660
-     -
-     -
-     - 1
-     - 525.648 0.000 525.672 0.084
-   * - ``host_rdata``
-     - 20
-     - S
-     - M5
-     - 525.852
-     -
-     -
-     - 1
-     - 525.840 0.000 525.864 0.084
-   * - ``host_rdata``
-     - 21
-     - S
-     - M5
-     - 526.044
-     -
-     -
-     - 1
-     - 526.032 0.000 526.056 0.084
-   * - ``host_rdata``
-     - 18
-     - S
-     - M5
-     - 526.236
-     -
-     -
-     - 1
-     - 526.224 0.000 526.248 0.084
-   * - ``host_rdata``
-     - 16
-     - S
-     - M5
-     - 526.428
-     -
-     -
-     - 1
-     - 526.416 0.000 526.440 0.084
-   * - ``host_rdata``
-     - 19
-     - S
-     - M5
-     - 526.620
-     -
-     -
-     - 1
-     - 526.608 0.000 526.632 0.084
-   * - ``host_rdata``
-     - 17
-     - S
-     - M5
-     - 526.812
-     -
-     -
-     - 1
-     - 526.800 0.000 526.824 0.084
-   * - ``host_wdata``
-     - 9
-     - S
-     - M5
-     - 527.004
-     -
-     -
-     - 1
-     - 526.992 0.000 527.016 0.084
-   * - ``host_wdata``
-     - 11
-     - S
-     - M5
-     - 527.196
-     -
-     -
-     - 1
-     - 527.184 0.000 527.208 0.084
-   * - ``host_req``
-     -
-     - S
-     - M5
-     - 527.388
-     -
-     -
-     - 1
-     - 527.376 0.000 527.400 0.084
-   * - ``host_write``
-     -
-     - S
-     - M5
-     - 527.580
-     -
-     -
-     - 1
-     - 527.568 0.000 527.592 0.084
-   * - ``host_wdata``
-     - 10
-     - S
-     - M5
-     - 527.772
-     -
-     -
-     - 1
-     - 527.760 0.000 527.784 0.084
-   * - ``host_wdata``
-     - 12
-     - S
-     - M5
-     - 528.156
-     -
-     -
-     - 1
-     - 528.144 0.000 528.168 0.084
-   * - ``host_wdata``
-     - 15
-     - S
-     - M5
-     - 528.348
-     -
-     -
-     - 1
-     - 528.336 0.000 528.360 0.084
-   * - ``host_wdata``
-     - 14
-     - S
-     - M5
-     - 528.540
-     -
-     -
-     - 1
-     - 528.528 0.000 528.552 0.084
-   * - ``host_rdata``
-     - 14
-     - S
-     - M5
-     - 528.732
-     -
-     -
-     - 1
-     - 528.720 0.000 528.744 0.084
-   * - ``host_ack``
-     -
-     - S
-     - M5
-     - 528.924
-     -
-     -
-     - 1
-     - 528.912 0.000 528.936 0.084
-   * - ``host_rdata``
-     - 15
-     - S
-     - M5
-     - 529.116
-     -
-     -
-     - 1
-     - 529.104 0.000 529.128 0.084
-   * - ``host_rdata``
-     - 9
-     - S
-     - M5
-     - 529.308
-     -
-     -
-     - 1
-     - 529.296 0.000 529.320 0.084
-   * - ``host_rdata``
-     - 11
-     - S
-     - M5
-     - 529.692
-     -
-     -
-     - 1
-     - 529.680 0.000 529.704 0.084
-   * - ``host_rdata``
-     - 10
-     - S
-     - M5
-     - 529.884
-     -
-     -
-     - 1
-     - 529.872 0.000 529.896 0.084
-   * - ``host_rdata``
-     - 8
-     - S
-     - M5
-     - 530.076
-     -
-     -
-     - 1
-     - 530.064 0.000 530.088 0.084
-   * - ``host_rdata``
-     - 12
      - S
      - M5
      - 530.268
@@ -2968,8 +2563,8 @@ Register port
      -
      - 1
      - 530.256 0.000 530.280 0.084
-   * - ``host_rdata``
-     - 13
+   * - ``host_wdata``
+     - 28
      - S
      - M5
      - 530.460
@@ -2977,8 +2572,8 @@ Register port
      -
      - 1
      - 530.448 0.000 530.472 0.084
-   * - ``host_rdata``
-     - 7
+   * - ``host_wdata``
+     - 30
      - S
      - M5
      - 530.652
@@ -2987,7 +2582,7 @@ Register port
      - 1
      - 530.640 0.000 530.664 0.084
    * - ``host_wdata``
-     - 0
+     - 25
      - S
      - M5
      - 530.844
@@ -2995,8 +2590,8 @@ Register port
      -
      - 1
      - 530.832 0.000 530.856 0.084
-   * - ``host_addr``
-     - 9
+   * - ``host_wdata``
+     - 31
      - S
      - M5
      - 531.036
@@ -3005,7 +2600,7 @@ Register port
      - 1
      - 531.024 0.000 531.048 0.084
    * - ``host_wdata``
-     - 13
+     - 22
      - S
      - M5
      - 531.228
@@ -3013,8 +2608,8 @@ Register port
      -
      - 1
      - 531.216 0.000 531.240 0.084
-   * - ``host_rdata``
-     - 0
+   * - ``host_wdata``
+     - 17
      - S
      - M5
      - 531.420
@@ -3022,8 +2617,8 @@ Register port
      -
      - 1
      - 531.408 0.000 531.432 0.084
-   * - ``host_rdata``
-     - 1
+   * - ``host_wdata``
+     - 24
      - S
      - M5
      - 531.612
@@ -3031,8 +2626,8 @@ Register port
      -
      - 1
      - 531.600 0.000 531.624 0.084
-   * - ``host_addr``
-     - 8
+   * - ``host_wdata``
+     - 16
      - S
      - M5
      - 531.804
@@ -3040,8 +2635,8 @@ Register port
      -
      - 1
      - 531.792 0.000 531.816 0.084
-   * - ``host_addr``
-     - 7
+   * - ``host_wdata``
+     - 19
      - S
      - M5
      - 531.996
@@ -3049,8 +2644,8 @@ Register port
      -
      - 1
      - 531.984 0.000 532.008 0.084
-   * - ``host_rdata``
-     - 2
+   * - ``host_wdata``
+     - 29
      - S
      - M5
      - 532.188
@@ -3058,8 +2653,8 @@ Register port
      -
      - 1
      - 532.176 0.000 532.200 0.084
-   * - ``host_rdata``
-     - 3
+   * - ``host_wdata``
+     - 26
      - S
      - M5
      - 532.380
@@ -3067,8 +2662,8 @@ Register port
      -
      - 1
      - 532.368 0.000 532.392 0.084
-   * - ``host_addr``
-     - 10
+   * - ``host_wdata``
+     - 20
      - S
      - M5
      - 532.572
@@ -3076,8 +2671,8 @@ Register port
      -
      - 1
      - 532.560 0.000 532.584 0.084
-   * - ``host_addr``
-     - 0
+   * - ``host_wdata``
+     - 21
      - S
      - M5
      - 532.764
@@ -3085,8 +2680,8 @@ Register port
      -
      - 1
      - 532.752 0.000 532.776 0.084
-   * - ``host_addr``
-     - 11
+   * - ``host_wdata``
+     - 27
      - S
      - M5
      - 532.956
@@ -3094,33 +2689,447 @@ Register port
      -
      - 1
      - 532.944 0.000 532.968 0.084
-   * - ``host_addr``
-     - 1 to 6
+   * - ``host_wdata``
+     - 18
      - S
      - M5
      - 533.148
-     - 534.108
-     - 0.192
-     - 6
+     -
+     -
+     - 1
      - 533.136 0.000 533.160 0.084
    * - ``host_rdata``
-     - 4 to 6
+     - 25
+     - S
+     - M5
+     - 533.724
+     -
+     -
+     - 1
+     - 533.712 0.000 533.736 0.084
+   * - ``host_rdata``
+     - 28
+     - S
+     - M5
+     - 533.916
+     -
+     -
+     - 1
+     - 533.904 0.000 533.928 0.084
+   * - ``host_rdata``
+     - 16
+     - S
+     - M5
+     - 534.108
+     -
+     -
+     - 1
+     - 534.096 0.000 534.120 0.084
+   * - ``host_rdata``
+     - 22
      - S
      - M5
      - 534.300
-     - 534.684
-     - 0.192
-     - 3
+     -
+     -
+     - 1
      - 534.288 0.000 534.312 0.084
-   * - ``host_wdata``
-     - 1 to 7
+   * - ``host_rdata``
+     - 31
+     - S
+     - M5
+     - 534.492
+     -
+     -
+     - 1
+     - 534.480 0.000 534.504 0.084
+   * - ``host_rdata``
+     - 23
+     - S
+     - M5
+     - 534.684
+     -
+     -
+     - 1
+     - 534.672 0.000 534.696 0.084
+   * - ``host_rdata``
+     - 30
      - S
      - M5
      - 535.068
+     -
+     -
+     - 1
+     - 535.056 0.000 535.080 0.084
+   * - ``host_rdata``
+     - 24
+     - S
+     - M5
+     - 535.260
+     -
+     -
+     - 1
+     - 535.248 0.000 535.272 0.084
+   * - ``host_rdata``
+     - 26
+     - S
+     - M5
+     - 535.452
+     -
+     -
+     - 1
+     - 535.440 0.000 535.464 0.084
+   * - ``host_wdata``
+     - 8
+     - S
+     - M5
+     - 535.644
+     -
+     -
+     - 1
+     - 535.632 0.000 535.656 0.084
+   * - ``host_wdata``
+     - 10 to 12
+     - S
+     - M5
+     - 535.836
      - 536.220
      - 0.192
+     - 3
+     - 535.824 0.000 535.848 0.084
+   * - ``host_wdata``
+     - 9
+     - S
+     - M5
+     - 536.412
+     -
+     -
+     - 1
+     - 536.400 0.000 536.424 0.084
+   * - ``host_rdata``
+     - 20
+     - S
+     - M5
+     - 536.604
+     -
+     -
+     - 1
+     - 536.592 0.000 536.616 0.084
+   * - ``host_rdata``
+     - 29
+     - S
+     - M5
+     - 536.796
+     -
+     -
+     - 1
+     - 536.784 0.000 536.808 0.084
+   * - ``host_rdata``
+     - 27
+     - S
+     - M5
+     - 536.988
+     -
+     -
+     - 1
+     - 536.976 0.000 537.000 0.084
+   * - ``host_rdata``
+     - 21
+     - S
+     - M5
+     - 537.180
+     -
+     -
+     - 1
+     - 537.168 0.000 537.192 0.084
+   * - ``host_rdata``
+     - 17 to 19
+     - S
+     - M5
+     - 537.756
+     - 537.372
+     - -0.192
+     - 3
+     - 537.744 0.000 537.768 0.084
+   * - ``host_write``
+     -
+     - S
+     - M5
+     - 538.716
+     -
+     -
+     - 1
+     - 538.704 0.000 538.728 0.084
+   * - ``host_wdata``
+     - 1 to 3
+     - S
+     - M5
+     - 539.292
+     - 538.908
+     - -0.192
+     - 3
+     - 539.280 0.000 539.304 0.084
+   * - ``host_wdata``
+     - 15
+     - S
+     - M5
+     - 539.484
+     -
+     -
+     - 1
+     - 539.472 0.000 539.496 0.084
+   * - ``host_req``
+     -
+     - S
+     - M5
+     - 539.676
+     -
+     -
+     - 1
+     - 539.664 0.000 539.688 0.084
+   * - ``host_rdata``
+     - 9
+     - S
+     - M5
+     - 539.868
+     -
+     -
+     - 1
+     - 539.856 0.000 539.880 0.084
+   * - ``host_rdata``
+     - 3
+     - S
+     - M5
+     - 540.060
+     -
+     -
+     - 1
+     - 540.048 0.000 540.072 0.084
+   * - ``host_rdata``
+     - 10
+     - S
+     - M5
+     - 540.444
+     -
+     -
+     - 1
+     - 540.432 0.000 540.456 0.084
+   * - ``host_wdata``
+     - 0
+     - S
+     - M5
+     - 540.636
+     -
+     -
+     - 1
+     - 540.624 0.000 540.648 0.084
+   * - ``host_rdata``
+     - 4
+     - S
+     - M5
+     - 540.828
+     -
+     -
+     - 1
+     - 540.816 0.000 540.840 0.084
+   * - ``host_rdata``
+     - 2
+     - S
+     - M5
+     - 541.020
+     -
+     -
+     - 1
+     - 541.008 0.000 541.032 0.084
+   * - ``host_rdata``
+     - 11
+     - S
+     - M5
+     - 541.212
+     -
+     -
+     - 1
+     - 541.200 0.000 541.224 0.084
+   * - ``host_wdata``
      - 7
-     - 535.056 0.000 535.080 0.084
+     - S
+     - M5
+     - 541.596
+     -
+     -
+     - 1
+     - 541.584 0.000 541.608 0.084
+   * - ``host_wdata``
+     - 4
+     - S
+     - M5
+     - 541.788
+     -
+     -
+     - 1
+     - 541.776 0.000 541.800 0.084
+   * - ``host_wdata``
+     - 14
+     - S
+     - M5
+     - 541.980
+     -
+     -
+     - 1
+     - 541.968 0.000 541.992 0.084
+   * - ``host_wdata``
+     - 5
+     - S
+     - M5
+     - 542.172
+     -
+     -
+     - 1
+     - 542.160 0.000 542.184 0.084
+   * - ``host_rdata``
+     - 0
+     - S
+     - M5
+     - 542.364
+     -
+     -
+     - 1
+     - 542.352 0.000 542.376 0.084
+   * - ``host_addr``
+     - 1
+     - S
+     - M5
+     - 542.556
+     -
+     -
+     - 1
+     - 542.544 0.000 542.568 0.084
+   * - ``host_ack``
+     -
+     - S
+     - M5
+     - 542.748
+     -
+     -
+     - 1
+     - 542.736 0.000 542.760 0.084
+   * - ``host_addr``
+     - 0
+     - S
+     - M5
+     - 542.940
+     -
+     -
+     - 1
+     - 542.928 0.000 542.952 0.084
+   * - ``host_rdata``
+     - 12 to 15
+     - S
+     - M5
+     - 543.132
+     - 543.708
+     - 0.192
+     - 4
+     - 543.120 0.000 543.144 0.084
+   * - ``host_addr``
+     - 4
+     - S
+     - M5
+     - 543.900
+     -
+     -
+     - 1
+     - 543.888 0.000 543.912 0.084
+   * - ``host_addr``
+     - 10
+     - S
+     - M5
+     - 544.092
+     -
+     -
+     - 1
+     - 544.080 0.000 544.104 0.084
+   * - ``host_addr``
+     - 11
+     - S
+     - M5
+     - 544.284
+     -
+     -
+     - 1
+     - 544.272 0.000 544.296 0.084
+   * - ``host_addr``
+     - 2
+     - S
+     - M5
+     - 544.476
+     -
+     -
+     - 1
+     - 544.464 0.000 544.488 0.084
+   * - ``host_addr``
+     - 3
+     - S
+     - M5
+     - 544.668
+     -
+     -
+     - 1
+     - 544.656 0.000 544.680 0.084
+   * - ``host_addr``
+     - 5 to 8
+     - S
+     - M5
+     - 544.860
+     - 545.436
+     - 0.192
+     - 4
+     - 544.848 0.000 544.872 0.084
+   * - ``host_addr``
+     - 9
+     - S
+     - M5
+     - 546.012
+     -
+     -
+     - 1
+     - 546.000 0.000 546.024 0.084
+   * - ``host_rdata``
+     - 1
+     - S
+     - M5
+     - 546.204
+     -
+     -
+     - 1
+     - 546.192 0.000 546.216 0.084
+   * - ``host_rdata``
+     - 5 to 8
+     - S
+     - M5
+     - 546.396
+     - 546.972
+     - 0.192
+     - 4
+     - 546.384 0.000 546.408 0.084
+   * - ``host_wdata``
+     - 13
+     - S
+     - M5
+     - 547.164
+     -
+     -
+     - 1
+     - 547.152 0.000 547.176 0.084
+   * - ``host_wdata``
+     - 6
+     - S
+     - M5
+     - 547.356
+     -
+     -
+     - 1
+     - 547.344 0.000 547.368 0.084
 
 Clocks and resets
 -----------------
@@ -3150,29 +3159,29 @@ Clocks and resets
      -
      - S
      - M5
-     - 522.780
+     - 533.532
      -
      -
      - 1
-     - 522.768 0.000 522.792 0.084
+     - 533.520 0.000 533.544 0.084
    * - ``rst_reg_n``
      -
      - S
      - M5
-     - 527.964
+     - 538.524
      -
      -
      - 1
-     - 527.952 0.000 527.976 0.084
+     - 538.512 0.000 538.536 0.084
    * - ``rst_pix_n``
      -
      - S
      - M5
-     - 567.900
+     - 547.548
      -
      -
      - 1
-     - 567.888 0.000 567.912 0.084
+     - 547.536 0.000 547.560 0.084
 
 Scan and test
 -------------
@@ -3226,14 +3235,41 @@ Scan and test
      - 4
      - 191.760 0.000 191.784 0.084
    * - ``scan_out``
-     - 4 to 7
+     - 5
      - S
      - M5
-     - 267.420
-     - 267.996
-     - 0.192
+     - 268.380
+     -
+     -
+     - 1
+     - 268.368 0.000 268.392 0.084
+   * - ``scan_out``
      - 4
-     - 267.408 0.000 267.432 0.084
+     - S
+     - M5
+     - 268.572
+     -
+     -
+     - 1
+     - 268.560 0.000 268.584 0.084
+   * - ``scan_out``
+     - 6
+     - S
+     - M5
+     - 268.764
+     -
+     -
+     - 1
+     - 268.752 0.000 268.776 0.084
+   * - ``scan_out``
+     - 7
+     - S
+     - M5
+     - 268.956
+     -
+     -
+     - 1
+     - 268.944 0.000 268.968 0.084
    * - ``scan_in``
      - 8 to 11
      - S
@@ -3244,6 +3280,15 @@ Scan and test
      - 4
      - 327.312 0.000 327.336 0.084
    * - ``scan_out``
+     - 11
+     - S
+     - M5
+     - 404.700
+     -
+     -
+     - 1
+     - 404.688 0.000 404.712 0.084
+   * - ``scan_out``
      - 10
      - S
      - M5
@@ -3253,7 +3298,7 @@ Scan and test
      - 1
      - 404.880 0.000 404.904 0.084
    * - ``scan_out``
-     - 11
+     - 8
      - S
      - M5
      - 405.084
@@ -3262,7 +3307,7 @@ Scan and test
      - 1
      - 405.072 0.000 405.096 0.084
    * - ``scan_out``
-     - 8
+     - 9
      - S
      - M5
      - 405.468
@@ -3270,15 +3315,6 @@ Scan and test
      -
      - 1
      - 405.456 0.000 405.480 0.084
-   * - ``scan_out``
-     - 9
-     - S
-     - M5
-     - 405.660
-     -
-     -
-     - 1
-     - 405.648 0.000 405.672 0.084
    * - ``scan_in``
      - 32 to 35
      - S
@@ -3316,113 +3352,113 @@ Scan and test
      - 1
      - 494.160 0.000 494.184 0.084
    * - ``scan_out``
-     - 35
+     - 12 to 14
      - S
      - M5
-     - 539.868
+     - 538.332
+     - 537.948
+     - -0.192
+     - 3
+     - 538.320 0.000 538.344 0.084
+   * - ``scan_out``
+     - 15
+     - S
+     - M5
+     - 541.404
      -
      -
      - 1
-     - 539.856 0.000 539.880 0.084
-   * - ``scan_out``
-     - 32
-     - S
-     - M5
-     - 540.060
-     -
-     -
-     - 1
-     - 540.048 0.000 540.072 0.084
-   * - ``scan_out``
-     - 12 to 15
-     - S
-     - M5
-     - 540.444
-     - 541.020
-     - 0.192
-     - 4
-     - 540.432 0.000 540.456 0.084
-   * - ``scan_out``
-     - 34
-     - S
-     - M5
-     - 549.852
-     -
-     -
-     - 1
-     - 549.840 0.000 549.864 0.084
+     - 541.392 0.000 541.416 0.084
    * - ``scan_out``
      - 33
      - S
      - M5
-     - 550.044
+     - 547.740
      -
      -
      - 1
-     - 550.032 0.000 550.056 0.084
+     - 547.728 0.000 547.752 0.084
    * - ``scan_out``
-     - 17
+     - 35
      - S
      - M5
-     - 550.620
+     - 547.932
      -
      -
      - 1
-     - 550.608 0.000 550.632 0.084
+     - 547.920 0.000 547.944 0.084
    * - ``scan_out``
+     - 16 to 19
+     - S
+     - M5
+     - 550.044
+     - 550.620
+     - 0.192
+     - 4
+     - 550.032 0.000 550.056 0.084
+   * - ``scan_out``
+     - 32
+     - S
+     - M5
+     - 554.076
+     -
+     -
+     - 1
+     - 554.064 0.000 554.088 0.084
+   * - ``scan_out``
+     - 34
+     - S
+     - M5
+     - 556.764
+     -
+     -
+     - 1
+     - 556.752 0.000 556.776 0.084
+   * - ``scan_in``
      - 16
      - S
      - M5
-     - 550.812
+     - 598.620
      -
      -
      - 1
-     - 550.800 0.000 550.824 0.084
-   * - ``scan_out``
-     - 18
-     - S
-     - M5
-     - 551.388
-     -
-     -
-     - 1
-     - 551.376 0.000 551.400 0.084
-   * - ``scan_out``
-     - 19
-     - S
-     - M5
-     - 551.580
-     -
-     -
-     - 1
-     - 551.568 0.000 551.592 0.084
+     - 598.608 0.000 598.632 0.084
    * - ``scan_in``
-     - 16 to 18
+     - 17
      - S
      - M5
      - 598.812
-     - 599.196
-     - 0.192
-     - 3
+     -
+     -
+     - 1
      - 598.800 0.000 598.824 0.084
+   * - ``scan_in``
+     - 18
+     - S
+     - M5
+     - 599.196
+     -
+     -
+     - 1
+     - 599.184 0.000 599.208 0.084
    * - ``scan_in``
      - 19
      - S
      - M5
-     - 600.348
+     - 599.964
      -
      -
      - 1
-     - 600.336 0.000 600.360 0.084
+     - 599.952 0.000 599.976 0.084
    * - ``scan_out``
      - 20 to 23
      - S
      - M5
+     - 684.444
      - 685.020
-     - 685.596
      - 0.192
      - 4
-     - 685.008 0.000 685.032 0.084
+     - 684.432 0.000 684.456 0.084
    * - ``scan_in``
      - 20
      - S
@@ -3463,11 +3499,11 @@ Scan and test
      - 24 to 27
      - S
      - M5
-     - 821.532
-     - 822.108
+     - 820.380
+     - 820.956
      - 0.192
      - 4
-     - 821.520 0.000 821.544 0.084
+     - 820.368 0.000 820.392 0.084
    * - ``scan_in``
      - 24 to 27
      - S
