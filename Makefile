@@ -277,9 +277,10 @@ include mk/pictures.mk
 
 # every level from a clean checkout to GDS, each level's sign-off, then the project's own checks, each
 # run whatever came before it failed and counted at the end; the slice's routed views are written
-# before the top is built, since the top picks the views that exist
+# before the top is built, since the top picks the views that exist, and each SRAM enable check
+# comes before its power check, whose reports a new simulation would delete
 SIGNOFF_STEPS := slice-views slice-signoff top-signoff flat-timing scan-shift reset-x vt-check \
-  power-check sram-idle-check power-check-routed sram-idle-check-routed pin-check abstract-check
+  sram-idle-check power-check sram-idle-check-routed power-check-routed pin-check abstract-check
 # SIGNOFF_FLAGS=--record has both levels' sign-off runs write their figures to runs/signoff.csv
 .PHONY: signoff
 signoff:

@@ -68,10 +68,12 @@ $(SLICE_ROUTE)/ccl_slice.toml: signoff/ccl_slice.toml FORCE
 	sed -e '/^gds = /d' -e 's|^def = .*|def = "$(SLICE_ROUTE)/final/6_final.def"\ngds = "$(SLICE_ROUTE)/final/6_final.gds"|' $< > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+# the step passes on SIGNOFF PASS alone, since an open item leaves the run's exit status at 0
 slice-signoff: $(SLICE_ROUTE)/final/6_final.gds $(SLICE_ROUTE)/ccl_slice.toml
 	$(PIN) signoff run $(SLICE_ROUTE)/ccl_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/route/so_slice \
 	  > build/route/so_slice.log 2>&1 || { tail -3 build/route/so_slice.log; false; }
 	@tail -1 build/route/so_slice.log
+	@tail -1 build/route/so_slice.log | grep -q '^SIGNOFF PASS'
 
 slice-slack: $(SLICE_ROUTE)/final/6_final.gds $(SLICE_ROUTE)/ccl_slice.toml
 	$(PIN) signoff run $(SLICE_ROUTE)/ccl_slice.toml -j $(THREADS) --only slack,electrical \

@@ -81,10 +81,12 @@ $(TOP_ROUTE)/ccl_top.toml: signoff/ccl_top.toml scripts/top_signoff_config.py $(
 	  $(TOP_ROUTE)/kit/ccl_slice.lef $(SLICE_VIEWS) $(SLICE_GDS) $(SLICE_SIGNOFF) $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+# the step passes on SIGNOFF PASS alone, since an open item leaves the run's exit status at 0
 top-signoff: $(TOP_ROUTE)/final/6_final.gds $(TOP_ROUTE)/ccl_top.toml
 	$(PIN) signoff run $(TOP_ROUTE)/ccl_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(TOP_ROUTE)/so_top \
 	  > $(TOP_ROUTE)/so_top.log 2>&1 || { tail -3 $(TOP_ROUTE)/so_top.log; false; }
 	@tail -1 $(TOP_ROUTE)/so_top.log
+	@tail -1 $(TOP_ROUTE)/so_top.log | grep -q '^SIGNOFF PASS'
 
 top-slack: $(TOP_ROUTE)/final/6_final.gds $(TOP_ROUTE)/ccl_top.toml
 	$(PIN) signoff run $(TOP_ROUTE)/ccl_top.toml -j $(THREADS) --only slack,electrical \
