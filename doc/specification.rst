@@ -504,8 +504,8 @@ TT on the testbench's workloads (full load, idle, narrow swath).
 The ratios are judged on the routed netlists of both levels with their extracted wires
 (``make power-check-routed``). The same ratios on the synthesized netlists are an early estimate,
 and the split into ``F``, ``P`` and ``S`` is a diagnostic that the power record breaks down part by
-part: neither is a target. The patch bus's wires alone draw about 6.7 mW at full load, and the
-routed narrow swath stays above 60% (p11).
+part: neither is a target. The patch bus's wires and pins alone draw about 7 mW at full load, and
+the routed narrow swath stays above 60% (60.77% in the release run, p12).
 
 The static IR drop at 1.25 times full load must be at most 3% per rail, which is 2.4% at the
 full-load workload since the drop scales with current. The slice takes 0.4% and the top 2.0%.
@@ -1122,7 +1122,8 @@ same edge within the 30 ps allowed at port registers. An SDFHx1 flop of the top 
      - input 560, min 60
      - the later of the west neighbour's pin (420) and a 6 um channel (1, t8), and the top's west
        port at 550 with 6 um and its buffer. The minimum is the west neighbour's 78 ps less 18 ps
-       for the skew between two slices' clock pins, which the top's tree holds to 11 ps (t26). It
+       for the skew between two slices' clock pins, which the top's tree holds to 11 ps (t26); flat
+       timing gives the bus between slices 89.9 ps of hold at FF (release run). It
        covers the patch registers' hold, since they are clocked up to 35 ps (SS) after the mean
        arrival. The top's west port has a minimum of 0, so the top pads slice 0's patch inputs.
    * - ``scan_in``, ``scan_out`` in shift mode

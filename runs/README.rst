@@ -305,11 +305,36 @@ the records below give their causes and fixes.
      -
      -
      - 
+   * - r16
+     - slice of the release run, SIGNOFF OPEN (IR drop)
+     - +20.6
+     - 0
+     - +7.0 (FF)
+     - none
+     - 0
+     - 2,751 cells, 51.7%
+   * - t27
+     - top of the release run, SIGNOFF OPEN (IR drop, levels)
+     - +9.3
+     - 0
+     - +10.8 (FF)
+     - none
+     - 0
+     - 5,390 cells
+   * - p12
+     - power of the release run, FAIL (narrow swath 60.77%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 77.0 mW full load
 
 The committed pictures are the slice of run s12 after detailed placement (``ccl_slice_placed.png``),
-the routed slice of run r14 (``ccl_slice_routed.png``) and the routed top of run t26
-(``ccl_top_routed.png``). The sign-off summaries of r15 and t26 are ``ccl_slice_signoff.txt`` and
-``ccl_top_signoff.txt``, and ``signoff.csv`` holds the figures that those runs recorded.
+the routed slice of run r16 (``ccl_slice_routed.png``), and the routed top of run t27 whole
+(``ccl_top_routed.png``) and at the channel between slices 3 and 4 (``ccl_top_spine.png``). The
+sign-off summaries of r16 and t27 are ``ccl_slice_signoff.txt`` and ``ccl_top_signoff.txt``, and
+``signoff.csv`` holds the figures that those runs recorded.
 
 Records
 -------
@@ -332,3 +357,4 @@ Records
    p5_power_attempts
    i1_ir_full_load
    m1_mutants
+   r16_release
