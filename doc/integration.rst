@@ -7,20 +7,66 @@ clock trees, reset synchronizers and scan chains. These notes give what the chip
 around an instance and what it can rely on. The function, ports and registers are given in the
 *Context classifier specification* and the *Context classifier interface*.
 
-Each figure names the run that gave it, as the run records keep them: t26 is the routed top and its
-sign-off, r14 the routed slice and r15 its sign-off, p4 the power of the routed netlists of t26, and
-i1 the power and IR drop of both levels on the full-load swath.
+Each figure names the run that gave it, as the run records keep them. The release run gave r16
+(the routed slice and its sign-off), t27 (the routed top and its sign-off) and p12 (the power of
+their routed netlists). Both sign-offs take power and IR drop on the full-load swath of the
+workload. The few figures that only earlier runs gave keep those runs' names.
 Figures marked as estimates rest on the estimated power or the typical-only timing views of the
 SRAM macros (see `Memories`_).
+
+Views
+-----
+
+``make handoff`` collects the views of both routed levels into ``build/handoff/``, one folder a
+level, without running a layout step again. Each level has the following views (``LEVEL`` is
+``ccl_slice`` or ``ccl_top``), 24 files in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - content
+   * - layout
+     - ``LEVEL.gds``
+     - the routed level, macros as empty cells, the top with its eight slices
+   * - abstract
+     - ``LEVEL.lef``
+     - pins and obstructions
+   * - timing
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - Liberty of each corner, written from the functional constraints without their input drive
+   * - netlist
+     - ``LEVEL.v``
+     - the routed netlist with taps, fillers and decaps
+   * - logic netlist
+     - ``LEVEL_logic.v``
+     - the routed netlist without physical-only cells
+   * - parasitics
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - the sign-off extraction, one file copied to each corner
+   * - constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - functional and scan shift modes
+
+``MANIFEST.txt`` beside the folders gives the commit and each file's size, SHA-256 and source. The
+hand-off refuses a sign-off run that did not judge the layout that is there, and fails on any
+missing or empty file. For the release it also found each clock-to-output arc faster at FF than at
+SS, the same 883 signal pins (slice) and 945 (top) in each level's netlist, abstract and Liberty
+views, and eight slices in the top's GDS. The release manifest names commit ``b5e8eb6`` as dirty,
+because both sign-off runs had recorded their figures in the repository.
+
+The pin order of each level, with the layer and position of every pin, is given in *ccl_slice pins*
+and *ccl_top pins*, which are generated from the release layout.
 
 Outline and pins
 ----------------
 
 The block is 1,092.528 x 99.36 um with its origin at the lower left, and was signed off in R0
-(t26). The eight slices stand in one row along the north edge, from y = 34.56 um to the edge, and
+(t27). The eight slices stand in one row along the north edge, from y = 34.56 um to the edge, and
 the spine below them holds the top's logic and clock trees. Slice ``s`` stands at
 x = 6.048 + 135.648 s um and is 129.6 um wide, so the channels between slices and at the west end
-are 6.048 um and the east end is 7.344 um. The pins stand as follows (t26).
+are 6.048 um and the east end is 7.344 um. The pins stand as follows (t27).
 
 .. list-table::
    :header-rows: 1
@@ -45,11 +91,18 @@ are 6.048 um and the east end is 7.344 um. The pins stand as follows (t26).
        ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` 32 to 35
      - south
      - M5
-     - x = 456 to 602
+     - x = 456 to 607
 
 The north edge has no pin. The 431 pins of the south edge stand at least four M5 tracks apart.
+The top's floorplan places the patch pins at the heights and layers of the first and last slice's
+own pins. Every south pin is placed by the pin placer from the connectivity, within its region
+(under its slice, or within 90 um of the edge's centre), so the south pins moved when the slice's
+views changed, 255 of them between t26 and t27. From this release on, the pin tables (see
+`Views`_) hold every pin of both levels, and ``make pin-check`` fails a layout whose pins differ
+from them.
+
 The layout reaches 23 nm past the south and north edges (M5 furthest), where the rails at the row
-edges and the via stacks of the straps stand (t26). A neighbour must keep its spacing from those
+edges and the via stacks of the straps stand (t27). A neighbour must keep its spacing from those
 shapes, or share the rails' nets where it abuts.
 
 Layers and supply
@@ -58,7 +111,7 @@ Layers and supply
 The top routes signals on M2 to M7 over its whole outline and has rails on M1 and M2, so the block
 is a routing blockage on M1 to M7 for the chip. M8 and M9 hold only the block's supply mesh, and no
 signal of the chip may cross the block on them. The chip's signals therefore go round the block
-and reach its pins from the south, west and east. The straps above M6 are these (t26).
+and reach its pins from the south, west and east. The straps above M6 are these (t27).
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +144,8 @@ the package and any die-level grid is outside these figures and is the chip's ow
 
 The static drop at the required load is given in the *Context classifier specification* (section
 Power, IR drop at the required load). Measured on the full-load swath, the two levels together
-drop 5.18% on VDD and 5.05% on VSS at 1.25 times full load, over the 3% limit, so no part of the
-limit is left for the chip's bumps and package (i1, estimates).
+drop 5.13% on VDD and 5.00% on VSS at 1.25 times full load, over the 3% limit, so no part of the
+limit is left for the chip's bumps and package (r16 and t27, estimates).
 
 .. list-table::
    :header-rows: 1
@@ -101,24 +154,24 @@ limit is left for the chip's bumps and package (i1, estimates).
      - value
      - source
    * - standard cells at full load, patch bus toggling
-     - 82.1 mW
-     - i1
+     - 78.6 mW
+     - r16, t27
    * - 56 macros at full load, estimate
      - 175.7 mW
-     - i1, 97.3 mW of Liberty power with 1.5 mW a 1R1W macro and 0.8 mW a threshold table added
+     - r16, 97.3 mW of Liberty power with 1.5 mW a 1R1W macro and 0.8 mW a threshold table added
        (specification, Power)
    * - full load, estimate
-     - 257.8 mW, 368 mA a rail
-     - i1
+     - 254.3 mW, 363 mA a rail
+     - t27
    * - 1.25 times full load, estimate
-     - 322.2 mW, 460 mA a rail, 10.5 mA a bump
-     - i1
+     - 317.9 mW, 454 mA a rail, 10.3 mA a bump
+     - t27
    * - standard cells in idle between swaths
-     - 4.5 mW
-     - p4
-   * - sign-off power over the whole workload run, estimate
+     - 3.5 mW
+     - p12
+   * - power over the whole workload run, estimate
      - 98.3 mW
-     - t26
+     - t26, the layout before the release, whose sign-off took the whole run
 
 Clocks
 ------
@@ -134,22 +187,22 @@ Clocks
    * - ``clk_pix``
      - 1.0 GHz
      - 100 MHz
-     - 472, 356, 289
-     - 14.0 over 280 registers, 50 allowed
+     - 612, 449, 356
+     - 15.8 over 280 registers, 50 allowed
    * - ``reg_clk``
      - 100 MHz, asynchronous to ``clk_pix``
      - 100 MHz
-     - 65, 47, 37
-     - 0.6 over 83 registers
+     - 64, 47, 37
+     - 0.7 over 83 registers
 
-The insertion delay is the mean arrival of the clock at the top's registers after its port (t26),
+The insertion delay is the mean arrival of the clock at the top's registers after its port (t27),
 and every port budget counts from it. The top's tree is balanced to the slices. Their clock pins
-are reached about 300 ps after the port at SS and the slice's own tree adds 174 ps (r15), so the
+are reached about 440 ps after the port at SS and the slice's own tree adds 168 ps (r16), so the
 slices' registers and the top's see one edge. The chip's tree must bring the clock to the partner
 registers of each interface (the renderer, the alignment block, the review-image buffer, the
 defect consumer and the host) at that arrival, within a skew that the chip keeps for itself,
 because the budgets below hold no clock skew between the block and its partners. The slew at the
-clock pins is at most 29.1 ps at TT (t26). The crossings between ``reg_clk`` and ``clk_pix`` are
+clock pins is at most 21.7 ps at TT (t27). The crossings between ``reg_clk`` and ``clk_pix`` are
 inside the block.
 
 The constraints set each port delay against a register near the mean arrival, through a procedure of
@@ -206,7 +259,7 @@ Scan
      - ``reg_clk``
      - inverted
 
-An instance has 34,148 scan flops (t26, the scan shift run on its netlists). An inverted chain
+An instance has 34,148 scan flops (t27, the scan shift run on its netlists). An inverted chain
 returns the complement of the bits shifted in. Chains shift at 100 MHz on both clocks, so a load of
 the longest chain takes 1,956 cycles, 19.56 us. ``scan_en`` high opens every clock gate and selects
 the scan inputs, and ``test_mode`` high bypasses the reset synchronizers. Both are constants in each
@@ -308,10 +361,11 @@ Slice abstract in the top
 The slice's abstract obstructs M1 to M6 from 23 nm below its outline to 23 nm above it, where the
 via stacks of its straps reach. With that abstract the M5 obstruction covered every south pin of
 the slice, so the top routes against a copy whose M5 obstruction stops at the outline (t12). The
-slice's GDS is merged into the top's unchanged, and DRC of the merged layout found no fault beyond
-those of a stock block (t26), so nothing changes inside the block. A chip that places a slice on its
-own must read the slice's hand-off abstract, not the top's copy. Along the block's north edge the
-same 23 nm is the overhang given under `Outline and pins`_.
+slice's GDS is merged into the top's unchanged, and DRC of the merged layout, run on 220 of the
+die's 1,100 windows, found no fault beyond those of a stock block (t27), so nothing changes inside
+the block. A chip that places a slice on its own must read the slice's hand-off abstract, not the
+top's copy. Along the block's north edge the same 23 nm is the overhang given under `Outline and
+pins`_.
 
 Two instances on one die
 ------------------------
@@ -327,8 +381,8 @@ the following changes.
   both on one grid and leaves 1.28 um between the north edges. Two instances in R0 stacked at a
   150 um pitch leave a 50.64 um channel for the upper one's south pins.
 * Supply. The drop inside each instance is unchanged, since each draws only through its own bumps,
-  but the two instances' current through the package adds. At TT the two draw 515.6 mW at full
-  load and 644.5 mW at 1.25 times full load, estimates (i1).
+  but the two instances' current through the package adds. At TT the two draw 508.7 mW at full
+  load and 635.8 mW at 1.25 times full load, estimates (t27).
 * Clocks. Each ``clk_pix`` and ``reg_clk`` port is a sink with the insertion delay given above.
   No data passes between the instances, so their clocks need be balanced only to their own
   partners. A partner shared by both, such as one host on ``reg_clk``, must meet the budgets of

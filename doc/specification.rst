@@ -524,9 +524,10 @@ lie.
 Power and drop are taken over the full-load swath of the testbench's workload run, from
 ``full_start_ns`` to ``full_end_ns`` (10,994 to 16,113 ns), which the sign-off configurations give
 as their power window. Over the whole run of 220.5 us the activity is the mean over reset, the
-table set-up, the three windows, the refreshes and the read-back of the statistics, and the slice
-draws 11.98 mW and the top 98.33 mW (r15, t26). A static drop scales linearly with the currents,
-so the drop at 1.25 times full load is 1.25 times the drop at full load.
+table set-up, the three windows, the refreshes and the read-back of the statistics. Over it the
+slice drew 11.98 mW and the top 98.33 mW in the layouts before the release (r15, t26). A static
+drop scales linearly with the currents, so the drop at 1.25 times full load is 1.25 times the drop
+at full load.
 
 .. list-table::
    :header-rows: 1
@@ -537,18 +538,18 @@ so the drop at 1.25 times full load is 1.25 times the drop at full load.
      - macros, added estimate (mW)
      - full load (mW)
    * - slice
-     - 9.70
+     - 9.26
      - 12.16
      - 9.80
-     - 31.66
+     - 31.22
    * - top
-     - 4.49
-     - 8 x 31.66 (slices)
+     - 4.54
+     - 8 x 31.22 (slices)
      -
-     - 257.79
+     - 254.33
 
 Each macro draws its Liberty power in the window and the estimate given under `Power`_ on top of
-it, so 69% of the slice's power and every figure below are estimates (i1).
+it, so 70% of the slice's power and every figure below are estimates (r16, t27).
 
 .. list-table::
    :header-rows: 1
@@ -565,17 +566,17 @@ it, so 69% of the slice's power and every figure below are estimates (i1).
      - 0.4%
    * - slice
      - VSS
-     - 0.822% (5.76 mV)
+     - 0.823% (5.76 mV)
      - threshold table
      - 0.4%
    * - top
      - VDD
-     - 3.295% (23.07 mV)
+     - 3.251% (22.76 mV)
      - slice 4
      - 2.0%
    * - top
      - VSS
-     - 3.214% (22.50 mV)
+     - 3.175% (22.23 mV)
      - slice 6
      - 2.0%
 
@@ -587,21 +588,22 @@ it, so 69% of the slice's power and every figure below are estimates (i1).
      - both at 1.25 times full load
      - limit
    * - VDD
-     - 4.15% (29.03 mV)
-     - 5.18% (36.29 mV)
+     - 4.10% (28.72 mV)
+     - 5.13% (35.90 mV)
      - 3%
    * - VSS
-     - 4.04% (28.26 mV)
-     - 5.05% (35.32 mV)
+     - 4.00% (27.99 mV)
+     - 5.00% (34.98 mV)
      - 3%
 
 Both levels miss their shares at full load, and both rails miss the limit. In the slice the worst
 drop lies at the threshold table, whose 3.04 mW the sign-off feeds into the middle of its M4 supply
-bars. The worst standard cell drops 2.48 mV (0.354%) on VDD and 2.22 mV (0.318%) on VSS, in the
-rows above the highest M6 supply pin, so the slice's own grid meets its share except at the
-macro. In the top the worst drop is that of a whole slice, 13.9 to 23.1 mV over the eight on
-VDD, and is spread over the grid. The slices' M6 pins and the top's M8 straps carry the current along the row,
-and M7 and M9 carry the rest. The top alone must fall to 0.61 times its drop to meet 2.0%.
+bars. The worst standard cell drops 3.06 mV (0.437%) on VDD and 3.12 mV (0.446%) on VSS, in the
+rows above the highest M6 supply pin at the west edge, so the slice's own grid also misses its
+share there, though by much less than at the macro. In the top the worst drop is that of a whole
+slice, 13.8 to 22.8 mV over the eight on VDD, and is spread over the grid. The slices' M6 pins and
+the top's M8 straps carry the current along the row, and M7 and M9 carry the rest. The top alone
+must fall to 0.62 times its drop to meet 2.0%.
 
 Size
 ----

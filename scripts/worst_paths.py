@@ -53,7 +53,7 @@ def main():
         text = open(args.report).read()
     except OSError as error:
         fail(str(error))
-    found = list(paths(text))
+    found = sorted(paths(text), key=lambda path: path["slack_ps"])
     if not found:
         fail(f"no path in {args.report}")
     for path in found[: args.count]:
