@@ -6,11 +6,11 @@ import sys
 
 base, def_file, gds, slice_lef, slice_views, slice_gds, slice_report, out = sys.argv[1:]
 
-# each rail's bumps 50 um apart both ways, on every M9 strap of the rail at two heights, each a 16 um
-# pad over its own strap; where the two rails' straps stand closer than a pad, one row a rail at
-# heights of their own
+# each rail's bumps 50 um apart in x and 25 um in y, on every M9 strap of the rail at three heights,
+# each a 16 um pad over its own strap; where the two rails' straps stand closer than a pad, one row a
+# rail at heights of their own
 bump_plans = [
-    {"VDD": [25.0, 75.0], "VSS": [25.0, 75.0]},
+    {"VDD": [25.0, 50.0, 75.0], "VSS": [25.0, 50.0, 75.0]},
     {"VDD": [25.0], "VSS": [70.0]},
 ]
 pad = 16.0
