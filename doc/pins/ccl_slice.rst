@@ -37,11 +37,11 @@ Clock and reset
      -
      - S
      - M5
-     - 59.484
+     - 59.916
      -
      -
      - 1
-     - 59.472 0.000 59.496 0.084
+     - 59.904 0.000 59.928 0.084
 
 Pixel
 -----
@@ -68,7 +68,7 @@ Pixel
      - 1
      - 15.696 0.000 15.720 0.084
    * - ``pix_dist``
-     - 4
+     - 10
      - S
      - M5
      - 15.852
@@ -77,7 +77,7 @@ Pixel
      - 1
      - 15.840 0.000 15.864 0.084
    * - ``pix_dist``
-     - 10
+     - 4
      - S
      - M5
      - 15.996
@@ -95,7 +95,7 @@ Pixel
      - 1
      - 16.128 0.000 16.152 0.084
    * - ``pix_dist``
-     - 6
+     - 3
      - S
      - M5
      - 16.284
@@ -104,7 +104,7 @@ Pixel
      - 1
      - 16.272 0.000 16.296 0.084
    * - ``pix_dist``
-     - 3
+     - 6
      - S
      - M5
      - 16.716
@@ -113,7 +113,7 @@ Pixel
      - 1
      - 16.704 0.000 16.728 0.084
    * - ``pix_dist``
-     - 9
+     - 7
      - S
      - M5
      - 16.860
@@ -122,7 +122,7 @@ Pixel
      - 1
      - 16.848 0.000 16.872 0.084
    * - ``pix_dist``
-     - 2
+     - 1
      - S
      - M5
      - 17.004
@@ -131,7 +131,7 @@ Pixel
      - 1
      - 16.992 0.000 17.016 0.084
    * - ``pix_dist``
-     - 7
+     - 9
      - S
      - M5
      - 17.148
@@ -140,7 +140,7 @@ Pixel
      - 1
      - 17.136 0.000 17.160 0.084
    * - ``pix_dist``
-     - 1
+     - 2
      - S
      - M5
      - 17.292
@@ -167,7 +167,7 @@ Pixel
      - 1
      - 17.568 0.000 17.592 0.084
    * - ``pix_dist``
-     - 12
+     - 15
      - S
      - M5
      - 17.724
@@ -176,7 +176,7 @@ Pixel
      - 1
      - 17.712 0.000 17.736 0.084
    * - ``pix_dist``
-     - 15
+     - 12
      - S
      - M5
      - 17.868
@@ -188,20 +188,20 @@ Pixel
      - 13
      - S
      - M5
-     - 18.012
-     -
-     -
-     - 1
-     - 18.000 0.000 18.024 0.084
-   * - ``pix_dist``
-     - 14
-     - S
-     - M5
      - 18.156
      -
      -
      - 1
      - 18.144 0.000 18.168 0.084
+   * - ``pix_dist``
+     - 14
+     - S
+     - M5
+     - 18.300
+     -
+     -
+     - 1
+     - 18.288 0.000 18.312 0.084
    * - ``pix_valid``
      -
      - S
@@ -285,22 +285,13 @@ Configuration
      - 10
      - S
      - M5
-     - 29.100
-     -
-     -
-     - 1
-     - 29.088 0.000 29.112 0.084
-   * - ``cfg_edge_level``
-     - 9
-     - S
-     - M5
      - 29.244
      -
      -
      - 1
      - 29.232 0.000 29.256 0.084
    * - ``cfg_edge_level``
-     - 4
+     - 9
      - S
      - M5
      - 29.388
@@ -309,7 +300,7 @@ Configuration
      - 1
      - 29.376 0.000 29.400 0.084
    * - ``cfg_edge_level``
-     - 7
+     - 4
      - S
      - M5
      - 29.532
@@ -318,7 +309,7 @@ Configuration
      - 1
      - 29.520 0.000 29.544 0.084
    * - ``cfg_edge_level``
-     - 3
+     - 7
      - S
      - M5
      - 29.676
@@ -336,7 +327,7 @@ Configuration
      - 1
      - 29.808 0.000 29.832 0.084
    * - ``cfg_edge_level``
-     - 8
+     - 5
      - S
      - M5
      - 30.252
@@ -345,7 +336,7 @@ Configuration
      - 1
      - 30.240 0.000 30.264 0.084
    * - ``cfg_edge_level``
-     - 2
+     - 8
      - S
      - M5
      - 30.396
@@ -354,7 +345,7 @@ Configuration
      - 1
      - 30.384 0.000 30.408 0.084
    * - ``cfg_edge_level``
-     - 6
+     - 2
      - S
      - M5
      - 30.540
@@ -363,7 +354,7 @@ Configuration
      - 1
      - 30.528 0.000 30.552 0.084
    * - ``cfg_edge_level``
-     - 5
+     - 6
      - S
      - M5
      - 30.684
@@ -372,7 +363,7 @@ Configuration
      - 1
      - 30.672 0.000 30.696 0.084
    * - ``cfg_edge_level``
-     - 1
+     - 3
      - S
      - M5
      - 30.828
@@ -381,7 +372,7 @@ Configuration
      - 1
      - 30.816 0.000 30.840 0.084
    * - ``cfg_edge_level``
-     - 12
+     - 1
      - S
      - M5
      - 30.972
@@ -389,6 +380,15 @@ Configuration
      -
      - 1
      - 30.960 0.000 30.984 0.084
+   * - ``cfg_edge_level``
+     - 12
+     - S
+     - M5
+     - 31.116
+     -
+     -
+     - 1
+     - 31.104 0.000 31.128 0.084
    * - ``cfg_edge_level``
      - 13
      - S
@@ -534,7 +534,7 @@ Configuration
      - 1
      - 46.368 0.000 46.392 0.084
    * - ``cfg_density_edges``
-     - 10
+     - 23
      - S
      - M5
      - 46.524
@@ -579,7 +579,7 @@ Configuration
      - 1
      - 47.088 0.000 47.112 0.084
    * - ``cfg_density_edges``
-     - 16
+     - 1
      - S
      - M5
      - 47.244
@@ -606,7 +606,7 @@ Configuration
      - 1
      - 47.520 0.000 47.544 0.084
    * - ``cfg_density_edges``
-     - 1
+     - 16
      - S
      - M5
      - 47.676
@@ -624,7 +624,7 @@ Configuration
      - 1
      - 47.808 0.000 47.832 0.084
    * - ``cfg_density_edges``
-     - 20
+     - 0
      - S
      - M5
      - 47.964
@@ -633,7 +633,7 @@ Configuration
      - 1
      - 47.952 0.000 47.976 0.084
    * - ``cfg_density_edges``
-     - 25
+     - 20
      - S
      - M5
      - 48.108
@@ -642,7 +642,7 @@ Configuration
      - 1
      - 48.096 0.000 48.120 0.084
    * - ``cfg_density_edges``
-     - 0
+     - 25
      - S
      - M5
      - 48.252
@@ -651,7 +651,7 @@ Configuration
      - 1
      - 48.240 0.000 48.264 0.084
    * - ``cfg_density_edges``
-     - 23
+     - 10
      - S
      - M5
      - 48.396
@@ -1176,7 +1176,7 @@ Table access
      - 1
      - 86.112 0.000 86.136 0.084
    * - ``tab_wdata``
-     - 6 to 8
+     - 7 to 9
      - S
      - M5
      - 86.556
@@ -1185,25 +1185,25 @@ Table access
      - 3
      - 86.544 0.000 86.568 0.084
    * - ``tab_wdata``
-     - 61 to 63
+     - 6
      - S
      - M5
-     - 87.132
      - 86.844
-     - -0.144
-     - 3
-     - 87.120 0.000 87.144 0.084
-   * - ``tab_wdata``
-     - 5
-     - S
-     - M5
-     - 87.276
      -
      -
      - 1
+     - 86.832 0.000 86.856 0.084
+   * - ``tab_wdata``
+     - 61 to 63
+     - S
+     - M5
+     - 87.276
+     - 86.988
+     - -0.144
+     - 3
      - 87.264 0.000 87.288 0.084
    * - ``tab_wdata``
-     - 59
+     - 5
      - S
      - M5
      - 87.420
@@ -1212,7 +1212,7 @@ Table access
      - 1
      - 87.408 0.000 87.432 0.084
    * - ``tab_wdata``
-     - 58
+     - 59
      - S
      - M5
      - 87.564
@@ -1221,25 +1221,25 @@ Table access
      - 1
      - 87.552 0.000 87.576 0.084
    * - ``tab_wdata``
-     - 54 to 56
+     - 58
      - S
      - M5
-     - 87.996
      - 87.708
-     - -0.144
-     - 3
-     - 87.984 0.000 88.008 0.084
-   * - ``tab_wdata``
-     - 52
-     - S
-     - M5
-     - 88.140
      -
      -
      - 1
+     - 87.696 0.000 87.720 0.084
+   * - ``tab_wdata``
+     - 54 to 56
+     - S
+     - M5
+     - 88.140
+     - 87.852
+     - -0.144
+     - 3
      - 88.128 0.000 88.152 0.084
    * - ``tab_wdata``
-     - 51
+     - 52
      - S
      - M5
      - 88.284
@@ -1248,7 +1248,7 @@ Table access
      - 1
      - 88.272 0.000 88.296 0.084
    * - ``tab_wdata``
-     - 4
+     - 51
      - S
      - M5
      - 88.428
@@ -1257,7 +1257,7 @@ Table access
      - 1
      - 88.416 0.000 88.440 0.084
    * - ``tab_wdata``
-     - 49
+     - 4
      - S
      - M5
      - 88.572
@@ -1266,7 +1266,7 @@ Table access
      - 1
      - 88.560 0.000 88.584 0.084
    * - ``tab_wdata``
-     - 46
+     - 49
      - S
      - M5
      - 88.716
@@ -1275,7 +1275,7 @@ Table access
      - 1
      - 88.704 0.000 88.728 0.084
    * - ``tab_wdata``
-     - 44
+     - 46
      - S
      - M5
      - 88.860
@@ -1284,7 +1284,7 @@ Table access
      - 1
      - 88.848 0.000 88.872 0.084
    * - ``tab_wdata``
-     - 43
+     - 44
      - S
      - M5
      - 89.004
@@ -1293,7 +1293,7 @@ Table access
      - 1
      - 88.992 0.000 89.016 0.084
    * - ``tab_wdata``
-     - 3
+     - 42
      - S
      - M5
      - 89.148
@@ -1302,34 +1302,43 @@ Table access
      - 1
      - 89.136 0.000 89.160 0.084
    * - ``tab_wdata``
-     - 2
+     - 1 to 3
      - S
      - M5
+     - 89.868
      - 89.580
-     -
-     -
-     - 1
-     - 89.568 0.000 89.592 0.084
+     - -0.144
+     - 3
+     - 89.856 0.000 89.880 0.084
    * - ``tab_wdata``
-     - 1
+     - 15
      - S
      - M5
-     - 89.724
+     - 90.012
      -
      -
      - 1
-     - 89.712 0.000 89.736 0.084
+     - 90.000 0.000 90.024 0.084
    * - ``tab_wdata``
-     - 12 to 15
+     - 14
+     - S
+     - M5
+     - 90.156
+     -
+     -
+     - 1
+     - 90.144 0.000 90.168 0.084
+   * - ``tab_wdata``
+     - 12
      - S
      - M5
      - 90.300
-     - 89.868
-     - -0.144
-     - 4
-     - 90.288 0.000 90.312 0.084
-   * - ``tab_req``
      -
+     -
+     - 1
+     - 90.288 0.000 90.312 0.084
+   * - ``tab_wdata``
+     - 0
      - S
      - M5
      - 90.444
@@ -1337,8 +1346,8 @@ Table access
      -
      - 1
      - 90.432 0.000 90.456 0.084
-   * - ``tab_rdata``
-     - 59
+   * - ``tab_req``
+     -
      - S
      - M5
      - 90.588
@@ -1347,7 +1356,7 @@ Table access
      - 1
      - 90.576 0.000 90.600 0.084
    * - ``tab_rdata``
-     - 52
+     - 62
      - S
      - M5
      - 90.732
@@ -1356,7 +1365,7 @@ Table access
      - 1
      - 90.720 0.000 90.744 0.084
    * - ``tab_rdata``
-     - 48
+     - 60
      - S
      - M5
      - 90.876
@@ -1365,7 +1374,7 @@ Table access
      - 1
      - 90.864 0.000 90.888 0.084
    * - ``tab_rdata``
-     - 46
+     - 50
      - S
      - M5
      - 91.020
@@ -1374,7 +1383,7 @@ Table access
      - 1
      - 91.008 0.000 91.032 0.084
    * - ``tab_rdata``
-     - 43
+     - 46
      - S
      - M5
      - 91.164
@@ -1383,7 +1392,7 @@ Table access
      - 1
      - 91.152 0.000 91.176 0.084
    * - ``tab_rdata``
-     - 42
+     - 43
      - S
      - M5
      - 91.308
@@ -1392,7 +1401,7 @@ Table access
      - 1
      - 91.296 0.000 91.320 0.084
    * - ``tab_rdata``
-     - 38 to 41
+     - 39 to 42
      - S
      - M5
      - 91.884
@@ -1401,7 +1410,7 @@ Table access
      - 4
      - 91.872 0.000 91.896 0.084
    * - ``tab_rdata``
-     - 32 to 37
+     - 33 to 38
      - S
      - M5
      - 93.036
@@ -1427,43 +1436,43 @@ Table access
      -
      - 1
      - 93.312 0.000 93.336 0.084
-   * - ``tab_addr``
-     - 4 to 6
+   * - ``tab_rdata``
+     - 32
      - S
      - M5
-     - 93.756
      - 93.468
-     - -0.144
-     - 3
-     - 93.744 0.000 93.768 0.084
+     -
+     -
+     - 1
+     - 93.456 0.000 93.480 0.084
    * - ``tab_rdata``
      - 30
      - S
      - M5
-     - 93.900
+     - 93.612
      -
      -
      - 1
-     - 93.888 0.000 93.912 0.084
+     - 93.600 0.000 93.624 0.084
    * - ``tab_rdata``
      - 28
      - S
      - M5
-     - 94.044
+     - 93.756
      -
      -
      - 1
-     - 94.032 0.000 94.056 0.084
+     - 93.744 0.000 93.768 0.084
    * - ``tab_addr``
-     - 0 to 3
+     - 1 to 6
      - S
      - M5
      - 94.620
-     - 94.188
+     - 93.900
      - -0.144
-     - 4
+     - 6
      - 94.608 0.000 94.632 0.084
-   * - ``tab_wdata``
+   * - ``tab_addr``
      - 0
      - S
      - M5
@@ -1473,7 +1482,7 @@ Table access
      - 1
      - 95.040 0.000 95.064 0.084
    * - ``tab_rdata``
-     - 61
+     - 47
      - S
      - M5
      - 95.196
@@ -1482,7 +1491,7 @@ Table access
      - 1
      - 95.184 0.000 95.208 0.084
    * - ``tab_rdata``
-     - 58
+     - 59
      - S
      - M5
      - 95.340
@@ -1491,7 +1500,7 @@ Table access
      - 1
      - 95.328 0.000 95.352 0.084
    * - ``tab_rdata``
-     - 49
+     - 58
      - S
      - M5
      - 95.484
@@ -1500,7 +1509,7 @@ Table access
      - 1
      - 95.472 0.000 95.496 0.084
    * - ``tab_rdata``
-     - 62
+     - 49
      - S
      - M5
      - 95.628
@@ -1509,7 +1518,7 @@ Table access
      - 1
      - 95.616 0.000 95.640 0.084
    * - ``tab_rdata``
-     - 60
+     - 14
      - S
      - M5
      - 95.772
@@ -1518,7 +1527,7 @@ Table access
      - 1
      - 95.760 0.000 95.784 0.084
    * - ``tab_rdata``
-     - 50
+     - 61
      - S
      - M5
      - 95.916
@@ -1527,7 +1536,7 @@ Table access
      - 1
      - 95.904 0.000 95.928 0.084
    * - ``tab_rdata``
-     - 45
+     - 56
      - S
      - M5
      - 96.060
@@ -1536,7 +1545,7 @@ Table access
      - 1
      - 96.048 0.000 96.072 0.084
    * - ``tab_rdata``
-     - 51
+     - 55
      - S
      - M5
      - 96.204
@@ -1545,7 +1554,7 @@ Table access
      - 1
      - 96.192 0.000 96.216 0.084
    * - ``tab_rdata``
-     - 63
+     - 52
      - S
      - M5
      - 96.348
@@ -1554,7 +1563,7 @@ Table access
      - 1
      - 96.336 0.000 96.360 0.084
    * - ``tab_rdata``
-     - 56
+     - 45
      - S
      - M5
      - 96.492
@@ -1563,7 +1572,7 @@ Table access
      - 1
      - 96.480 0.000 96.504 0.084
    * - ``tab_rdata``
-     - 47
+     - 48
      - S
      - M5
      - 96.636
@@ -1572,7 +1581,7 @@ Table access
      - 1
      - 96.624 0.000 96.648 0.084
    * - ``tab_rdata``
-     - 12
+     - 51
      - S
      - M5
      - 96.780
@@ -1581,7 +1590,7 @@ Table access
      - 1
      - 96.768 0.000 96.792 0.084
    * - ``tab_rdata``
-     - 55
+     - 63
      - S
      - M5
      - 96.924
@@ -1590,7 +1599,7 @@ Table access
      - 1
      - 96.912 0.000 96.936 0.084
    * - ``tab_rdata``
-     - 14
+     - 12
      - S
      - M5
      - 97.068
@@ -1599,7 +1608,7 @@ Table access
      - 1
      - 97.056 0.000 97.080 0.084
    * - ``tab_rdata``
-     - 53
+     - 57
      - S
      - M5
      - 97.212
@@ -1607,8 +1616,8 @@ Table access
      -
      - 1
      - 97.200 0.000 97.224 0.084
-   * - ``tab_wdata``
-     - 11
+   * - ``tab_rdata``
+     - 15
      - S
      - M5
      - 97.356
@@ -1616,8 +1625,8 @@ Table access
      -
      - 1
      - 97.344 0.000 97.368 0.084
-   * - ``tab_rdata``
-     - 57
+   * - ``tab_wdata``
+     - 38
      - S
      - M5
      - 97.644
@@ -1625,8 +1634,8 @@ Table access
      -
      - 1
      - 97.632 0.000 97.656 0.084
-   * - ``tab_rdata``
-     - 15
+   * - ``tab_wdata``
+     - 13
      - S
      - M5
      - 97.788
@@ -1634,8 +1643,8 @@ Table access
      -
      - 1
      - 97.776 0.000 97.800 0.084
-   * - ``tab_rdata``
-     - 13
+   * - ``tab_wdata``
+     - 35
      - S
      - M5
      - 97.932
@@ -1643,8 +1652,8 @@ Table access
      -
      - 1
      - 97.920 0.000 97.944 0.084
-   * - ``tab_wdata``
-     - 38
+   * - ``tab_rdata``
+     - 53
      - S
      - M5
      - 98.076
@@ -1652,8 +1661,8 @@ Table access
      -
      - 1
      - 98.064 0.000 98.088 0.084
-   * - ``tab_rdata``
-     - 44
+   * - ``tab_wdata``
+     - 29
      - S
      - M5
      - 98.220
@@ -1662,7 +1671,7 @@ Table access
      - 1
      - 98.208 0.000 98.232 0.084
    * - ``tab_rdata``
-     - 54
+     - 2
      - S
      - M5
      - 98.364
@@ -1670,8 +1679,8 @@ Table access
      -
      - 1
      - 98.352 0.000 98.376 0.084
-   * - ``tab_wdata``
-     - 35
+   * - ``tab_rdata``
+     - 13
      - S
      - M5
      - 98.508
@@ -1679,8 +1688,8 @@ Table access
      -
      - 1
      - 98.496 0.000 98.520 0.084
-   * - ``tab_rdata``
-     - 2
+   * - ``tab_wdata``
+     - 28
      - S
      - M5
      - 98.652
@@ -1689,7 +1698,7 @@ Table access
      - 1
      - 98.640 0.000 98.664 0.084
    * - ``tab_wdata``
-     - 33
+     - 11
      - S
      - M5
      - 98.796
@@ -1697,8 +1706,8 @@ Table access
      -
      - 1
      - 98.784 0.000 98.808 0.084
-   * - ``tab_wdata``
-     - 37
+   * - ``tab_rdata``
+     - 54
      - S
      - M5
      - 98.940
@@ -1707,7 +1716,7 @@ Table access
      - 1
      - 98.928 0.000 98.952 0.084
    * - ``tab_wdata``
-     - 29
+     - 37
      - S
      - M5
      - 99.084
@@ -1715,8 +1724,8 @@ Table access
      -
      - 1
      - 99.072 0.000 99.096 0.084
-   * - ``tab_rdata``
-     - 8
+   * - ``tab_wdata``
+     - 31
      - S
      - M5
      - 99.228
@@ -1725,7 +1734,7 @@ Table access
      - 1
      - 99.216 0.000 99.240 0.084
    * - ``tab_wdata``
-     - 31
+     - 40
      - S
      - M5
      - 99.372
@@ -1733,8 +1742,8 @@ Table access
      -
      - 1
      - 99.360 0.000 99.384 0.084
-   * - ``tab_rdata``
-     - 1
+   * - ``tab_wdata``
+     - 33
      - S
      - M5
      - 99.516
@@ -1743,7 +1752,7 @@ Table access
      - 1
      - 99.504 0.000 99.528 0.084
    * - ``tab_wdata``
-     - 39
+     - 47
      - S
      - M5
      - 99.660
@@ -1752,7 +1761,7 @@ Table access
      - 1
      - 99.648 0.000 99.672 0.084
    * - ``tab_wdata``
-     - 19
+     - 39
      - S
      - M5
      - 99.804
@@ -1760,8 +1769,8 @@ Table access
      -
      - 1
      - 99.792 0.000 99.816 0.084
-   * - ``tab_wdata``
-     - 47
+   * - ``tab_rdata``
+     - 8
      - S
      - M5
      - 99.948
@@ -1770,7 +1779,7 @@ Table access
      - 1
      - 99.936 0.000 99.960 0.084
    * - ``tab_rdata``
-     - 9
+     - 44
      - S
      - M5
      - 100.380
@@ -1779,7 +1788,7 @@ Table access
      - 1
      - 100.368 0.000 100.392 0.084
    * - ``tab_rdata``
-     - 7
+     - 9
      - S
      - M5
      - 100.524
@@ -1787,8 +1796,8 @@ Table access
      -
      - 1
      - 100.512 0.000 100.536 0.084
-   * - ``tab_wdata``
-     - 28
+   * - ``tab_rdata``
+     - 0
      - S
      - M5
      - 100.668
@@ -1796,8 +1805,8 @@ Table access
      -
      - 1
      - 100.656 0.000 100.680 0.084
-   * - ``tab_wdata``
-     - 22
+   * - ``tab_rdata``
+     - 5
      - S
      - M5
      - 100.812
@@ -1805,8 +1814,8 @@ Table access
      -
      - 1
      - 100.800 0.000 100.824 0.084
-   * - ``tab_rdata``
-     - 0
+   * - ``tab_wdata``
+     - 10
      - S
      - M5
      - 100.956
@@ -1815,7 +1824,7 @@ Table access
      - 1
      - 100.944 0.000 100.968 0.084
    * - ``tab_wdata``
-     - 10
+     - 19
      - S
      - M5
      - 101.100
@@ -1824,7 +1833,7 @@ Table access
      - 1
      - 101.088 0.000 101.112 0.084
    * - ``tab_rdata``
-     - 4
+     - 1
      - S
      - M5
      - 101.244
@@ -1832,8 +1841,8 @@ Table access
      -
      - 1
      - 101.232 0.000 101.256 0.084
-   * - ``tab_rdata``
-     - 5
+   * - ``tab_wdata``
+     - 22
      - S
      - M5
      - 101.388
@@ -1841,8 +1850,8 @@ Table access
      -
      - 1
      - 101.376 0.000 101.400 0.084
-   * - ``tab_wdata``
-     - 23
+   * - ``tab_rdata``
+     - 4
      - S
      - M5
      - 101.532
@@ -1850,8 +1859,8 @@ Table access
      -
      - 1
      - 101.520 0.000 101.544 0.084
-   * - ``tab_wdata``
-     - 30
+   * - ``tab_rdata``
+     - 7
      - S
      - M5
      - 101.676
@@ -1860,7 +1869,7 @@ Table access
      - 1
      - 101.664 0.000 101.688 0.084
    * - ``tab_wdata``
-     - 32
+     - 16
      - S
      - M5
      - 101.820
@@ -1869,7 +1878,7 @@ Table access
      - 1
      - 101.808 0.000 101.832 0.084
    * - ``tab_rdata``
-     - 10
+     - 6
      - S
      - M5
      - 101.964
@@ -1877,8 +1886,8 @@ Table access
      -
      - 1
      - 101.952 0.000 101.976 0.084
-   * - ``tab_rdata``
-     - 11
+   * - ``tab_wdata``
+     - 23
      - S
      - M5
      - 102.108
@@ -1886,8 +1895,8 @@ Table access
      -
      - 1
      - 102.096 0.000 102.120 0.084
-   * - ``tab_rdata``
-     - 19
+   * - ``tab_wdata``
+     - 21
      - S
      - M5
      - 102.252
@@ -1896,7 +1905,7 @@ Table access
      - 1
      - 102.240 0.000 102.264 0.084
    * - ``tab_wdata``
-     - 16
+     - 18
      - S
      - M5
      - 102.396
@@ -1905,7 +1914,7 @@ Table access
      - 1
      - 102.384 0.000 102.408 0.084
    * - ``tab_wdata``
-     - 18
+     - 17
      - S
      - M5
      - 102.540
@@ -1913,8 +1922,8 @@ Table access
      -
      - 1
      - 102.528 0.000 102.552 0.084
-   * - ``tab_wdata``
-     - 17
+   * - ``tab_rdata``
+     - 19
      - S
      - M5
      - 102.684
@@ -1923,7 +1932,7 @@ Table access
      - 1
      - 102.672 0.000 102.696 0.084
    * - ``tab_rdata``
-     - 22
+     - 10
      - S
      - M5
      - 103.116
@@ -1950,7 +1959,7 @@ Table access
      - 1
      - 103.392 0.000 103.416 0.084
    * - ``tab_rdata``
-     - 6
+     - 11
      - S
      - M5
      - 103.548
@@ -1959,7 +1968,7 @@ Table access
      - 1
      - 103.536 0.000 103.560 0.084
    * - ``tab_rdata``
-     - 24
+     - 18
      - S
      - M5
      - 103.692
@@ -1976,8 +1985,8 @@ Table access
      -
      - 1
      - 103.824 0.000 103.848 0.084
-   * - ``tab_rdata``
-     - 27
+   * - ``tab_wdata``
+     - 24
      - S
      - M5
      - 103.980
@@ -1986,7 +1995,7 @@ Table access
      - 1
      - 103.968 0.000 103.992 0.084
    * - ``tab_rdata``
-     - 25
+     - 24
      - S
      - M5
      - 104.124
@@ -1994,7 +2003,7 @@ Table access
      -
      - 1
      - 104.112 0.000 104.136 0.084
-   * - ``tab_wdata``
+   * - ``tab_rdata``
      - 21
      - S
      - M5
@@ -2003,8 +2012,8 @@ Table access
      -
      - 1
      - 104.256 0.000 104.280 0.084
-   * - ``tab_wdata``
-     - 24
+   * - ``tab_rdata``
+     - 25
      - S
      - M5
      - 104.412
@@ -2013,16 +2022,16 @@ Table access
      - 1
      - 104.400 0.000 104.424 0.084
    * - ``tab_wdata``
-     - 25
+     - 25 to 27
      - S
      - M5
      - 104.556
-     -
-     -
-     - 1
+     - 105.132
+     - 0.288
+     - 3
      - 104.544 0.000 104.568 0.084
-   * - ``tab_table``
-     -
+   * - ``tab_rdata``
+     - 22
      - S
      - M5
      - 104.700
@@ -2030,17 +2039,8 @@ Table access
      -
      - 1
      - 104.688 0.000 104.712 0.084
-   * - ``tab_rdata``
-     - 16
-     - S
-     - M5
-     - 104.844
+   * - ``tab_table``
      -
-     -
-     - 1
-     - 104.832 0.000 104.856 0.084
-   * - ``tab_rdata``
-     - 21
      - S
      - M5
      - 104.988
@@ -2049,16 +2049,7 @@ Table access
      - 1
      - 104.976 0.000 105.000 0.084
    * - ``tab_rdata``
-     - 17
-     - S
-     - M5
-     - 105.132
-     -
-     -
-     - 1
-     - 105.120 0.000 105.144 0.084
-   * - ``tab_rdata``
-     - 18
+     - 16
      - S
      - M5
      - 105.276
@@ -2067,7 +2058,7 @@ Table access
      - 1
      - 105.264 0.000 105.288 0.084
    * - ``tab_rdata``
-     - 20
+     - 17
      - S
      - M5
      - 105.420
@@ -2076,7 +2067,7 @@ Table access
      - 1
      - 105.408 0.000 105.432 0.084
    * - ``tab_rdata``
-     - 26
+     - 20
      - S
      - M5
      - 105.852
@@ -2084,7 +2075,7 @@ Table access
      -
      - 1
      - 105.840 0.000 105.864 0.084
-   * - ``tab_wdata``
+   * - ``tab_rdata``
      - 26
      - S
      - M5
@@ -2093,7 +2084,7 @@ Table access
      -
      - 1
      - 105.984 0.000 106.008 0.084
-   * - ``tab_wdata``
+   * - ``tab_rdata``
      - 27
      - S
      - M5
@@ -2103,7 +2094,7 @@ Table access
      - 1
      - 106.128 0.000 106.152 0.084
    * - ``tab_wdata``
-     - 34
+     - 30
      - S
      - M5
      - 106.284
@@ -2112,7 +2103,7 @@ Table access
      - 1
      - 106.272 0.000 106.296 0.084
    * - ``tab_wdata``
-     - 36
+     - 32
      - S
      - M5
      - 106.428
@@ -2121,16 +2112,34 @@ Table access
      - 1
      - 106.416 0.000 106.440 0.084
    * - ``tab_wdata``
-     - 40 to 42
+     - 34
      - S
      - M5
      - 106.572
-     - 106.860
-     - 0.144
-     - 3
+     -
+     -
+     - 1
      - 106.560 0.000 106.584 0.084
    * - ``tab_wdata``
-     - 45
+     - 36
+     - S
+     - M5
+     - 106.716
+     -
+     -
+     - 1
+     - 106.704 0.000 106.728 0.084
+   * - ``tab_wdata``
+     - 41
+     - S
+     - M5
+     - 106.860
+     -
+     -
+     - 1
+     - 106.848 0.000 106.872 0.084
+   * - ``tab_wdata``
+     - 43
      - S
      - M5
      - 107.004
@@ -2139,7 +2148,7 @@ Table access
      - 1
      - 106.992 0.000 107.016 0.084
    * - ``tab_wdata``
-     - 48
+     - 45
      - S
      - M5
      - 107.148
@@ -2148,7 +2157,7 @@ Table access
      - 1
      - 107.136 0.000 107.160 0.084
    * - ``tab_wdata``
-     - 50
+     - 48
      - S
      - M5
      - 107.292
@@ -2157,7 +2166,7 @@ Table access
      - 1
      - 107.280 0.000 107.304 0.084
    * - ``tab_wdata``
-     - 53
+     - 50
      - S
      - M5
      - 107.436
@@ -2166,7 +2175,7 @@ Table access
      - 1
      - 107.424 0.000 107.448 0.084
    * - ``tab_wdata``
-     - 57
+     - 53
      - S
      - M5
      - 107.580
@@ -2175,7 +2184,7 @@ Table access
      - 1
      - 107.568 0.000 107.592 0.084
    * - ``tab_wdata``
-     - 60
+     - 57
      - S
      - M5
      - 107.724
@@ -2184,7 +2193,7 @@ Table access
      - 1
      - 107.712 0.000 107.736 0.084
    * - ``tab_wdata``
-     - 9
+     - 60
      - S
      - M5
      - 107.868
@@ -2226,17 +2235,8 @@ Defect record
      -
      - 1
      - 108.144 0.000 108.168 0.084
-   * - ``rec_valid``
-     -
-     - S
-     - M5
-     - 108.444
-     -
-     -
-     - 1
-     - 108.432 0.000 108.456 0.084
    * - ``rec_data``
-     - 39
+     - 40
      - S
      - M5
      - 108.588
@@ -2245,7 +2245,25 @@ Defect record
      - 1
      - 108.576 0.000 108.600 0.084
    * - ``rec_data``
-     - 40
+     - 30
+     - S
+     - M5
+     - 108.732
+     -
+     -
+     - 1
+     - 108.720 0.000 108.744 0.084
+   * - ``rec_valid``
+     -
+     - S
+     - M5
+     - 108.876
+     -
+     -
+     - 1
+     - 108.864 0.000 108.888 0.084
+   * - ``rec_data``
+     - 33
      - S
      - M5
      - 109.020
@@ -2254,34 +2272,25 @@ Defect record
      - 1
      - 109.008 0.000 109.032 0.084
    * - ``rec_data``
-     - 30
-     - S
-     - M5
-     - 109.308
-     -
-     -
-     - 1
-     - 109.296 0.000 109.320 0.084
-   * - ``rec_data``
-     - 42
-     - S
-     - M5
-     - 109.452
-     -
-     -
-     - 1
-     - 109.440 0.000 109.464 0.084
-   * - ``rec_data``
      - 28
      - S
      - M5
-     - 109.740
+     - 109.164
      -
      -
      - 1
-     - 109.728 0.000 109.752 0.084
+     - 109.152 0.000 109.176 0.084
    * - ``rec_data``
      - 36
+     - S
+     - M5
+     - 109.596
+     -
+     -
+     - 1
+     - 109.584 0.000 109.608 0.084
+   * - ``rec_data``
+     - 42
      - S
      - M5
      - 109.884
@@ -2290,25 +2299,34 @@ Defect record
      - 1
      - 109.872 0.000 109.896 0.084
    * - ``rec_data``
+     - 29
+     - S
+     - M5
+     - 110.604
+     -
+     -
+     - 1
+     - 110.592 0.000 110.616 0.084
+   * - ``rec_data``
      - 44
      - S
      - M5
-     - 111.180
+     - 110.748
      -
      -
      - 1
-     - 111.168 0.000 111.192 0.084
+     - 110.736 0.000 110.760 0.084
    * - ``rec_data``
-     - 35
+     - 41
      - S
      - M5
-     - 111.324
+     - 111.900
      -
      -
      - 1
-     - 111.312 0.000 111.336 0.084
+     - 111.888 0.000 111.912 0.084
    * - ``rec_data``
-     - 29
+     - 47
      - S
      - M5
      - 112.044
@@ -2317,7 +2335,7 @@ Defect record
      - 1
      - 112.032 0.000 112.056 0.084
    * - ``rec_data``
-     - 47
+     - 32
      - S
      - M5
      - 112.620
@@ -2326,34 +2344,25 @@ Defect record
      - 1
      - 112.608 0.000 112.632 0.084
    * - ``rec_data``
-     - 41
+     - 35
      - S
      - M5
-     - 112.908
+     - 113.052
      -
      -
      - 1
-     - 112.896 0.000 112.920 0.084
+     - 113.040 0.000 113.064 0.084
    * - ``rec_data``
-     - 33
+     - 34
      - S
      - M5
-     - 113.340
+     - 113.916
      -
      -
      - 1
-     - 113.328 0.000 113.352 0.084
+     - 113.904 0.000 113.928 0.084
    * - ``rec_data``
-     - 38
-     - S
-     - M5
-     - 113.484
-     -
-     -
-     - 1
-     - 113.472 0.000 113.496 0.084
-   * - ``rec_data``
-     - 32
+     - 43
      - S
      - M5
      - 114.060
@@ -2361,24 +2370,6 @@ Defect record
      -
      - 1
      - 114.048 0.000 114.072 0.084
-   * - ``rec_data``
-     - 49
-     - S
-     - M5
-     - 114.348
-     -
-     -
-     - 1
-     - 114.336 0.000 114.360 0.084
-   * - ``rec_data``
-     - 43
-     - S
-     - M5
-     - 114.492
-     -
-     -
-     - 1
-     - 114.480 0.000 114.504 0.084
    * - ``rec_data``
      - 31
      - S
@@ -2389,16 +2380,16 @@ Defect record
      - 1
      - 114.624 0.000 114.648 0.084
    * - ``rec_data``
-     - 34
+     - 49
      - S
      - M5
-     - 114.924
+     - 114.780
      -
      -
      - 1
-     - 114.912 0.000 114.936 0.084
+     - 114.768 0.000 114.792 0.084
    * - ``rec_data``
-     - 56
+     - 19
      - S
      - M5
      - 115.500
@@ -2407,14 +2398,32 @@ Defect record
      - 1
      - 115.488 0.000 115.512 0.084
    * - ``rec_data``
-     - 17 to 19
+     - 18
+     - S
+     - M5
+     - 115.788
+     -
+     -
+     - 1
+     - 115.776 0.000 115.800 0.084
+   * - ``rec_data``
+     - 17
      - S
      - M5
      - 115.932
-     - 115.644
-     - -0.144
-     - 3
+     -
+     -
+     - 1
      - 115.920 0.000 115.944 0.084
+   * - ``rec_data``
+     - 56
+     - S
+     - M5
+     - 116.076
+     -
+     -
+     - 1
+     - 116.064 0.000 116.088 0.084
    * - ``rec_data``
      - 55
      - S
@@ -2434,7 +2443,7 @@ Defect record
      - 1
      - 116.640 0.000 116.664 0.084
    * - ``rec_data``
-     - 54
+     - 13
      - S
      - M5
      - 116.796
@@ -2443,7 +2452,7 @@ Defect record
      - 1
      - 116.784 0.000 116.808 0.084
    * - ``rec_data``
-     - 13
+     - 54
      - S
      - M5
      - 116.940
@@ -2464,22 +2473,22 @@ Defect record
      - 53
      - S
      - M5
-     - 117.228
+     - 117.516
      -
      -
      - 1
-     - 117.216 0.000 117.240 0.084
+     - 117.504 0.000 117.528 0.084
    * - ``rec_data``
-     - 12
+     - 14
      - S
      - M5
-     - 117.372
+     - 117.804
      -
      -
      - 1
-     - 117.360 0.000 117.384 0.084
+     - 117.792 0.000 117.816 0.084
    * - ``rec_data``
-     - 37
+     - 12
      - S
      - M5
      - 117.948
@@ -2488,16 +2497,7 @@ Defect record
      - 1
      - 117.936 0.000 117.960 0.084
    * - ``rec_data``
-     - 11
-     - S
-     - M5
-     - 118.092
-     -
-     -
      - 1
-     - 118.080 0.000 118.104 0.084
-   * - ``rec_data``
-     - 50
      - S
      - M5
      - 118.236
@@ -2506,7 +2506,7 @@ Defect record
      - 1
      - 118.224 0.000 118.248 0.084
    * - ``rec_data``
-     - 14
+     - 50
      - S
      - M5
      - 118.380
@@ -2515,16 +2515,16 @@ Defect record
      - 1
      - 118.368 0.000 118.392 0.084
    * - ``rec_data``
-     - 10
+     - 37 to 39
      - S
      - M5
      - 118.524
-     -
-     -
-     - 1
+     - 108.444
+     - -5.040
+     - 3
      - 118.512 0.000 118.536 0.084
    * - ``rec_data``
-     - 1
+     - 11
      - S
      - M5
      - 118.668
@@ -2533,16 +2533,7 @@ Defect record
      - 1
      - 118.656 0.000 118.680 0.084
    * - ``rec_data``
-     - 52
-     - S
-     - M5
-     - 118.956
-     -
-     -
-     - 1
-     - 118.944 0.000 118.968 0.084
-   * - ``rec_data``
-     - 8
+     - 10
      - S
      - M5
      - 119.244
@@ -2551,7 +2542,16 @@ Defect record
      - 1
      - 119.232 0.000 119.256 0.084
    * - ``rec_data``
-     - 6
+     - 3
+     - S
+     - M5
+     - 119.388
+     -
+     -
+     - 1
+     - 119.376 0.000 119.400 0.084
+   * - ``rec_data``
+     - 52
      - S
      - M5
      - 119.532
@@ -2569,7 +2569,7 @@ Defect record
      - 1
      - 119.664 0.000 119.688 0.084
    * - ``rec_data``
-     - 5
+     - 8
      - S
      - M5
      - 119.820
@@ -2578,16 +2578,7 @@ Defect record
      - 1
      - 119.808 0.000 119.832 0.084
    * - ``rec_data``
-     - 3
-     - S
-     - M5
-     - 119.964
-     -
-     -
-     - 1
-     - 119.952 0.000 119.976 0.084
-   * - ``rec_data``
-     - 57
+     - 46
      - S
      - M5
      - 120.108
@@ -2596,7 +2587,16 @@ Defect record
      - 1
      - 120.096 0.000 120.120 0.084
    * - ``rec_data``
-     - 46
+     - 6
+     - S
+     - M5
+     - 120.252
+     -
+     -
+     - 1
+     - 120.240 0.000 120.264 0.084
+   * - ``rec_data``
+     - 2
      - S
      - M5
      - 120.396
@@ -2605,7 +2605,7 @@ Defect record
      - 1
      - 120.384 0.000 120.408 0.084
    * - ``rec_data``
-     - 4
+     - 7
      - S
      - M5
      - 120.540
@@ -2614,7 +2614,7 @@ Defect record
      - 1
      - 120.528 0.000 120.552 0.084
    * - ``rec_data``
-     - 7
+     - 45
      - S
      - M5
      - 120.684
@@ -2623,7 +2623,7 @@ Defect record
      - 1
      - 120.672 0.000 120.696 0.084
    * - ``rec_data``
-     - 2
+     - 4
      - S
      - M5
      - 120.828
@@ -2641,7 +2641,7 @@ Defect record
      - 1
      - 120.960 0.000 120.984 0.084
    * - ``rec_data``
-     - 51
+     - 5
      - S
      - M5
      - 121.116
@@ -2650,7 +2650,7 @@ Defect record
      - 1
      - 121.104 0.000 121.128 0.084
    * - ``rec_data``
-     - 26
+     - 51
      - S
      - M5
      - 121.260
@@ -2659,7 +2659,7 @@ Defect record
      - 1
      - 121.248 0.000 121.272 0.084
    * - ``rec_data``
-     - 58
+     - 26
      - S
      - M5
      - 121.404
@@ -2677,16 +2677,34 @@ Defect record
      - 1
      - 121.536 0.000 121.560 0.084
    * - ``rec_data``
-     - 22 to 24
+     - 57
      - S
      - M5
      - 121.980
-     - 122.268
-     - 0.144
-     - 3
+     -
+     -
+     - 1
      - 121.968 0.000 121.992 0.084
    * - ``rec_data``
-     - 21
+     - 22 to 24
+     - S
+     - M5
+     - 122.124
+     - 122.988
+     - 0.432
+     - 3
+     - 122.112 0.000 122.136 0.084
+   * - ``rec_data``
+     - 27
+     - S
+     - M5
+     - 122.268
+     -
+     -
+     - 1
+     - 122.256 0.000 122.280 0.084
+   * - ``rec_data``
+     - 58
      - S
      - M5
      - 122.412
@@ -2698,22 +2716,13 @@ Defect record
      - 20
      - S
      - M5
-     - 122.556
-     -
-     -
-     - 1
-     - 122.544 0.000 122.568 0.084
-   * - ``rec_data``
-     - 27
-     - S
-     - M5
      - 122.700
      -
      -
      - 1
      - 122.688 0.000 122.712 0.084
    * - ``rec_data``
-     - 45
+     - 21
      - S
      - M5
      - 122.844
@@ -2725,11 +2734,11 @@ Defect record
      - 48
      - S
      - M5
-     - 122.988
+     - 123.132
      -
      -
      - 1
-     - 122.976 0.000 123.000 0.084
+     - 123.120 0.000 123.144 0.084
 
 Patch bus west
 --------------
@@ -2756,13 +2765,13 @@ Patch bus west
      - 1
      - 0.000 36.000 0.084 36.024
    * - ``patch_in_data``
-     - 0 to 20 by 2
+     - 0 to 40 by 2
      - W
      - M6
      - 36.048
-     - 37.968
+     - 39.888
      - 0.192
-     - 11
+     - 21
      - 0.000 36.032 0.070 36.064
    * - ``patch_in_data``
      - 1 to 29 by 2
@@ -2773,15 +2782,6 @@ Patch bus west
      - 0.192
      - 15
      - 0.000 36.192 0.084 36.216
-   * - ``patch_in_data``
-     - 22 to 32 by 2
-     - W
-     - M6
-     - 38.992
-     - 39.952
-     - 0.192
-     - 6
-     - 0.000 38.976 0.070 39.008
    * - ``patch_in_data``
      - 31 to 39 by 2
      - W
@@ -2801,23 +2801,41 @@ Patch bus west
      - 37
      - 0.000 40.032 0.084 40.056
    * - ``patch_in_data``
-     - 34 to 68 by 2
+     - 42
      - W
      - M6
-     - 40.144
-     - 43.408
-     - 0.192
-     - 18
-     - 0.000 40.128 0.070 40.160
+     - 40.080
+     -
+     -
+     - 1
+     - 0.000 40.064 0.070 40.096
    * - ``patch_in_data``
-     - 70 to 106 by 2
+     - 44 to 74 by 2
      - W
      - M6
-     - 44.368
+     - 41.040
+     - 43.920
+     - 0.192
+     - 16
+     - 0.000 41.024 0.070 41.056
+   * - ``patch_in_data``
+     - 76 to 90 by 2
+     - W
+     - M6
+     - 44.112
+     - 45.456
+     - 0.192
+     - 8
+     - 0.000 44.096 0.070 44.128
+   * - ``patch_in_data``
+     - 92 to 106 by 2
+     - W
+     - M6
+     - 46.480
      - 47.824
      - 0.192
-     - 19
-     - 0.000 44.352 0.070 44.384
+     - 8
+     - 0.000 46.464 0.070 46.496
    * - ``patch_in_data``
      - 115 to 123 by 2
      - W
@@ -2828,13 +2846,13 @@ Patch bus west
      - 5
      - 0.000 47.136 0.084 47.160
    * - ``patch_in_data``
-     - 108 to 116 by 2
+     - 108 to 138 by 2
      - W
      - M6
      - 48.016
-     - 48.784
+     - 50.896
      - 0.192
-     - 5
+     - 16
      - 0.000 48.000 0.070 48.032
    * - ``patch_in_data``
      - 125 to 195 by 2
@@ -2846,22 +2864,22 @@ Patch bus west
      - 36
      - 0.000 48.096 0.084 48.120
    * - ``patch_in_data``
-     - 118 to 140 by 2
+     - 140
      - W
      - M6
-     - 49.744
      - 51.856
-     - 0.192
-     - 12
-     - 0.000 49.728 0.070 49.760
+     -
+     -
+     - 1
+     - 0.000 51.840 0.070 51.872
    * - ``patch_in_data``
-     - 142 to 164 by 2
+     - 142 to 182 by 2
      - W
      - M6
      - 52.048
-     - 54.160
+     - 55.888
      - 0.192
-     - 12
+     - 21
      - 0.000 52.032 0.070 52.064
    * - ``patch_in_data``
      - 197 to 207 by 2
@@ -2873,23 +2891,14 @@ Patch bus west
      - 6
      - 0.000 55.008 0.084 55.032
    * - ``patch_in_data``
-     - 166 to 174 by 2
+     - 184
      - W
      - M6
-     - 55.184
-     - 55.952
-     - 0.192
-     - 5
-     - 0.000 55.168 0.070 55.200
-   * - ``patch_in_data``
-     - 176 to 212 by 2
-     - W
-     - M6
-     - 56.144
-     - 59.600
-     - 0.192
-     - 19
-     - 0.000 56.128 0.070 56.160
+     - 56.080
+     -
+     -
+     - 1
+     - 0.000 56.064 0.070 56.096
    * - ``patch_in_data``
      - 209 to 255 by 2
      - W
@@ -2900,14 +2909,41 @@ Patch bus west
      - 24
      - 0.000 56.160 0.084 56.184
    * - ``patch_in_data``
-     - 214 to 248 by 2
+     - 186
      - W
      - M6
-     - 60.560
+     - 56.272
+     -
+     -
+     - 1
+     - 0.000 56.256 0.070 56.288
+   * - ``patch_in_data``
+     - 188 to 216 by 2
+     - W
+     - M6
+     - 57.296
+     - 59.984
+     - 0.192
+     - 15
+     - 0.000 57.280 0.070 57.312
+   * - ``patch_in_data``
+     - 218 to 234 by 2
+     - W
+     - M6
+     - 60.176
+     - 61.712
+     - 0.192
+     - 9
+     - 0.000 60.160 0.070 60.192
+   * - ``patch_in_data``
+     - 236 to 248 by 2
+     - W
+     - M6
+     - 62.672
      - 63.824
      - 0.192
-     - 18
-     - 0.000 60.544 0.070 60.576
+     - 7
+     - 0.000 62.656 0.070 62.688
    * - ``patch_in_data``
      - 250
      - W
@@ -2961,13 +2997,13 @@ Patch bus east
      - 1
      - 129.516 36.000 129.600 36.024
    * - ``patch_out_data``
-     - 0 to 20 by 2
+     - 0 to 40 by 2
      - E
      - M6
      - 36.048
-     - 37.968
+     - 39.888
      - 0.192
-     - 11
+     - 21
      - 129.530 36.032 129.600 36.064
    * - ``patch_out_data``
      - 1 to 29 by 2
@@ -2978,15 +3014,6 @@ Patch bus east
      - 0.192
      - 15
      - 129.516 36.192 129.600 36.216
-   * - ``patch_out_data``
-     - 22 to 32 by 2
-     - E
-     - M6
-     - 38.992
-     - 39.952
-     - 0.192
-     - 6
-     - 129.530 38.976 129.600 39.008
    * - ``patch_out_data``
      - 31 to 39 by 2
      - E
@@ -3006,23 +3033,41 @@ Patch bus east
      - 37
      - 129.516 40.032 129.600 40.056
    * - ``patch_out_data``
-     - 34 to 68 by 2
+     - 42
      - E
      - M6
-     - 40.144
-     - 43.408
-     - 0.192
-     - 18
-     - 129.530 40.128 129.600 40.160
+     - 40.080
+     -
+     -
+     - 1
+     - 129.530 40.064 129.600 40.096
    * - ``patch_out_data``
-     - 70 to 106 by 2
+     - 44 to 74 by 2
      - E
      - M6
-     - 44.368
+     - 41.040
+     - 43.920
+     - 0.192
+     - 16
+     - 129.530 41.024 129.600 41.056
+   * - ``patch_out_data``
+     - 76 to 90 by 2
+     - E
+     - M6
+     - 44.112
+     - 45.456
+     - 0.192
+     - 8
+     - 129.530 44.096 129.600 44.128
+   * - ``patch_out_data``
+     - 92 to 106 by 2
+     - E
+     - M6
+     - 46.480
      - 47.824
      - 0.192
-     - 19
-     - 129.530 44.352 129.600 44.384
+     - 8
+     - 129.530 46.464 129.600 46.496
    * - ``patch_out_data``
      - 115 to 123 by 2
      - E
@@ -3033,13 +3078,13 @@ Patch bus east
      - 5
      - 129.516 47.136 129.600 47.160
    * - ``patch_out_data``
-     - 108 to 116 by 2
+     - 108 to 138 by 2
      - E
      - M6
      - 48.016
-     - 48.784
+     - 50.896
      - 0.192
-     - 5
+     - 16
      - 129.530 48.000 129.600 48.032
    * - ``patch_out_data``
      - 125 to 195 by 2
@@ -3051,22 +3096,22 @@ Patch bus east
      - 36
      - 129.516 48.096 129.600 48.120
    * - ``patch_out_data``
-     - 118 to 140 by 2
+     - 140
      - E
      - M6
-     - 49.744
      - 51.856
-     - 0.192
-     - 12
-     - 129.530 49.728 129.600 49.760
+     -
+     -
+     - 1
+     - 129.530 51.840 129.600 51.872
    * - ``patch_out_data``
-     - 142 to 164 by 2
+     - 142 to 182 by 2
      - E
      - M6
      - 52.048
-     - 54.160
+     - 55.888
      - 0.192
-     - 12
+     - 21
      - 129.530 52.032 129.600 52.064
    * - ``patch_out_data``
      - 197 to 207 by 2
@@ -3078,23 +3123,14 @@ Patch bus east
      - 6
      - 129.516 55.008 129.600 55.032
    * - ``patch_out_data``
-     - 166 to 174 by 2
+     - 184
      - E
      - M6
-     - 55.184
-     - 55.952
-     - 0.192
-     - 5
-     - 129.530 55.168 129.600 55.200
-   * - ``patch_out_data``
-     - 176 to 212 by 2
-     - E
-     - M6
-     - 56.144
-     - 59.600
-     - 0.192
-     - 19
-     - 129.530 56.128 129.600 56.160
+     - 56.080
+     -
+     -
+     - 1
+     - 129.530 56.064 129.600 56.096
    * - ``patch_out_data``
      - 209 to 255 by 2
      - E
@@ -3105,14 +3141,41 @@ Patch bus east
      - 24
      - 129.516 56.160 129.600 56.184
    * - ``patch_out_data``
-     - 214 to 248 by 2
+     - 186
      - E
      - M6
-     - 60.560
+     - 56.272
+     -
+     -
+     - 1
+     - 129.530 56.256 129.600 56.288
+   * - ``patch_out_data``
+     - 188 to 216 by 2
+     - E
+     - M6
+     - 57.296
+     - 59.984
+     - 0.192
+     - 15
+     - 129.530 57.280 129.600 57.312
+   * - ``patch_out_data``
+     - 218 to 234 by 2
+     - E
+     - M6
+     - 60.176
+     - 61.712
+     - 0.192
+     - 9
+     - 129.530 60.160 129.600 60.192
+   * - ``patch_out_data``
+     - 236 to 248 by 2
+     - E
+     - M6
+     - 62.672
      - 63.824
      - 0.192
-     - 18
-     - 129.530 60.544 129.600 60.576
+     - 7
+     - 129.530 62.656 129.600 62.688
    * - ``patch_out_data``
      - 250
      - E
@@ -3196,11 +3259,11 @@ Scan and test
      -
      - S
      - M5
-     - 59.916
+     - 59.484
      -
      -
      - 1
-     - 59.904 0.000 59.928 0.084
+     - 59.472 0.000 59.496 0.084
    * - ``scan_out``
      - 2
      - S
@@ -3231,11 +3294,11 @@ Supply
      - edges
      - shapes
    * - ``VDD``
-     - M1 M2 M6
-     - W/E
-     - 516
+     - M1 M2 M5 M6
+     - W/E/N
+     - 537
    * - ``VSS``
-     - M1 M2 M6
+     - M1 M2 M5 M6
      - S/W/E/N
-     - 520
+     - 542
 

@@ -25,7 +25,7 @@ Stripe
      - count
      - box of the first (um)
    * - ``stripe_dist``
-     - 9
+     - 8
      - S
      - M5
      - 20.700
@@ -34,7 +34,7 @@ Stripe
      - 1
      - 20.688 0.000 20.712 0.084
    * - ``stripe_dist``
-     - 8
+     - 6
      - S
      - M5
      - 20.892
@@ -43,7 +43,7 @@ Stripe
      - 1
      - 20.880 0.000 20.904 0.084
    * - ``stripe_dist``
-     - 6
+     - 4
      - S
      - M5
      - 21.084
@@ -52,7 +52,7 @@ Stripe
      - 1
      - 21.072 0.000 21.096 0.084
    * - ``stripe_dist``
-     - 4
+     - 3
      - S
      - M5
      - 21.276
@@ -79,7 +79,7 @@ Stripe
      - 1
      - 21.648 0.000 21.672 0.084
    * - ``stripe_dist``
-     - 3
+     - 7
      - S
      - M5
      - 22.044
@@ -88,7 +88,7 @@ Stripe
      - 1
      - 22.032 0.000 22.056 0.084
    * - ``stripe_dist``
-     - 2
+     - 1
      - S
      - M5
      - 22.236
@@ -97,7 +97,7 @@ Stripe
      - 1
      - 22.224 0.000 22.248 0.084
    * - ``stripe_dist``
-     - 7
+     - 2
      - S
      - M5
      - 22.428
@@ -106,7 +106,7 @@ Stripe
      - 1
      - 22.416 0.000 22.440 0.084
    * - ``stripe_dist``
-     - 1
+     - 9
      - S
      - M5
      - 22.620
@@ -115,7 +115,7 @@ Stripe
      - 1
      - 22.608 0.000 22.632 0.084
    * - ``stripe_dist``
-     - 11
+     - 5
      - S
      - M5
      - 22.812
@@ -124,7 +124,7 @@ Stripe
      - 1
      - 22.800 0.000 22.824 0.084
    * - ``stripe_dist``
-     - 12
+     - 11
      - S
      - M5
      - 23.004
@@ -142,32 +142,14 @@ Stripe
      - 1
      - 23.184 0.000 23.208 0.084
    * - ``stripe_dist``
-     - 13
+     - 12 to 14
      - S
      - M5
      - 23.388
-     -
-     -
-     - 1
-     - 23.376 0.000 23.400 0.084
-   * - ``stripe_dist``
-     - 14
-     - S
-     - M5
-     - 23.580
-     -
-     -
-     - 1
-     - 23.568 0.000 23.592 0.084
-   * - ``stripe_dist``
-     - 5
-     - S
-     - M5
      - 23.772
-     -
-     -
-     - 1
-     - 23.760 0.000 23.784 0.084
+     - 0.192
+     - 3
+     - 23.376 0.000 23.400 0.084
    * - ``stripe_diff``
      - 7
      - S
@@ -204,16 +186,16 @@ Stripe
      - -0.192
      - 3
      - 33.360 0.000 33.384 0.084
-   * - ``stripe_sol``
+   * - ``stripe_valid``
      - 0
      - S
      - M5
-     - 51.612
+     - 134.364
      -
      -
      - 1
-     - 51.600 0.000 51.624 0.084
-   * - ``stripe_valid``
+     - 134.352 0.000 134.376 0.084
+   * - ``stripe_sol``
      - 0
      - S
      - M5
@@ -241,7 +223,7 @@ Stripe
      - 1
      - 156.432 0.000 156.456 0.084
    * - ``stripe_dist``
-     - 22
+     - 20
      - S
      - M5
      - 156.636
@@ -250,7 +232,7 @@ Stripe
      - 1
      - 156.624 0.000 156.648 0.084
    * - ``stripe_dist``
-     - 20
+     - 19
      - S
      - M5
      - 157.212
@@ -259,7 +241,7 @@ Stripe
      - 1
      - 157.200 0.000 157.224 0.084
    * - ``stripe_dist``
-     - 19
+     - 16
      - S
      - M5
      - 157.404
@@ -268,7 +250,7 @@ Stripe
      - 1
      - 157.392 0.000 157.416 0.084
    * - ``stripe_dist``
-     - 16
+     - 22
      - S
      - M5
      - 157.596
@@ -277,7 +259,7 @@ Stripe
      - 1
      - 157.584 0.000 157.608 0.084
    * - ``stripe_dist``
-     - 25
+     - 23
      - S
      - M5
      - 157.788
@@ -286,7 +268,7 @@ Stripe
      - 1
      - 157.776 0.000 157.800 0.084
    * - ``stripe_dist``
-     - 18
+     - 17
      - S
      - M5
      - 157.980
@@ -295,7 +277,7 @@ Stripe
      - 1
      - 157.968 0.000 157.992 0.084
    * - ``stripe_dist``
-     - 17
+     - 18
      - S
      - M5
      - 158.172
@@ -313,7 +295,7 @@ Stripe
      - 1
      - 158.352 0.000 158.376 0.084
    * - ``stripe_dist``
-     - 23
+     - 25
      - S
      - M5
      - 158.556
@@ -412,7 +394,7 @@ Stripe
      - 1
      - 292.368 0.000 292.392 0.084
    * - ``stripe_dist``
-     - 38
+     - 36
      - S
      - M5
      - 292.572
@@ -421,7 +403,7 @@ Stripe
      - 1
      - 292.560 0.000 292.584 0.084
    * - ``stripe_dist``
-     - 36
+     - 32
      - S
      - M5
      - 292.764
@@ -439,7 +421,7 @@ Stripe
      - 1
      - 292.944 0.000 292.968 0.084
    * - ``stripe_dist``
-     - 32
+     - 38
      - S
      - M5
      - 293.148
@@ -448,7 +430,7 @@ Stripe
      - 1
      - 293.136 0.000 293.160 0.084
    * - ``stripe_dist``
-     - 41
+     - 39
      - S
      - M5
      - 293.340
@@ -457,7 +439,7 @@ Stripe
      - 1
      - 293.328 0.000 293.352 0.084
    * - ``stripe_dist``
-     - 34
+     - 33
      - S
      - M5
      - 293.532
@@ -466,7 +448,7 @@ Stripe
      - 1
      - 293.520 0.000 293.544 0.084
    * - ``stripe_dist``
-     - 33
+     - 41
      - S
      - M5
      - 293.724
@@ -484,7 +466,7 @@ Stripe
      - 1
      - 293.904 0.000 293.928 0.084
    * - ``stripe_dist``
-     - 39
+     - 34
      - S
      - M5
      - 294.108
@@ -493,14 +475,32 @@ Stripe
      - 1
      - 294.096 0.000 294.120 0.084
    * - ``stripe_dist``
-     - 43 to 47
+     - 43
      - S
      - M5
      - 294.300
+     -
+     -
+     - 1
+     - 294.288 0.000 294.312 0.084
+   * - ``stripe_dist``
+     - 47
+     - S
+     - M5
+     - 294.492
+     -
+     -
+     - 1
+     - 294.480 0.000 294.504 0.084
+   * - ``stripe_dist``
+     - 44 to 46
+     - S
+     - M5
+     - 294.684
      - 295.068
      - 0.192
-     - 5
-     - 294.288 0.000 294.312 0.084
+     - 3
+     - 294.672 0.000 294.696 0.084
    * - ``stripe_sol``
      - 2 to 4
      - S
@@ -523,11 +523,11 @@ Stripe
      - 16 to 19
      - S
      - M5
-     - 304.668
-     - 304.092
+     - 304.476
+     - 303.900
      - -0.192
      - 4
-     - 304.656 0.000 304.680 0.084
+     - 304.464 0.000 304.488 0.084
    * - ``stripe_valid``
      - 2
      - S
@@ -574,7 +574,7 @@ Stripe
      - 1
      - 428.496 0.000 428.520 0.084
    * - ``stripe_dist``
-     - 54
+     - 51
      - S
      - M5
      - 428.700
@@ -583,7 +583,16 @@ Stripe
      - 1
      - 428.688 0.000 428.712 0.084
    * - ``stripe_dist``
-     - 57
+     - 54
+     - S
+     - M5
+     - 428.892
+     -
+     -
+     - 1
+     - 428.880 0.000 428.904 0.084
+   * - ``stripe_dist``
+     - 55
      - S
      - M5
      - 429.084
@@ -592,7 +601,16 @@ Stripe
      - 1
      - 429.072 0.000 429.096 0.084
    * - ``stripe_dist``
-     - 55
+     - 49
+     - S
+     - M5
+     - 429.276
+     -
+     -
+     - 1
+     - 429.264 0.000 429.288 0.084
+   * - ``stripe_dist``
+     - 57
      - S
      - M5
      - 429.468
@@ -601,13 +619,13 @@ Stripe
      - 1
      - 429.456 0.000 429.480 0.084
    * - ``stripe_dist``
-     - 49 to 51
+     - 50
      - S
      - M5
      - 429.660
-     - 428.892
-     - -0.384
-     - 3
+     -
+     -
+     - 1
      - 429.648 0.000 429.672 0.084
    * - ``stripe_dist``
      - 53
@@ -620,15 +638,6 @@ Stripe
      - 429.840 0.000 429.864 0.084
    * - ``stripe_dist``
      - 59
-     - S
-     - M5
-     - 430.044
-     -
-     -
-     - 1
-     - 430.032 0.000 430.056 0.084
-   * - ``stripe_dist``
-     - 60
      - S
      - M5
      - 430.236
@@ -646,23 +655,14 @@ Stripe
      - 1
      - 430.416 0.000 430.440 0.084
    * - ``stripe_dist``
-     - 61
+     - 60 to 62
      - S
      - M5
      - 430.620
-     -
-     -
-     - 1
+     - 431.004
+     - 0.192
+     - 3
      - 430.608 0.000 430.632 0.084
-   * - ``stripe_dist``
-     - 62
-     - S
-     - M5
-     - 430.812
-     -
-     -
-     - 1
-     - 430.800 0.000 430.824 0.084
    * - ``stripe_diff``
      - 31
      - S
@@ -673,22 +673,22 @@ Stripe
      - 1
      - 438.672 0.000 438.696 0.084
    * - ``stripe_diff``
-     - 30
+     - 28 to 30
      - S
      - M5
-     - 438.876
-     -
-     -
-     - 1
-     - 438.864 0.000 438.888 0.084
+     - 439.452
+     - 439.068
+     - -0.192
+     - 3
+     - 439.440 0.000 439.464 0.084
    * - ``stripe_diff``
-     - 27 to 29
+     - 27
      - S
      - M5
      - 439.836
-     - 439.068
-     - -0.384
-     - 3
+     -
+     -
+     - 1
      - 439.824 0.000 439.848 0.084
    * - ``stripe_diff``
      - 26
@@ -721,22 +721,22 @@ Stripe
      - 3
      - S
      - M5
-     - 474.204
+     - 473.244
      -
      -
      - 1
-     - 474.192 0.000 474.216 0.084
+     - 473.232 0.000 473.256 0.084
    * - ``stripe_dist``
-     - 72 to 74
+     - 70
      - S
      - M5
      - 563.484
-     - 563.100
-     - -0.192
-     - 3
+     -
+     -
+     - 1
      - 563.472 0.000 563.496 0.084
    * - ``stripe_dist``
-     - 70
+     - 67
      - S
      - M5
      - 563.676
@@ -754,7 +754,7 @@ Stripe
      - 1
      - 563.856 0.000 563.880 0.084
    * - ``stripe_dist``
-     - 64
+     - 74
      - S
      - M5
      - 564.060
@@ -763,7 +763,7 @@ Stripe
      - 1
      - 564.048 0.000 564.072 0.084
    * - ``stripe_dist``
-     - 67
+     - 72
      - S
      - M5
      - 564.252
@@ -772,13 +772,13 @@ Stripe
      - 1
      - 564.240 0.000 564.264 0.084
    * - ``stripe_dist``
-     - 66
+     - 64 to 66
      - S
      - M5
      - 564.444
-     -
-     -
-     - 1
+     - 565.212
+     - 0.384
+     - 3
      - 564.432 0.000 564.456 0.084
    * - ``stripe_dist``
      - 71
@@ -790,79 +790,79 @@ Stripe
      - 1
      - 564.624 0.000 564.648 0.084
    * - ``stripe_dist``
-     - 65
+     - 73
      - S
      - M5
-     - 564.828
+     - 565.020
      -
      -
      - 1
-     - 564.816 0.000 564.840 0.084
+     - 565.008 0.000 565.032 0.084
    * - ``stripe_dist``
      - 69
      - S
      - M5
-     - 565.212
+     - 565.404
      -
      -
      - 1
-     - 565.200 0.000 565.224 0.084
+     - 565.392 0.000 565.416 0.084
    * - ``stripe_dist``
-     - 75 to 77
+     - 75
      - S
      - M5
-     - 565.404
-     - 566.172
-     - 0.384
-     - 3
-     - 565.392 0.000 565.416 0.084
+     - 565.596
+     -
+     -
+     - 1
+     - 565.584 0.000 565.608 0.084
    * - ``stripe_dist``
      - 79
      - S
      - M5
-     - 565.980
+     - 565.788
      -
      -
      - 1
-     - 565.968 0.000 565.992 0.084
+     - 565.776 0.000 565.800 0.084
    * - ``stripe_dist``
-     - 78
+     - 76 to 78
      - S
      - M5
-     - 568.476
-     -
-     -
-     - 1
-     - 568.464 0.000 568.488 0.084
-   * - ``stripe_diff``
-     - 36 to 39
-     - S
-     - M5
-     - 574.812
-     - 574.236
-     - -0.192
-     - 4
-     - 574.800 0.000 574.824 0.084
+     - 565.980
+     - 566.364
+     - 0.192
+     - 3
+     - 565.968 0.000 565.992 0.084
    * - ``stripe_valid``
      - 4
      - S
      - M5
-     - 575.004
+     - 573.852
      -
      -
      - 1
-     - 574.992 0.000 575.016 0.084
+     - 573.840 0.000 573.864 0.084
    * - ``stripe_diff``
-     - 32 to 35
+     - 32 to 39
      - S
      - M5
      - 575.772
-     - 575.196
+     - 574.428
      - -0.192
-     - 4
+     - 8
      - 575.760 0.000 575.784 0.084
    * - ``stripe_dist``
      - 90
+     - S
+     - M5
+     - 699.036
+     -
+     -
+     - 1
+     - 699.024 0.000 699.048 0.084
+   * - ``stripe_dist``
+     - 88
      - S
      - M5
      - 699.228
@@ -871,7 +871,7 @@ Stripe
      - 1
      - 699.216 0.000 699.240 0.084
    * - ``stripe_dist``
-     - 88
+     - 84
      - S
      - M5
      - 699.420
@@ -880,7 +880,7 @@ Stripe
      - 1
      - 699.408 0.000 699.432 0.084
    * - ``stripe_dist``
-     - 86
+     - 83
      - S
      - M5
      - 699.612
@@ -889,7 +889,7 @@ Stripe
      - 1
      - 699.600 0.000 699.624 0.084
    * - ``stripe_dist``
-     - 84
+     - 80
      - S
      - M5
      - 699.804
@@ -898,7 +898,7 @@ Stripe
      - 1
      - 699.792 0.000 699.816 0.084
    * - ``stripe_dist``
-     - 80
+     - 86
      - S
      - M5
      - 699.996
@@ -907,7 +907,7 @@ Stripe
      - 1
      - 699.984 0.000 700.008 0.084
    * - ``stripe_dist``
-     - 83
+     - 87
      - S
      - M5
      - 700.188
@@ -916,7 +916,7 @@ Stripe
      - 1
      - 700.176 0.000 700.200 0.084
    * - ``stripe_dist``
-     - 82
+     - 81
      - S
      - M5
      - 700.380
@@ -934,7 +934,7 @@ Stripe
      - 1
      - 700.560 0.000 700.584 0.084
    * - ``stripe_dist``
-     - 81
+     - 82
      - S
      - M5
      - 700.764
@@ -943,7 +943,7 @@ Stripe
      - 1
      - 700.752 0.000 700.776 0.084
    * - ``stripe_dist``
-     - 87
+     - 85
      - S
      - M5
      - 700.956
@@ -952,7 +952,7 @@ Stripe
      - 1
      - 700.944 0.000 700.968 0.084
    * - ``stripe_dist``
-     - 85
+     - 91
      - S
      - M5
      - 701.148
@@ -961,23 +961,32 @@ Stripe
      - 1
      - 701.136 0.000 701.160 0.084
    * - ``stripe_dist``
-     - 91 to 95
+     - 95
      - S
      - M5
      - 701.340
-     - 702.108
-     - 0.192
-     - 5
+     -
+     -
+     - 1
      - 701.328 0.000 701.352 0.084
+   * - ``stripe_dist``
+     - 92 to 94
+     - S
+     - M5
+     - 701.532
+     - 701.916
+     - 0.192
+     - 3
+     - 701.520 0.000 701.544 0.084
    * - ``stripe_valid``
      - 5
      - S
      - M5
-     - 704.412
+     - 709.404
      -
      -
      - 1
-     - 704.400 0.000 704.424 0.084
+     - 709.392 0.000 709.416 0.084
    * - ``stripe_sol``
      - 5
      - S
@@ -991,11 +1000,11 @@ Stripe
      - 44 to 47
      - S
      - M5
-     - 710.364
-     - 709.788
+     - 710.556
+     - 709.980
      - -0.192
      - 4
-     - 710.352 0.000 710.376 0.084
+     - 710.544 0.000 710.568 0.084
    * - ``stripe_diff``
      - 40 to 43
      - S
@@ -1018,15 +1027,6 @@ Stripe
      - 104
      - S
      - M5
-     - 834.396
-     -
-     -
-     - 1
-     - 834.384 0.000 834.408 0.084
-   * - ``stripe_dist``
-     - 100
-     - S
-     - M5
      - 834.588
      -
      -
@@ -1042,7 +1042,7 @@ Stripe
      - 1
      - 834.768 0.000 834.792 0.084
    * - ``stripe_dist``
-     - 96
+     - 100
      - S
      - M5
      - 834.972
@@ -1051,7 +1051,7 @@ Stripe
      - 1
      - 834.960 0.000 834.984 0.084
    * - ``stripe_dist``
-     - 102
+     - 96
      - S
      - M5
      - 835.164
@@ -1063,13 +1063,22 @@ Stripe
      - 99
      - S
      - M5
+     - 835.356
+     -
+     -
+     - 1
+     - 835.344 0.000 835.368 0.084
+   * - ``stripe_dist``
+     - 102
+     - S
+     - M5
      - 835.548
      -
      -
      - 1
      - 835.536 0.000 835.560 0.084
    * - ``stripe_dist``
-     - 105
+     - 103
      - S
      - M5
      - 835.740
@@ -1078,7 +1087,7 @@ Stripe
      - 1
      - 835.728 0.000 835.752 0.084
    * - ``stripe_dist``
-     - 98
+     - 97
      - S
      - M5
      - 835.932
@@ -1087,7 +1096,7 @@ Stripe
      - 1
      - 835.920 0.000 835.944 0.084
    * - ``stripe_dist``
-     - 103
+     - 105
      - S
      - M5
      - 836.316
@@ -1096,7 +1105,7 @@ Stripe
      - 1
      - 836.304 0.000 836.328 0.084
    * - ``stripe_dist``
-     - 97
+     - 98
      - S
      - M5
      - 836.508
@@ -1123,7 +1132,7 @@ Stripe
      - 1
      - 836.880 0.000 836.904 0.084
    * - ``stripe_dist``
-     - 108
+     - 111
      - S
      - M5
      - 837.084
@@ -1132,7 +1141,7 @@ Stripe
      - 1
      - 837.072 0.000 837.096 0.084
    * - ``stripe_dist``
-     - 109 to 111
+     - 108 to 110
      - S
      - M5
      - 837.468
@@ -1167,7 +1176,7 @@ Stripe
      - 0.192
      - 4
      - 846.096 0.000 846.120 0.084
-   * - ``stripe_valid``
+   * - ``stripe_sol``
      - 7
      - S
      - M5
@@ -1176,6 +1185,15 @@ Stripe
      -
      - 1
      - 956.688 0.000 956.712 0.084
+   * - ``stripe_valid``
+     - 7
+     - S
+     - M5
+     - 956.892
+     -
+     -
+     - 1
+     - 956.880 0.000 956.904 0.084
    * - ``stripe_dist``
      - 120
      - S
@@ -1186,7 +1204,7 @@ Stripe
      - 1
      - 970.128 0.000 970.152 0.084
    * - ``stripe_dist``
-     - 116
+     - 122
      - S
      - M5
      - 970.332
@@ -1195,7 +1213,7 @@ Stripe
      - 1
      - 970.320 0.000 970.344 0.084
    * - ``stripe_dist``
-     - 122
+     - 116
      - S
      - M5
      - 970.524
@@ -1213,7 +1231,7 @@ Stripe
      - 1
      - 970.704 0.000 970.728 0.084
    * - ``stripe_dist``
-     - 118
+     - 115
      - S
      - M5
      - 970.908
@@ -1222,16 +1240,7 @@ Stripe
      - 1
      - 970.896 0.000 970.920 0.084
    * - ``stripe_dist``
-     - 121
-     - S
-     - M5
-     - 971.100
-     -
-     -
-     - 1
-     - 971.088 0.000 971.112 0.084
-   * - ``stripe_dist``
-     - 115
+     - 118
      - S
      - M5
      - 971.292
@@ -1249,7 +1258,7 @@ Stripe
      - 1
      - 971.472 0.000 971.496 0.084
    * - ``stripe_dist``
-     - 114
+     - 113
      - S
      - M5
      - 971.676
@@ -1258,7 +1267,7 @@ Stripe
      - 1
      - 971.664 0.000 971.688 0.084
    * - ``stripe_dist``
-     - 113
+     - 121
      - S
      - M5
      - 971.868
@@ -1267,7 +1276,7 @@ Stripe
      - 1
      - 971.856 0.000 971.880 0.084
    * - ``stripe_dist``
-     - 117
+     - 114
      - S
      - M5
      - 972.060
@@ -1276,23 +1285,23 @@ Stripe
      - 1
      - 972.048 0.000 972.072 0.084
    * - ``stripe_dist``
-     - 123 to 127
+     - 117
      - S
      - M5
      - 972.444
-     - 973.212
-     - 0.192
-     - 5
-     - 972.432 0.000 972.456 0.084
-   * - ``stripe_sol``
-     - 7
-     - S
-     - M5
-     - 978.588
      -
      -
      - 1
-     - 978.576 0.000 978.600 0.084
+     - 972.432 0.000 972.456 0.084
+   * - ``stripe_dist``
+     - 123 to 127
+     - S
+     - M5
+     - 972.636
+     - 973.404
+     - 0.192
+     - 5
+     - 972.624 0.000 972.648 0.084
    * - ``stripe_diff``
      - 60 to 63
      - S
@@ -1354,539 +1363,8 @@ Defect stream
      - pitch (um)
      - count
      - box of the first (um)
-   * - ``defect_data``
-     - 58
-     - S
-     - M5
-     - 562.908
-     -
-     -
-     - 1
-     - 562.896 0.000 562.920 0.084
-   * - ``defect_data``
-     - 54
-     - S
-     - M5
-     - 565.020
-     -
-     -
-     - 1
-     - 565.008 0.000 565.032 0.084
-   * - ``defect_data``
-     - 42
-     - S
-     - M5
-     - 565.596
-     -
-     -
-     - 1
-     - 565.584 0.000 565.608 0.084
-   * - ``defect_data``
-     - 18
-     - S
-     - M5
-     - 566.364
-     -
-     -
-     - 1
-     - 566.352 0.000 566.376 0.084
-   * - ``defect_data``
-     - 11
-     - S
-     - M5
-     - 566.556
-     -
-     -
-     - 1
-     - 566.544 0.000 566.568 0.084
-   * - ``defect_data``
-     - 0
-     - S
-     - M5
-     - 566.748
-     -
-     -
-     - 1
-     - 566.736 0.000 566.760 0.084
-   * - ``defect_data``
-     - 27
-     - S
-     - M5
-     - 566.940
-     -
-     -
-     - 1
-     - 566.928 0.000 566.952 0.084
-   * - ``defect_data``
-     - 28
-     - S
-     - M5
-     - 567.132
-     -
-     -
-     - 1
-     - 567.120 0.000 567.144 0.084
-   * - ``defect_data``
-     - 32
-     - S
-     - M5
-     - 567.516
-     -
-     -
-     - 1
-     - 567.504 0.000 567.528 0.084
-   * - ``defect_data``
-     - 33
-     - S
-     - M5
-     - 567.708
-     -
-     -
-     - 1
-     - 567.696 0.000 567.720 0.084
-   * - ``defect_data``
-     - 38
-     - S
-     - M5
-     - 567.900
-     -
-     -
-     - 1
-     - 567.888 0.000 567.912 0.084
-   * - ``defect_data``
-     - 45
-     - S
-     - M5
-     - 568.092
-     -
-     -
-     - 1
-     - 568.080 0.000 568.104 0.084
-   * - ``defect_data``
-     - 51
-     - S
-     - M5
-     - 568.284
-     -
-     -
-     - 1
-     - 568.272 0.000 568.296 0.084
-   * - ``defect_data``
-     - 55
-     - S
-     - M5
-     - 568.668
-     -
-     -
-     - 1
-     - 568.656 0.000 568.680 0.084
-   * - ``defect_data``
-     - 56
-     - S
-     - M5
-     - 568.860
-     -
-     -
-     - 1
-     - 568.848 0.000 568.872 0.084
-   * - ``defect_data``
-     - 9
-     - S
-     - M5
-     - 569.052
-     -
-     -
-     - 1
-     - 569.040 0.000 569.064 0.084
-   * - ``defect_ready``
-     -
-     - S
-     - M5
-     - 587.676
-     -
-     -
-     - 1
-     - 587.664 0.000 587.688 0.084
    * - ``defect_valid``
      -
-     - S
-     - M5
-     - 587.868
-     -
-     -
-     - 1
-     - 587.856 0.000 587.880 0.084
-   * - ``defect_data``
-     - 62
-     - S
-     - M5
-     - 594.972
-     -
-     -
-     - 1
-     - 594.960 0.000 594.984 0.084
-   * - ``defect_data``
-     - 61
-     - S
-     - M5
-     - 595.740
-     -
-     -
-     - 1
-     - 595.728 0.000 595.752 0.084
-   * - ``defect_data``
-     - 39
-     - S
-     - M5
-     - 596.316
-     -
-     -
-     - 1
-     - 596.304 0.000 596.328 0.084
-   * - ``defect_data``
-     - 60
-     - S
-     - M5
-     - 596.700
-     -
-     -
-     - 1
-     - 596.688 0.000 596.712 0.084
-   * - ``defect_data``
-     - 40
-     - S
-     - M5
-     - 596.892
-     -
-     -
-     - 1
-     - 596.880 0.000 596.904 0.084
-   * - ``defect_data``
-     - 44
-     - S
-     - M5
-     - 597.276
-     -
-     -
-     - 1
-     - 597.264 0.000 597.288 0.084
-   * - ``defect_data``
-     - 29
-     - S
-     - M5
-     - 597.660
-     -
-     -
-     - 1
-     - 597.648 0.000 597.672 0.084
-   * - ``defect_data``
-     - 49
-     - S
-     - M5
-     - 597.852
-     -
-     -
-     - 1
-     - 597.840 0.000 597.864 0.084
-   * - ``defect_data``
-     - 37
-     - S
-     - M5
-     - 598.044
-     -
-     -
-     - 1
-     - 598.032 0.000 598.056 0.084
-   * - ``defect_data``
-     - 35
-     - S
-     - M5
-     - 598.236
-     -
-     -
-     - 1
-     - 598.224 0.000 598.248 0.084
-   * - ``defect_data``
-     - 34
-     - S
-     - M5
-     - 598.428
-     -
-     -
-     - 1
-     - 598.416 0.000 598.440 0.084
-   * - ``defect_data``
-     - 19
-     - S
-     - M5
-     - 599.004
-     -
-     -
-     - 1
-     - 598.992 0.000 599.016 0.084
-   * - ``defect_data``
-     - 63
-     - S
-     - M5
-     - 599.388
-     -
-     -
-     - 1
-     - 599.376 0.000 599.400 0.084
-   * - ``defect_data``
-     - 30
-     - S
-     - M5
-     - 600.156
-     -
-     -
-     - 1
-     - 600.144 0.000 600.168 0.084
-   * - ``defect_data``
-     - 31
-     - S
-     - M5
-     - 600.348
-     -
-     -
-     - 1
-     - 600.336 0.000 600.360 0.084
-   * - ``defect_data``
-     - 17
-     - S
-     - M5
-     - 600.540
-     -
-     -
-     - 1
-     - 600.528 0.000 600.552 0.084
-   * - ``defect_data``
-     - 26
-     - S
-     - M5
-     - 600.732
-     -
-     -
-     - 1
-     - 600.720 0.000 600.744 0.084
-   * - ``defect_data``
-     - 16
-     - S
-     - M5
-     - 600.924
-     -
-     -
-     - 1
-     - 600.912 0.000 600.936 0.084
-   * - ``defect_data``
-     - 1
-     - S
-     - M5
-     - 601.116
-     -
-     -
-     - 1
-     - 601.104 0.000 601.128 0.084
-   * - ``defect_data``
-     - 7
-     - S
-     - M5
-     - 601.308
-     -
-     -
-     - 1
-     - 601.296 0.000 601.320 0.084
-   * - ``defect_data``
-     - 5
-     - S
-     - M5
-     - 601.500
-     -
-     -
-     - 1
-     - 601.488 0.000 601.512 0.084
-   * - ``defect_data``
-     - 8
-     - S
-     - M5
-     - 601.692
-     -
-     -
-     - 1
-     - 601.680 0.000 601.704 0.084
-   * - ``defect_data``
-     - 4
-     - S
-     - M5
-     - 601.884
-     -
-     -
-     - 1
-     - 601.872 0.000 601.896 0.084
-   * - ``defect_data``
-     - 53
-     - S
-     - M5
-     - 602.076
-     -
-     -
-     - 1
-     - 602.064 0.000 602.088 0.084
-   * - ``defect_data``
-     - 13
-     - S
-     - M5
-     - 602.268
-     -
-     -
-     - 1
-     - 602.256 0.000 602.280 0.084
-   * - ``defect_data``
-     - 52
-     - S
-     - M5
-     - 602.460
-     -
-     -
-     - 1
-     - 602.448 0.000 602.472 0.084
-   * - ``defect_data``
-     - 6
-     - S
-     - M5
-     - 602.652
-     -
-     -
-     - 1
-     - 602.640 0.000 602.664 0.084
-   * - ``defect_data``
-     - 57
-     - S
-     - M5
-     - 602.844
-     -
-     -
-     - 1
-     - 602.832 0.000 602.856 0.084
-   * - ``defect_data``
-     - 25
-     - S
-     - M5
-     - 603.036
-     -
-     -
-     - 1
-     - 603.024 0.000 603.048 0.084
-   * - ``defect_data``
-     - 10
-     - S
-     - M5
-     - 603.228
-     -
-     -
-     - 1
-     - 603.216 0.000 603.240 0.084
-   * - ``defect_data``
-     - 22
-     - S
-     - M5
-     - 603.420
-     -
-     -
-     - 1
-     - 603.408 0.000 603.432 0.084
-   * - ``defect_data``
-     - 24
-     - S
-     - M5
-     - 603.612
-     -
-     -
-     - 1
-     - 603.600 0.000 603.624 0.084
-   * - ``defect_data``
-     - 15
-     - S
-     - M5
-     - 603.804
-     -
-     -
-     - 1
-     - 603.792 0.000 603.816 0.084
-   * - ``defect_data``
-     - 12
-     - S
-     - M5
-     - 603.996
-     -
-     -
-     - 1
-     - 603.984 0.000 604.008 0.084
-   * - ``defect_data``
-     - 50
-     - S
-     - M5
-     - 604.188
-     -
-     -
-     - 1
-     - 604.176 0.000 604.200 0.084
-   * - ``defect_data``
-     - 48
-     - S
-     - M5
-     - 604.380
-     -
-     -
-     - 1
-     - 604.368 0.000 604.392 0.084
-   * - ``defect_data``
-     - 43
-     - S
-     - M5
-     - 604.572
-     -
-     -
-     - 1
-     - 604.560 0.000 604.584 0.084
-   * - ``defect_data``
-     - 14
-     - S
-     - M5
-     - 604.764
-     -
-     -
-     - 1
-     - 604.752 0.000 604.776 0.084
-   * - ``defect_data``
-     - 20
-     - S
-     - M5
-     - 604.956
-     -
-     -
-     - 1
-     - 604.944 0.000 604.968 0.084
-   * - ``defect_data``
-     - 2
-     - S
-     - M5
-     - 605.340
-     -
-     -
-     - 1
-     - 605.328 0.000 605.352 0.084
-   * - ``defect_data``
-     - 21
-     - S
-     - M5
-     - 605.532
-     -
-     -
-     - 1
-     - 605.520 0.000 605.544 0.084
-   * - ``defect_data``
-     - 23
      - S
      - M5
      - 605.724
@@ -1894,8 +1372,8 @@ Defect stream
      -
      - 1
      - 605.712 0.000 605.736 0.084
-   * - ``defect_data``
-     - 36
+   * - ``defect_ready``
+     -
      - S
      - M5
      - 605.916
@@ -1904,16 +1382,7 @@ Defect stream
      - 1
      - 605.904 0.000 605.928 0.084
    * - ``defect_data``
-     - 3
-     - S
-     - M5
-     - 606.108
-     -
-     -
-     - 1
-     - 606.096 0.000 606.120 0.084
-   * - ``defect_data``
-     - 41
+     - 62
      - S
      - M5
      - 606.300
@@ -1922,7 +1391,7 @@ Defect stream
      - 1
      - 606.288 0.000 606.312 0.084
    * - ``defect_data``
-     - 46
+     - 5
      - S
      - M5
      - 606.492
@@ -1931,7 +1400,7 @@ Defect stream
      - 1
      - 606.480 0.000 606.504 0.084
    * - ``defect_data``
-     - 47
+     - 59
      - S
      - M5
      - 606.684
@@ -1940,7 +1409,7 @@ Defect stream
      - 1
      - 606.672 0.000 606.696 0.084
    * - ``defect_data``
-     - 59
+     - 56
      - S
      - M5
      - 606.876
@@ -1948,6 +1417,519 @@ Defect stream
      -
      - 1
      - 606.864 0.000 606.888 0.084
+   * - ``defect_data``
+     - 50
+     - S
+     - M5
+     - 607.068
+     -
+     -
+     - 1
+     - 607.056 0.000 607.080 0.084
+   * - ``defect_data``
+     - 47
+     - S
+     - M5
+     - 607.260
+     -
+     -
+     - 1
+     - 607.248 0.000 607.272 0.084
+   * - ``defect_data``
+     - 46
+     - S
+     - M5
+     - 607.452
+     -
+     -
+     - 1
+     - 607.440 0.000 607.464 0.084
+   * - ``defect_data``
+     - 44
+     - S
+     - M5
+     - 607.644
+     -
+     -
+     - 1
+     - 607.632 0.000 607.656 0.084
+   * - ``defect_data``
+     - 42
+     - S
+     - M5
+     - 607.836
+     -
+     -
+     - 1
+     - 607.824 0.000 607.848 0.084
+   * - ``defect_data``
+     - 40
+     - S
+     - M5
+     - 608.028
+     -
+     -
+     - 1
+     - 608.016 0.000 608.040 0.084
+   * - ``defect_data``
+     - 39
+     - S
+     - M5
+     - 608.220
+     -
+     -
+     - 1
+     - 608.208 0.000 608.232 0.084
+   * - ``defect_data``
+     - 30
+     - S
+     - M5
+     - 608.412
+     -
+     -
+     - 1
+     - 608.400 0.000 608.424 0.084
+   * - ``defect_data``
+     - 34
+     - S
+     - M5
+     - 608.604
+     -
+     -
+     - 1
+     - 608.592 0.000 608.616 0.084
+   * - ``defect_data``
+     - 38
+     - S
+     - M5
+     - 608.796
+     -
+     -
+     - 1
+     - 608.784 0.000 608.808 0.084
+   * - ``defect_data``
+     - 32
+     - S
+     - M5
+     - 608.988
+     -
+     -
+     - 1
+     - 608.976 0.000 609.000 0.084
+   * - ``defect_data``
+     - 55
+     - S
+     - M5
+     - 609.180
+     -
+     -
+     - 1
+     - 609.168 0.000 609.192 0.084
+   * - ``defect_data``
+     - 54
+     - S
+     - M5
+     - 609.372
+     -
+     -
+     - 1
+     - 609.360 0.000 609.384 0.084
+   * - ``defect_data``
+     - 35
+     - S
+     - M5
+     - 609.564
+     -
+     -
+     - 1
+     - 609.552 0.000 609.576 0.084
+   * - ``defect_data``
+     - 41
+     - S
+     - M5
+     - 609.756
+     -
+     -
+     - 1
+     - 609.744 0.000 609.768 0.084
+   * - ``defect_data``
+     - 36
+     - S
+     - M5
+     - 609.948
+     -
+     -
+     - 1
+     - 609.936 0.000 609.960 0.084
+   * - ``defect_data``
+     - 33
+     - S
+     - M5
+     - 610.140
+     -
+     -
+     - 1
+     - 610.128 0.000 610.152 0.084
+   * - ``defect_data``
+     - 31
+     - S
+     - M5
+     - 610.332
+     -
+     -
+     - 1
+     - 610.320 0.000 610.344 0.084
+   * - ``defect_data``
+     - 4
+     - S
+     - M5
+     - 610.716
+     -
+     -
+     - 1
+     - 610.704 0.000 610.728 0.084
+   * - ``defect_data``
+     - 1
+     - S
+     - M5
+     - 610.908
+     -
+     -
+     - 1
+     - 610.896 0.000 610.920 0.084
+   * - ``defect_data``
+     - 37
+     - S
+     - M5
+     - 611.100
+     -
+     -
+     - 1
+     - 611.088 0.000 611.112 0.084
+   * - ``defect_data``
+     - 52
+     - S
+     - M5
+     - 611.292
+     -
+     -
+     - 1
+     - 611.280 0.000 611.304 0.084
+   * - ``defect_data``
+     - 11
+     - S
+     - M5
+     - 611.484
+     -
+     -
+     - 1
+     - 611.472 0.000 611.496 0.084
+   * - ``defect_data``
+     - 51
+     - S
+     - M5
+     - 611.676
+     -
+     -
+     - 1
+     - 611.664 0.000 611.688 0.084
+   * - ``defect_data``
+     - 26
+     - S
+     - M5
+     - 611.868
+     -
+     -
+     - 1
+     - 611.856 0.000 611.880 0.084
+   * - ``defect_data``
+     - 12
+     - S
+     - M5
+     - 612.060
+     -
+     -
+     - 1
+     - 612.048 0.000 612.072 0.084
+   * - ``defect_data``
+     - 0
+     - S
+     - M5
+     - 612.252
+     -
+     -
+     - 1
+     - 612.240 0.000 612.264 0.084
+   * - ``defect_data``
+     - 23
+     - S
+     - M5
+     - 612.444
+     -
+     -
+     - 1
+     - 612.432 0.000 612.456 0.084
+   * - ``defect_data``
+     - 16
+     - S
+     - M5
+     - 612.636
+     -
+     -
+     - 1
+     - 612.624 0.000 612.648 0.084
+   * - ``defect_data``
+     - 43
+     - S
+     - M5
+     - 612.828
+     -
+     -
+     - 1
+     - 612.816 0.000 612.840 0.084
+   * - ``defect_data``
+     - 15
+     - S
+     - M5
+     - 613.020
+     -
+     -
+     - 1
+     - 613.008 0.000 613.032 0.084
+   * - ``defect_data``
+     - 22
+     - S
+     - M5
+     - 613.212
+     -
+     -
+     - 1
+     - 613.200 0.000 613.224 0.084
+   * - ``defect_data``
+     - 17
+     - S
+     - M5
+     - 613.404
+     -
+     -
+     - 1
+     - 613.392 0.000 613.416 0.084
+   * - ``defect_data``
+     - 58
+     - S
+     - M5
+     - 613.596
+     -
+     -
+     - 1
+     - 613.584 0.000 613.608 0.084
+   * - ``defect_data``
+     - 24
+     - S
+     - M5
+     - 613.788
+     -
+     -
+     - 1
+     - 613.776 0.000 613.800 0.084
+   * - ``defect_data``
+     - 25
+     - S
+     - M5
+     - 613.980
+     -
+     -
+     - 1
+     - 613.968 0.000 613.992 0.084
+   * - ``defect_data``
+     - 48
+     - S
+     - M5
+     - 614.172
+     -
+     -
+     - 1
+     - 614.160 0.000 614.184 0.084
+   * - ``defect_data``
+     - 13
+     - S
+     - M5
+     - 614.364
+     -
+     -
+     - 1
+     - 614.352 0.000 614.376 0.084
+   * - ``defect_data``
+     - 8
+     - S
+     - M5
+     - 614.556
+     -
+     -
+     - 1
+     - 614.544 0.000 614.568 0.084
+   * - ``defect_data``
+     - 9
+     - S
+     - M5
+     - 614.748
+     -
+     -
+     - 1
+     - 614.736 0.000 614.760 0.084
+   * - ``defect_data``
+     - 14
+     - S
+     - M5
+     - 614.940
+     -
+     -
+     - 1
+     - 614.928 0.000 614.952 0.084
+   * - ``defect_data``
+     - 27
+     - S
+     - M5
+     - 615.132
+     -
+     -
+     - 1
+     - 615.120 0.000 615.144 0.084
+   * - ``defect_data``
+     - 53
+     - S
+     - M5
+     - 615.324
+     -
+     -
+     - 1
+     - 615.312 0.000 615.336 0.084
+   * - ``defect_data``
+     - 60
+     - S
+     - M5
+     - 615.516
+     -
+     -
+     - 1
+     - 615.504 0.000 615.528 0.084
+   * - ``defect_data``
+     - 63
+     - S
+     - M5
+     - 615.708
+     -
+     -
+     - 1
+     - 615.696 0.000 615.720 0.084
+   * - ``defect_data``
+     - 29
+     - S
+     - M5
+     - 616.092
+     -
+     -
+     - 1
+     - 616.080 0.000 616.104 0.084
+   * - ``defect_data``
+     - 28
+     - S
+     - M5
+     - 616.284
+     -
+     -
+     - 1
+     - 616.272 0.000 616.296 0.084
+   * - ``defect_data``
+     - 10
+     - S
+     - M5
+     - 616.476
+     -
+     -
+     - 1
+     - 616.464 0.000 616.488 0.084
+   * - ``defect_data``
+     - 18 to 21
+     - S
+     - M5
+     - 616.668
+     - 617.244
+     - 0.192
+     - 4
+     - 616.656 0.000 616.680 0.084
+   * - ``defect_data``
+     - 2
+     - S
+     - M5
+     - 617.436
+     -
+     -
+     - 1
+     - 617.424 0.000 617.448 0.084
+   * - ``defect_data``
+     - 3
+     - S
+     - M5
+     - 617.628
+     -
+     -
+     - 1
+     - 617.616 0.000 617.640 0.084
+   * - ``defect_data``
+     - 45
+     - S
+     - M5
+     - 617.820
+     -
+     -
+     - 1
+     - 617.808 0.000 617.832 0.084
+   * - ``defect_data``
+     - 49
+     - S
+     - M5
+     - 618.012
+     -
+     -
+     - 1
+     - 618.000 0.000 618.024 0.084
+   * - ``defect_data``
+     - 57
+     - S
+     - M5
+     - 618.204
+     -
+     -
+     - 1
+     - 618.192 0.000 618.216 0.084
+   * - ``defect_data``
+     - 61
+     - S
+     - M5
+     - 618.396
+     -
+     -
+     - 1
+     - 618.384 0.000 618.408 0.084
+   * - ``defect_data``
+     - 6
+     - S
+     - M5
+     - 618.588
+     -
+     -
+     - 1
+     - 618.576 0.000 618.600 0.084
+   * - ``defect_data``
+     - 7
+     - S
+     - M5
+     - 618.780
+     -
+     -
+     - 1
+     - 618.768 0.000 618.792 0.084
 
 Patch bus west
 --------------
@@ -1992,41 +1974,23 @@ Patch bus west
      - 23
      - 0.000 70.752 0.084 70.776
    * - ``patch_in_data``
-     - 18
+     - 18 to 42 by 4
      - W
      - M6
      - 72.336
-     -
-     -
-     - 1
+     - 74.640
+     - 0.384
+     - 7
      - 0.000 72.320 0.070 72.352
    * - ``patch_in_data``
-     - 20
+     - 20 to 40 by 4
      - W
      - M6
      - 72.528
-     -
-     -
-     - 1
-     - 0.000 72.512 0.070 72.544
-   * - ``patch_in_data``
-     - 22 to 46 by 4
-     - W
-     - M6
-     - 73.552
-     - 75.856
-     - 0.384
-     - 7
-     - 0.000 73.536 0.070 73.568
-   * - ``patch_in_data``
-     - 24 to 44 by 4
-     - W
-     - M6
-     - 73.744
-     - 75.664
+     - 74.448
      - 0.384
      - 6
-     - 0.000 73.728 0.070 73.760
+     - 0.000 72.512 0.070 72.544
    * - ``patch_in_data``
      - 47 to 55 by 4
      - W
@@ -2046,14 +2010,32 @@ Patch bus west
      - 3
      - 0.000 75.360 0.084 75.384
    * - ``patch_in_data``
-     - 48 to 68 by 2
+     - 44
      - W
      - M6
-     - 76.048
-     - 77.968
+     - 75.600
+     -
+     -
+     - 1
+     - 0.000 75.584 0.070 75.616
+   * - ``patch_in_data``
+     - 46
+     - W
+     - M6
+     - 75.792
+     -
+     -
+     - 1
+     - 0.000 75.776 0.070 75.808
+   * - ``patch_in_data``
+     - 48 to 90 by 2
+     - W
+     - M6
+     - 75.984
+     - 80.016
      - 0.192
-     - 11
-     - 0.000 76.032 0.070 76.064
+     - 22
+     - 0.000 75.968 0.070 76.000
    * - ``patch_in_data``
      - 59 to 127 by 2
      - W
@@ -2064,32 +2046,23 @@ Patch bus west
      - 35
      - 0.000 76.320 0.084 76.344
    * - ``patch_in_data``
-     - 70 to 80 by 2
+     - 92 to 124 by 4
      - W
      - M6
-     - 78.928
-     - 79.888
-     - 0.192
-     - 6
-     - 0.000 78.912 0.070 78.944
-   * - ``patch_in_data``
-     - 82 to 114 by 4
-     - W
-     - M6
-     - 80.080
-     - 83.152
+     - 81.040
+     - 84.112
      - 0.384
      - 9
-     - 0.000 80.064 0.070 80.096
+     - 0.000 81.024 0.070 81.056
    * - ``patch_in_data``
-     - 84 to 116 by 4
+     - 94 to 122 by 4
      - W
      - M6
-     - 80.272
-     - 83.344
+     - 81.232
+     - 83.920
      - 0.384
-     - 9
-     - 0.000 80.256 0.070 80.288
+     - 8
+     - 0.000 81.216 0.070 81.248
    * - ``patch_in_data``
      - 129 to 137 by 4
      - W
@@ -2118,59 +2091,41 @@ Patch bus west
      - 37
      - 0.000 84.192 0.084 84.216
    * - ``patch_in_data``
-     - 118 to 158 by 2
+     - 126 to 138 by 2
      - W
      - M6
      - 84.304
-     - 88.144
+     - 85.456
      - 0.192
-     - 21
+     - 7
      - 0.000 84.288 0.070 84.320
    * - ``patch_in_data``
-     - 160
+     - 140 to 158 by 2
+     - W
+     - M6
+     - 86.416
+     - 88.144
+     - 0.192
+     - 10
+     - 0.000 86.400 0.070 86.432
+   * - ``patch_in_data``
+     - 160 to 184 by 4
      - W
      - M6
      - 88.336
-     -
-     -
-     - 1
+     - 90.640
+     - 0.384
+     - 7
      - 0.000 88.320 0.070 88.352
    * - ``patch_in_data``
-     - 162
+     - 162 to 186 by 4
      - W
      - M6
      - 88.528
-     -
-     -
-     - 1
+     - 90.832
+     - 0.384
+     - 7
      - 0.000 88.512 0.070 88.544
-   * - ``patch_in_data``
-     - 164
-     - W
-     - M6
-     - 88.720
-     -
-     -
-     - 1
-     - 0.000 88.704 0.070 88.736
-   * - ``patch_in_data``
-     - 166 to 186 by 4
-     - W
-     - M6
-     - 89.744
-     - 91.664
-     - 0.384
-     - 6
-     - 0.000 89.728 0.070 89.760
-   * - ``patch_in_data``
-     - 168 to 188 by 4
-     - W
-     - M6
-     - 89.936
-     - 91.856
-     - 0.384
-     - 6
-     - 0.000 89.920 0.070 89.952
    * - ``patch_in_data``
      - 215
      - W
@@ -2199,6 +2154,15 @@ Patch bus west
      - 1
      - 0.000 91.680 0.084 91.704
    * - ``patch_in_data``
+     - 188 to 230 by 2
+     - W
+     - M6
+     - 91.856
+     - 95.888
+     - 0.192
+     - 22
+     - 0.000 91.840 0.070 91.872
+   * - ``patch_in_data``
      - 221 to 255 by 2
      - W
      - M4
@@ -2208,41 +2172,41 @@ Patch bus west
      - 18
      - 0.000 91.872 0.084 91.896
    * - ``patch_in_data``
-     - 190 to 212 by 2
-     - W
-     - M6
-     - 92.048
-     - 94.160
-     - 0.192
-     - 12
-     - 0.000 92.032 0.070 92.064
-   * - ``patch_in_data``
-     - 214 to 222 by 2
-     - W
-     - M6
-     - 95.120
-     - 95.888
-     - 0.192
-     - 5
-     - 0.000 95.104 0.070 95.136
-   * - ``patch_in_data``
-     - 224 to 252 by 4
+     - 232
      - W
      - M6
      - 96.080
-     - 98.768
-     - 0.384
-     - 8
+     -
+     -
+     - 1
      - 0.000 96.064 0.070 96.096
    * - ``patch_in_data``
-     - 226 to 254 by 4
+     - 234
      - W
      - M6
      - 96.272
+     -
+     -
+     - 1
+     - 0.000 96.256 0.070 96.288
+   * - ``patch_in_data``
+     - 236 to 252 by 4
+     - W
+     - M6
+     - 97.232
+     - 98.768
+     - 0.384
+     - 5
+     - 0.000 97.216 0.070 97.248
+   * - ``patch_in_data``
+     - 238 to 254 by 4
+     - W
+     - M6
+     - 97.424
      - 98.960
      - 0.384
-     - 8
-     - 0.000 96.256 0.070 96.288
+     - 5
+     - 0.000 97.408 0.070 97.440
 
 Patch bus east
 --------------
@@ -2287,41 +2251,23 @@ Patch bus east
      - 23
      - 1092.444 70.752 1092.528 70.776
    * - ``patch_out_data``
-     - 18
+     - 18 to 42 by 4
      - E
      - M6
      - 72.336
-     -
-     -
-     - 1
+     - 74.640
+     - 0.384
+     - 7
      - 1092.458 72.320 1092.528 72.352
    * - ``patch_out_data``
-     - 20
+     - 20 to 40 by 4
      - E
      - M6
      - 72.528
-     -
-     -
-     - 1
-     - 1092.458 72.512 1092.528 72.544
-   * - ``patch_out_data``
-     - 22 to 46 by 4
-     - E
-     - M6
-     - 73.552
-     - 75.856
-     - 0.384
-     - 7
-     - 1092.458 73.536 1092.528 73.568
-   * - ``patch_out_data``
-     - 24 to 44 by 4
-     - E
-     - M6
-     - 73.744
-     - 75.664
+     - 74.448
      - 0.384
      - 6
-     - 1092.458 73.728 1092.528 73.760
+     - 1092.458 72.512 1092.528 72.544
    * - ``patch_out_data``
      - 47 to 55 by 4
      - E
@@ -2341,14 +2287,32 @@ Patch bus east
      - 3
      - 1092.444 75.360 1092.528 75.384
    * - ``patch_out_data``
-     - 48 to 68 by 2
+     - 44
      - E
      - M6
-     - 76.048
-     - 77.968
+     - 75.600
+     -
+     -
+     - 1
+     - 1092.458 75.584 1092.528 75.616
+   * - ``patch_out_data``
+     - 46
+     - E
+     - M6
+     - 75.792
+     -
+     -
+     - 1
+     - 1092.458 75.776 1092.528 75.808
+   * - ``patch_out_data``
+     - 48 to 90 by 2
+     - E
+     - M6
+     - 75.984
+     - 80.016
      - 0.192
-     - 11
-     - 1092.458 76.032 1092.528 76.064
+     - 22
+     - 1092.458 75.968 1092.528 76.000
    * - ``patch_out_data``
      - 59 to 127 by 2
      - E
@@ -2359,32 +2323,23 @@ Patch bus east
      - 35
      - 1092.444 76.320 1092.528 76.344
    * - ``patch_out_data``
-     - 70 to 80 by 2
+     - 92 to 124 by 4
      - E
      - M6
-     - 78.928
-     - 79.888
-     - 0.192
-     - 6
-     - 1092.458 78.912 1092.528 78.944
-   * - ``patch_out_data``
-     - 82 to 114 by 4
-     - E
-     - M6
-     - 80.080
-     - 83.152
+     - 81.040
+     - 84.112
      - 0.384
      - 9
-     - 1092.458 80.064 1092.528 80.096
+     - 1092.458 81.024 1092.528 81.056
    * - ``patch_out_data``
-     - 84 to 116 by 4
+     - 94 to 122 by 4
      - E
      - M6
-     - 80.272
-     - 83.344
+     - 81.232
+     - 83.920
      - 0.384
-     - 9
-     - 1092.458 80.256 1092.528 80.288
+     - 8
+     - 1092.458 81.216 1092.528 81.248
    * - ``patch_out_data``
      - 129 to 137 by 4
      - E
@@ -2413,59 +2368,41 @@ Patch bus east
      - 37
      - 1092.444 84.192 1092.528 84.216
    * - ``patch_out_data``
-     - 118 to 158 by 2
+     - 126 to 138 by 2
      - E
      - M6
      - 84.304
-     - 88.144
+     - 85.456
      - 0.192
-     - 21
+     - 7
      - 1092.458 84.288 1092.528 84.320
    * - ``patch_out_data``
-     - 160
+     - 140 to 158 by 2
+     - E
+     - M6
+     - 86.416
+     - 88.144
+     - 0.192
+     - 10
+     - 1092.458 86.400 1092.528 86.432
+   * - ``patch_out_data``
+     - 160 to 184 by 4
      - E
      - M6
      - 88.336
-     -
-     -
-     - 1
+     - 90.640
+     - 0.384
+     - 7
      - 1092.458 88.320 1092.528 88.352
    * - ``patch_out_data``
-     - 162
+     - 162 to 186 by 4
      - E
      - M6
      - 88.528
-     -
-     -
-     - 1
+     - 90.832
+     - 0.384
+     - 7
      - 1092.458 88.512 1092.528 88.544
-   * - ``patch_out_data``
-     - 164
-     - E
-     - M6
-     - 88.720
-     -
-     -
-     - 1
-     - 1092.458 88.704 1092.528 88.736
-   * - ``patch_out_data``
-     - 166 to 186 by 4
-     - E
-     - M6
-     - 89.744
-     - 91.664
-     - 0.384
-     - 6
-     - 1092.458 89.728 1092.528 89.760
-   * - ``patch_out_data``
-     - 168 to 188 by 4
-     - E
-     - M6
-     - 89.936
-     - 91.856
-     - 0.384
-     - 6
-     - 1092.458 89.920 1092.528 89.952
    * - ``patch_out_data``
      - 215
      - E
@@ -2494,6 +2431,15 @@ Patch bus east
      - 1
      - 1092.444 91.680 1092.528 91.704
    * - ``patch_out_data``
+     - 188 to 230 by 2
+     - E
+     - M6
+     - 91.856
+     - 95.888
+     - 0.192
+     - 22
+     - 1092.458 91.840 1092.528 91.872
+   * - ``patch_out_data``
      - 221 to 255 by 2
      - E
      - M4
@@ -2503,41 +2449,41 @@ Patch bus east
      - 18
      - 1092.444 91.872 1092.528 91.896
    * - ``patch_out_data``
-     - 190 to 212 by 2
-     - E
-     - M6
-     - 92.048
-     - 94.160
-     - 0.192
-     - 12
-     - 1092.458 92.032 1092.528 92.064
-   * - ``patch_out_data``
-     - 214 to 222 by 2
-     - E
-     - M6
-     - 95.120
-     - 95.888
-     - 0.192
-     - 5
-     - 1092.458 95.104 1092.528 95.136
-   * - ``patch_out_data``
-     - 224 to 252 by 4
+     - 232
      - E
      - M6
      - 96.080
-     - 98.768
-     - 0.384
-     - 8
+     -
+     -
+     - 1
      - 1092.458 96.064 1092.528 96.096
    * - ``patch_out_data``
-     - 226 to 254 by 4
+     - 234
      - E
      - M6
      - 96.272
+     -
+     -
+     - 1
+     - 1092.458 96.256 1092.528 96.288
+   * - ``patch_out_data``
+     - 236 to 252 by 4
+     - E
+     - M6
+     - 97.232
+     - 98.768
+     - 0.384
+     - 5
+     - 1092.458 97.216 1092.528 97.248
+   * - ``patch_out_data``
+     - 238 to 254 by 4
+     - E
+     - M6
+     - 97.424
      - 98.960
      - 0.384
-     - 8
-     - 1092.458 96.256 1092.528 96.288
+     - 5
+     - 1092.458 97.408 1092.528 97.440
 
 Register port
 -------------
@@ -2555,7 +2501,295 @@ Register port
      - count
      - box of the first (um)
    * - ``host_wdata``
+     - 31
+     - S
+     - M5
+     - 523.164
+     -
+     -
+     - 1
+     - 523.152 0.000 523.176 0.084
+   * - ``host_wdata``
+     - 30
+     - S
+     - M5
+     - 523.356
+     -
+     -
+     - 1
+     - 523.344 0.000 523.368 0.084
+   * - ``host_wdata``
+     - 28
+     - S
+     - M5
+     - 523.548
+     -
+     -
+     - 1
+     - 523.536 0.000 523.560 0.084
+   * - ``host_wdata``
+     - 25
+     - S
+     - M5
+     - 523.740
+     -
+     -
+     - 1
+     - 523.728 0.000 523.752 0.084
+   * - ``host_wdata``
      - 23
+     - S
+     - M5
+     - 523.932
+     -
+     -
+     - 1
+     - 523.920 0.000 523.944 0.084
+   * - ``host_wdata``
+     - 22
+     - S
+     - M5
+     - 524.316
+     -
+     -
+     - 1
+     - 524.304 0.000 524.328 0.084
+   * - ``host_wdata``
+     - 21
+     - S
+     - M5
+     - 524.508
+     -
+     -
+     - 1
+     - 524.496 0.000 524.520 0.084
+   * - ``host_wdata``
+     - 24
+     - S
+     - M5
+     - 524.700
+     -
+     -
+     - 1
+     - 524.688 0.000 524.712 0.084
+   * - ``host_wdata``
+     - 17
+     - S
+     - M5
+     - 524.892
+     -
+     -
+     - 1
+     - 524.880 0.000 524.904 0.084
+   * - ``host_wdata``
+     - 29
+     - S
+     - M5
+     - 525.084
+     -
+     -
+     - 1
+     - 525.072 0.000 525.096 0.084
+   * - ``host_wdata``
+     - 26
+     - S
+     - M5
+     - 525.468
+     -
+     -
+     - 1
+     - 525.456 0.000 525.480 0.084
+   * - ``host_wdata``
+     - 16
+     - S
+     - M5
+     - 525.660
+     -
+     -
+     - 1
+     - 525.648 0.000 525.672 0.084
+   * - ``host_wdata``
+     - 18 to 20
+     - S
+     - M5
+     - 526.236
+     - 525.852
+     - -0.192
+     - 3
+     - 526.224 0.000 526.248 0.084
+   * - ``host_wdata``
+     - 27
+     - S
+     - M5
+     - 526.428
+     -
+     -
+     - 1
+     - 526.416 0.000 526.440 0.084
+   * - ``host_rdata``
+     - 31
+     - S
+     - M5
+     - 526.620
+     -
+     -
+     - 1
+     - 526.608 0.000 526.632 0.084
+   * - ``host_rdata``
+     - 30
+     - S
+     - M5
+     - 526.812
+     -
+     -
+     - 1
+     - 526.800 0.000 526.824 0.084
+   * - ``host_rdata``
+     - 28
+     - S
+     - M5
+     - 527.004
+     -
+     -
+     - 1
+     - 526.992 0.000 527.016 0.084
+   * - ``host_rdata``
+     - 25
+     - S
+     - M5
+     - 527.196
+     -
+     -
+     - 1
+     - 527.184 0.000 527.208 0.084
+   * - ``host_rdata``
+     - 24
+     - S
+     - M5
+     - 527.388
+     -
+     -
+     - 1
+     - 527.376 0.000 527.400 0.084
+   * - ``host_rdata``
+     - 26
+     - S
+     - M5
+     - 527.580
+     -
+     -
+     - 1
+     - 527.568 0.000 527.592 0.084
+   * - ``host_write``
+     -
+     - S
+     - M5
+     - 527.772
+     -
+     -
+     - 1
+     - 527.760 0.000 527.784 0.084
+   * - ``host_wdata``
+     - 8
+     - S
+     - M5
+     - 527.964
+     -
+     -
+     - 1
+     - 527.952 0.000 527.976 0.084
+   * - ``host_req``
+     -
+     - S
+     - M5
+     - 528.156
+     -
+     -
+     - 1
+     - 528.144 0.000 528.168 0.084
+   * - ``host_rdata``
+     - 29
+     - S
+     - M5
+     - 528.348
+     -
+     -
+     - 1
+     - 528.336 0.000 528.360 0.084
+   * - ``host_rdata``
+     - 23
+     - S
+     - M5
+     - 528.540
+     -
+     -
+     - 1
+     - 528.528 0.000 528.552 0.084
+   * - ``host_rdata``
+     - 21
+     - S
+     - M5
+     - 528.732
+     -
+     -
+     - 1
+     - 528.720 0.000 528.744 0.084
+   * - ``host_rdata``
+     - 19
+     - S
+     - M5
+     - 528.924
+     -
+     -
+     - 1
+     - 528.912 0.000 528.936 0.084
+   * - ``host_rdata``
+     - 22
+     - S
+     - M5
+     - 529.116
+     -
+     -
+     - 1
+     - 529.104 0.000 529.128 0.084
+   * - ``host_rdata``
+     - 16
+     - S
+     - M5
+     - 529.308
+     -
+     -
+     - 1
+     - 529.296 0.000 529.320 0.084
+   * - ``host_rdata``
+     - 17
+     - S
+     - M5
+     - 529.692
+     -
+     -
+     - 1
+     - 529.680 0.000 529.704 0.084
+   * - ``host_rdata``
+     - 27
+     - S
+     - M5
+     - 529.884
+     -
+     -
+     - 1
+     - 529.872 0.000 529.896 0.084
+   * - ``host_rdata``
+     - 20
+     - S
+     - M5
+     - 530.076
+     -
+     -
+     - 1
+     - 530.064 0.000 530.088 0.084
+   * - ``host_wdata``
+     - 3
      - S
      - M5
      - 530.268
@@ -2564,7 +2798,7 @@ Register port
      - 1
      - 530.256 0.000 530.280 0.084
    * - ``host_wdata``
-     - 28
+     - 10
      - S
      - M5
      - 530.460
@@ -2572,8 +2806,8 @@ Register port
      -
      - 1
      - 530.448 0.000 530.472 0.084
-   * - ``host_wdata``
-     - 30
+   * - ``host_rdata``
+     - 9
      - S
      - M5
      - 530.652
@@ -2581,8 +2815,8 @@ Register port
      -
      - 1
      - 530.640 0.000 530.664 0.084
-   * - ``host_wdata``
-     - 25
+   * - ``host_rdata``
+     - 18
      - S
      - M5
      - 530.844
@@ -2590,8 +2824,8 @@ Register port
      -
      - 1
      - 530.832 0.000 530.856 0.084
-   * - ``host_wdata``
-     - 31
+   * - ``host_ack``
+     -
      - S
      - M5
      - 531.036
@@ -2599,8 +2833,8 @@ Register port
      -
      - 1
      - 531.024 0.000 531.048 0.084
-   * - ``host_wdata``
-     - 22
+   * - ``host_rdata``
+     - 8
      - S
      - M5
      - 531.228
@@ -2608,8 +2842,8 @@ Register port
      -
      - 1
      - 531.216 0.000 531.240 0.084
-   * - ``host_wdata``
-     - 17
+   * - ``host_rdata``
+     - 7
      - S
      - M5
      - 531.420
@@ -2618,7 +2852,7 @@ Register port
      - 1
      - 531.408 0.000 531.432 0.084
    * - ``host_wdata``
-     - 24
+     - 2
      - S
      - M5
      - 531.612
@@ -2627,7 +2861,7 @@ Register port
      - 1
      - 531.600 0.000 531.624 0.084
    * - ``host_wdata``
-     - 16
+     - 1
      - S
      - M5
      - 531.804
@@ -2635,8 +2869,8 @@ Register port
      -
      - 1
      - 531.792 0.000 531.816 0.084
-   * - ``host_wdata``
-     - 19
+   * - ``host_rdata``
+     - 3
      - S
      - M5
      - 531.996
@@ -2645,7 +2879,7 @@ Register port
      - 1
      - 531.984 0.000 532.008 0.084
    * - ``host_wdata``
-     - 29
+     - 7
      - S
      - M5
      - 532.188
@@ -2653,8 +2887,8 @@ Register port
      -
      - 1
      - 532.176 0.000 532.200 0.084
-   * - ``host_wdata``
-     - 26
+   * - ``host_rdata``
+     - 1
      - S
      - M5
      - 532.380
@@ -2662,8 +2896,8 @@ Register port
      -
      - 1
      - 532.368 0.000 532.392 0.084
-   * - ``host_wdata``
-     - 20
+   * - ``host_rdata``
+     - 0
      - S
      - M5
      - 532.572
@@ -2671,8 +2905,8 @@ Register port
      -
      - 1
      - 532.560 0.000 532.584 0.084
-   * - ``host_wdata``
-     - 21
+   * - ``host_rdata``
+     - 2
      - S
      - M5
      - 532.764
@@ -2681,7 +2915,7 @@ Register port
      - 1
      - 532.752 0.000 532.776 0.084
    * - ``host_wdata``
-     - 27
+     - 11
      - S
      - M5
      - 532.956
@@ -2690,7 +2924,7 @@ Register port
      - 1
      - 532.944 0.000 532.968 0.084
    * - ``host_wdata``
-     - 18
+     - 15
      - S
      - M5
      - 533.148
@@ -2698,8 +2932,26 @@ Register port
      -
      - 1
      - 533.136 0.000 533.160 0.084
+   * - ``host_wdata``
+     - 5
+     - S
+     - M5
+     - 533.340
+     -
+     -
+     - 1
+     - 533.328 0.000 533.352 0.084
+   * - ``host_wdata``
+     - 14
+     - S
+     - M5
+     - 533.532
+     -
+     -
+     - 1
+     - 533.520 0.000 533.544 0.084
    * - ``host_rdata``
-     - 25
+     - 10
      - S
      - M5
      - 533.724
@@ -2708,7 +2960,7 @@ Register port
      - 1
      - 533.712 0.000 533.736 0.084
    * - ``host_rdata``
-     - 28
+     - 11
      - S
      - M5
      - 533.916
@@ -2716,8 +2968,8 @@ Register port
      -
      - 1
      - 533.904 0.000 533.928 0.084
-   * - ``host_rdata``
-     - 16
+   * - ``host_addr``
+     - 1
      - S
      - M5
      - 534.108
@@ -2725,8 +2977,8 @@ Register port
      -
      - 1
      - 534.096 0.000 534.120 0.084
-   * - ``host_rdata``
-     - 22
+   * - ``host_addr``
+     - 0
      - S
      - M5
      - 534.300
@@ -2735,7 +2987,7 @@ Register port
      - 1
      - 534.288 0.000 534.312 0.084
    * - ``host_rdata``
-     - 31
+     - 12
      - S
      - M5
      - 534.492
@@ -2744,7 +2996,7 @@ Register port
      - 1
      - 534.480 0.000 534.504 0.084
    * - ``host_rdata``
-     - 23
+     - 13
      - S
      - M5
      - 534.684
@@ -2753,7 +3005,7 @@ Register port
      - 1
      - 534.672 0.000 534.696 0.084
    * - ``host_rdata``
-     - 30
+     - 14
      - S
      - M5
      - 535.068
@@ -2761,8 +3013,8 @@ Register port
      -
      - 1
      - 535.056 0.000 535.080 0.084
-   * - ``host_rdata``
-     - 24
+   * - ``host_addr``
+     - 3
      - S
      - M5
      - 535.260
@@ -2770,8 +3022,8 @@ Register port
      -
      - 1
      - 535.248 0.000 535.272 0.084
-   * - ``host_rdata``
-     - 26
+   * - ``host_addr``
+     - 10
      - S
      - M5
      - 535.452
@@ -2779,8 +3031,8 @@ Register port
      -
      - 1
      - 535.440 0.000 535.464 0.084
-   * - ``host_wdata``
-     - 8
+   * - ``host_addr``
+     - 11
      - S
      - M5
      - 535.644
@@ -2788,53 +3040,26 @@ Register port
      -
      - 1
      - 535.632 0.000 535.656 0.084
-   * - ``host_wdata``
-     - 10 to 12
+   * - ``host_addr``
+     - 2
      - S
      - M5
      - 535.836
-     - 536.220
-     - 0.192
-     - 3
+     -
+     -
+     - 1
      - 535.824 0.000 535.848 0.084
-   * - ``host_wdata``
-     - 9
+   * - ``host_addr``
+     - 4 to 9
      - S
      - M5
-     - 536.412
-     -
-     -
-     - 1
-     - 536.400 0.000 536.424 0.084
-   * - ``host_rdata``
-     - 20
-     - S
-     - M5
-     - 536.604
-     -
-     -
-     - 1
-     - 536.592 0.000 536.616 0.084
-   * - ``host_rdata``
-     - 29
-     - S
-     - M5
-     - 536.796
-     -
-     -
-     - 1
-     - 536.784 0.000 536.808 0.084
-   * - ``host_rdata``
-     - 27
-     - S
-     - M5
+     - 536.028
      - 536.988
-     -
-     -
-     - 1
-     - 536.976 0.000 537.000 0.084
+     - 0.192
+     - 6
+     - 536.016 0.000 536.040 0.084
    * - ``host_rdata``
-     - 21
+     - 15
      - S
      - M5
      - 537.180
@@ -2843,16 +3068,52 @@ Register port
      - 1
      - 537.168 0.000 537.192 0.084
    * - ``host_rdata``
-     - 17 to 19
+     - 4 to 6
      - S
      - M5
-     - 537.756
      - 537.372
-     - -0.192
+     - 537.756
+     - 0.192
      - 3
-     - 537.744 0.000 537.768 0.084
-   * - ``host_write``
+     - 537.360 0.000 537.384 0.084
+   * - ``host_wdata``
+     - 0
+     - S
+     - M5
+     - 537.948
      -
+     -
+     - 1
+     - 537.936 0.000 537.960 0.084
+   * - ``host_wdata``
+     - 12
+     - S
+     - M5
+     - 538.140
+     -
+     -
+     - 1
+     - 538.128 0.000 538.152 0.084
+   * - ``host_wdata``
+     - 13
+     - S
+     - M5
+     - 538.332
+     -
+     -
+     - 1
+     - 538.320 0.000 538.344 0.084
+   * - ``host_wdata``
+     - 4
+     - S
+     - M5
+     - 538.524
+     -
+     -
+     - 1
+     - 538.512 0.000 538.536 0.084
+   * - ``host_wdata``
+     - 6
      - S
      - M5
      - 538.716
@@ -2861,275 +3122,14 @@ Register port
      - 1
      - 538.704 0.000 538.728 0.084
    * - ``host_wdata``
-     - 1 to 3
+     - 9
      - S
      - M5
-     - 539.292
      - 538.908
-     - -0.192
-     - 3
-     - 539.280 0.000 539.304 0.084
-   * - ``host_wdata``
-     - 15
-     - S
-     - M5
-     - 539.484
      -
      -
      - 1
-     - 539.472 0.000 539.496 0.084
-   * - ``host_req``
-     -
-     - S
-     - M5
-     - 539.676
-     -
-     -
-     - 1
-     - 539.664 0.000 539.688 0.084
-   * - ``host_rdata``
-     - 9
-     - S
-     - M5
-     - 539.868
-     -
-     -
-     - 1
-     - 539.856 0.000 539.880 0.084
-   * - ``host_rdata``
-     - 3
-     - S
-     - M5
-     - 540.060
-     -
-     -
-     - 1
-     - 540.048 0.000 540.072 0.084
-   * - ``host_rdata``
-     - 10
-     - S
-     - M5
-     - 540.444
-     -
-     -
-     - 1
-     - 540.432 0.000 540.456 0.084
-   * - ``host_wdata``
-     - 0
-     - S
-     - M5
-     - 540.636
-     -
-     -
-     - 1
-     - 540.624 0.000 540.648 0.084
-   * - ``host_rdata``
-     - 4
-     - S
-     - M5
-     - 540.828
-     -
-     -
-     - 1
-     - 540.816 0.000 540.840 0.084
-   * - ``host_rdata``
-     - 2
-     - S
-     - M5
-     - 541.020
-     -
-     -
-     - 1
-     - 541.008 0.000 541.032 0.084
-   * - ``host_rdata``
-     - 11
-     - S
-     - M5
-     - 541.212
-     -
-     -
-     - 1
-     - 541.200 0.000 541.224 0.084
-   * - ``host_wdata``
-     - 7
-     - S
-     - M5
-     - 541.596
-     -
-     -
-     - 1
-     - 541.584 0.000 541.608 0.084
-   * - ``host_wdata``
-     - 4
-     - S
-     - M5
-     - 541.788
-     -
-     -
-     - 1
-     - 541.776 0.000 541.800 0.084
-   * - ``host_wdata``
-     - 14
-     - S
-     - M5
-     - 541.980
-     -
-     -
-     - 1
-     - 541.968 0.000 541.992 0.084
-   * - ``host_wdata``
-     - 5
-     - S
-     - M5
-     - 542.172
-     -
-     -
-     - 1
-     - 542.160 0.000 542.184 0.084
-   * - ``host_rdata``
-     - 0
-     - S
-     - M5
-     - 542.364
-     -
-     -
-     - 1
-     - 542.352 0.000 542.376 0.084
-   * - ``host_addr``
-     - 1
-     - S
-     - M5
-     - 542.556
-     -
-     -
-     - 1
-     - 542.544 0.000 542.568 0.084
-   * - ``host_ack``
-     -
-     - S
-     - M5
-     - 542.748
-     -
-     -
-     - 1
-     - 542.736 0.000 542.760 0.084
-   * - ``host_addr``
-     - 0
-     - S
-     - M5
-     - 542.940
-     -
-     -
-     - 1
-     - 542.928 0.000 542.952 0.084
-   * - ``host_rdata``
-     - 12 to 15
-     - S
-     - M5
-     - 543.132
-     - 543.708
-     - 0.192
-     - 4
-     - 543.120 0.000 543.144 0.084
-   * - ``host_addr``
-     - 4
-     - S
-     - M5
-     - 543.900
-     -
-     -
-     - 1
-     - 543.888 0.000 543.912 0.084
-   * - ``host_addr``
-     - 10
-     - S
-     - M5
-     - 544.092
-     -
-     -
-     - 1
-     - 544.080 0.000 544.104 0.084
-   * - ``host_addr``
-     - 11
-     - S
-     - M5
-     - 544.284
-     -
-     -
-     - 1
-     - 544.272 0.000 544.296 0.084
-   * - ``host_addr``
-     - 2
-     - S
-     - M5
-     - 544.476
-     -
-     -
-     - 1
-     - 544.464 0.000 544.488 0.084
-   * - ``host_addr``
-     - 3
-     - S
-     - M5
-     - 544.668
-     -
-     -
-     - 1
-     - 544.656 0.000 544.680 0.084
-   * - ``host_addr``
-     - 5 to 8
-     - S
-     - M5
-     - 544.860
-     - 545.436
-     - 0.192
-     - 4
-     - 544.848 0.000 544.872 0.084
-   * - ``host_addr``
-     - 9
-     - S
-     - M5
-     - 546.012
-     -
-     -
-     - 1
-     - 546.000 0.000 546.024 0.084
-   * - ``host_rdata``
-     - 1
-     - S
-     - M5
-     - 546.204
-     -
-     -
-     - 1
-     - 546.192 0.000 546.216 0.084
-   * - ``host_rdata``
-     - 5 to 8
-     - S
-     - M5
-     - 546.396
-     - 546.972
-     - 0.192
-     - 4
-     - 546.384 0.000 546.408 0.084
-   * - ``host_wdata``
-     - 13
-     - S
-     - M5
-     - 547.164
-     -
-     -
-     - 1
-     - 547.152 0.000 547.176 0.084
-   * - ``host_wdata``
-     - 6
-     - S
-     - M5
-     - 547.356
-     -
-     -
-     - 1
-     - 547.344 0.000 547.368 0.084
+     - 538.896 0.000 538.920 0.084
 
 Clocks and resets
 -----------------
@@ -3159,29 +3159,29 @@ Clocks and resets
      -
      - S
      - M5
-     - 533.532
+     - 522.972
      -
      -
      - 1
-     - 533.520 0.000 533.544 0.084
+     - 522.960 0.000 522.984 0.084
    * - ``rst_reg_n``
      -
      - S
      - M5
-     - 538.524
+     - 525.276
      -
      -
      - 1
-     - 538.512 0.000 538.536 0.084
+     - 525.264 0.000 525.288 0.084
    * - ``rst_pix_n``
      -
      - S
      - M5
-     - 547.548
+     - 568.668
      -
      -
      - 1
-     - 547.536 0.000 547.560 0.084
+     - 568.656 0.000 568.680 0.084
 
 Scan and test
 -------------
@@ -3238,38 +3238,38 @@ Scan and test
      - 5
      - S
      - M5
-     - 268.380
+     - 267.420
      -
      -
      - 1
-     - 268.368 0.000 268.392 0.084
+     - 267.408 0.000 267.432 0.084
    * - ``scan_out``
      - 4
      - S
      - M5
-     - 268.572
+     - 267.612
      -
      -
      - 1
-     - 268.560 0.000 268.584 0.084
+     - 267.600 0.000 267.624 0.084
    * - ``scan_out``
      - 6
      - S
      - M5
-     - 268.764
+     - 267.804
      -
      -
      - 1
-     - 268.752 0.000 268.776 0.084
+     - 267.792 0.000 267.816 0.084
    * - ``scan_out``
      - 7
      - S
      - M5
-     - 268.956
+     - 267.996
      -
      -
      - 1
-     - 268.944 0.000 268.968 0.084
+     - 267.984 0.000 268.008 0.084
    * - ``scan_in``
      - 8 to 11
      - S
@@ -3280,7 +3280,25 @@ Scan and test
      - 4
      - 327.312 0.000 327.336 0.084
    * - ``scan_out``
+     - 10
+     - S
+     - M5
+     - 404.316
+     -
+     -
+     - 1
+     - 404.304 0.000 404.328 0.084
+   * - ``scan_out``
      - 11
+     - S
+     - M5
+     - 404.508
+     -
+     -
+     - 1
+     - 404.496 0.000 404.520 0.084
+   * - ``scan_out``
+     - 8
      - S
      - M5
      - 404.700
@@ -3289,7 +3307,7 @@ Scan and test
      - 1
      - 404.688 0.000 404.712 0.084
    * - ``scan_out``
-     - 10
+     - 9
      - S
      - M5
      - 404.892
@@ -3297,24 +3315,6 @@ Scan and test
      -
      - 1
      - 404.880 0.000 404.904 0.084
-   * - ``scan_out``
-     - 8
-     - S
-     - M5
-     - 405.084
-     -
-     -
-     - 1
-     - 405.072 0.000 405.096 0.084
-   * - ``scan_out``
-     - 9
-     - S
-     - M5
-     - 405.468
-     -
-     -
-     - 1
-     - 405.456 0.000 405.480 0.084
    * - ``scan_in``
      - 32 to 35
      - S
@@ -3352,113 +3352,113 @@ Scan and test
      - 1
      - 494.160 0.000 494.184 0.084
    * - ``scan_out``
-     - 12 to 14
+     - 12 to 15
      - S
      - M5
-     - 538.332
-     - 537.948
-     - -0.192
-     - 3
-     - 538.320 0.000 538.344 0.084
-   * - ``scan_out``
-     - 15
-     - S
-     - M5
-     - 541.404
-     -
-     -
-     - 1
-     - 541.392 0.000 541.416 0.084
-   * - ``scan_out``
-     - 33
-     - S
-     - M5
-     - 547.740
-     -
-     -
-     - 1
-     - 547.728 0.000 547.752 0.084
+     - 539.292
+     - 539.868
+     - 0.192
+     - 4
+     - 539.280 0.000 539.304 0.084
    * - ``scan_out``
      - 35
      - S
      - M5
-     - 547.932
+     - 540.060
      -
      -
      - 1
-     - 547.920 0.000 547.944 0.084
-   * - ``scan_out``
-     - 16 to 19
-     - S
-     - M5
-     - 550.044
-     - 550.620
-     - 0.192
-     - 4
-     - 550.032 0.000 550.056 0.084
-   * - ``scan_out``
-     - 32
-     - S
-     - M5
-     - 554.076
-     -
-     -
-     - 1
-     - 554.064 0.000 554.088 0.084
+     - 540.048 0.000 540.072 0.084
    * - ``scan_out``
      - 34
      - S
      - M5
-     - 556.764
+     - 549.468
      -
      -
      - 1
-     - 556.752 0.000 556.776 0.084
-   * - ``scan_in``
+     - 549.456 0.000 549.480 0.084
+   * - ``scan_out``
+     - 32
+     - S
+     - M5
+     - 550.044
+     -
+     -
+     - 1
+     - 550.032 0.000 550.056 0.084
+   * - ``scan_out``
+     - 33
+     - S
+     - M5
+     - 550.428
+     -
+     -
+     - 1
+     - 550.416 0.000 550.440 0.084
+   * - ``scan_out``
      - 16
      - S
      - M5
-     - 598.620
+     - 550.812
      -
      -
      - 1
-     - 598.608 0.000 598.632 0.084
-   * - ``scan_in``
-     - 17
-     - S
-     - M5
-     - 598.812
-     -
-     -
-     - 1
-     - 598.800 0.000 598.824 0.084
-   * - ``scan_in``
-     - 18
-     - S
-     - M5
-     - 599.196
-     -
-     -
-     - 1
-     - 599.184 0.000 599.208 0.084
-   * - ``scan_in``
-     - 19
-     - S
-     - M5
-     - 599.964
-     -
-     -
-     - 1
-     - 599.952 0.000 599.976 0.084
+     - 550.800 0.000 550.824 0.084
    * - ``scan_out``
-     - 20 to 23
+     - 17 to 19
      - S
      - M5
-     - 684.444
-     - 685.020
+     - 551.388
+     - 551.772
+     - 0.192
+     - 3
+     - 551.376 0.000 551.400 0.084
+   * - ``scan_in``
+     - 16 to 19
+     - S
+     - M5
+     - 598.620
+     - 599.196
      - 0.192
      - 4
-     - 684.432 0.000 684.456 0.084
+     - 598.608 0.000 598.632 0.084
+   * - ``scan_out``
+     - 21
+     - S
+     - M5
+     - 684.636
+     -
+     -
+     - 1
+     - 684.624 0.000 684.648 0.084
+   * - ``scan_out``
+     - 20
+     - S
+     - M5
+     - 684.828
+     -
+     -
+     - 1
+     - 684.816 0.000 684.840 0.084
+   * - ``scan_out``
+     - 22
+     - S
+     - M5
+     - 685.020
+     -
+     -
+     - 1
+     - 685.008 0.000 685.032 0.084
+   * - ``scan_out``
+     - 23
+     - S
+     - M5
+     - 685.212
+     -
+     -
+     - 1
+     - 685.200 0.000 685.224 0.084
    * - ``scan_in``
      - 20
      - S
@@ -3499,11 +3499,11 @@ Scan and test
      - 24 to 27
      - S
      - M5
-     - 820.380
-     - 820.956
+     - 821.340
+     - 821.916
      - 0.192
      - 4
-     - 820.368 0.000 820.392 0.084
+     - 821.328 0.000 821.352 0.084
    * - ``scan_in``
      - 24 to 27
      - S
@@ -3572,9 +3572,9 @@ Supply
    * - ``VDD``
      - M1 M2 M6 M8
      - W/E
-     - 780
+     - 788
    * - ``VSS``
      - M1 M2 M6 M8
      - S/W/E/N
-     - 784
+     - 792
 
