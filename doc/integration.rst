@@ -7,10 +7,10 @@ clock trees, reset synchronizers and scan chains. These notes give what the chip
 around an instance and what it can rely on. The function, ports and registers are given in the
 *Context classifier specification* and the *Context classifier interface*.
 
-Each figure names the run that gave it, as the run records keep them. The release run gave r16
-(the routed slice and its sign-off), t27 (the routed top and its sign-off) and p12 (the power of
-their routed netlists). Both sign-offs take power and IR drop on the full-load swath of the
-workload. The few figures that only earlier runs gave keep those runs' names.
+Each figure names the run that gave it, as the run records keep them. The release run gave r17
+(the routed slice and its sign-off), t28 (the routed top and its sign-off) and p13 (the power of the
+routed netlists). Both sign-offs take power and IR drop on the full-load swath of the workload. The
+few figures that only earlier runs gave keep those runs' names.
 Figures marked as estimates rest on the estimated power or the typical-only timing views of the
 SRAM macros (see `Memories`_).
 
@@ -51,22 +51,22 @@ level, without running a layout step again. Each level has the following views (
 
 ``MANIFEST.txt`` beside the folders gives the commit and each file's size, SHA-256 and source. The
 hand-off refuses a sign-off run that did not judge the layout that is there, and fails on any
-missing or empty file. For the release it also found each clock-to-output arc faster at FF than at
-SS, the same 883 signal pins (slice) and 945 (top) in each level's netlist, abstract and Liberty
-views, and eight slices in the top's GDS. The release manifest names commit ``b5e8eb6`` as dirty,
-because both sign-off runs had recorded their figures in the repository.
+missing or empty file. For the release run (r17, t28) it also found each clock-to-output arc
+faster at FF than at SS, the same 883 signal pins (slice) and 945 (top) in each level's netlist,
+abstract and Liberty views, and eight slices in the top's GDS. That manifest names commit
+``88439c6`` as dirty, because both sign-off runs had recorded their figures in the repository.
 
 The pin order of each level, with the layer and position of every pin, is given in *ccl_slice pins*
-and *ccl_top pins*, which are generated from the release layout.
+and *ccl_top pins*, which are generated from the layout of t28.
 
 Outline and pins
 ----------------
 
 The block is 1,092.528 x 99.36 um with its origin at the lower left, and was signed off in R0
-(t27). The eight slices stand in one row along the north edge, from y = 34.56 um to the edge, and
+(t28). The eight slices stand in one row along the north edge, from y = 34.56 um to the edge, and
 the spine below them holds the top's logic and clock trees. Slice ``s`` stands at
 x = 6.048 + 135.648 s um and is 129.6 um wide, so the channels between slices and at the west end
-are 6.048 um and the east end is 7.344 um. The pins stand as follows (t27).
+are 6.048 um and the east end is 7.344 um. The pins stand as follows (t28).
 
 .. list-table::
    :header-rows: 1
@@ -91,18 +91,18 @@ are 6.048 um and the east end is 7.344 um. The pins stand as follows (t27).
        ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` 32 to 35
      - south
      - M5
-     - x = 456 to 607
+     - x = 456 to 619
 
 The north edge has no pin. The 431 pins of the south edge stand at least four M5 tracks apart.
 The top's floorplan places the patch pins at the heights and layers of the first and last slice's
 own pins. Every south pin is placed by the pin placer from the connectivity, within its region
 (under its slice, or within 90 um of the edge's centre), so the south pins moved when the slice's
-views changed, 255 of them between t26 and t27. From this release on, the pin tables (see
+views changed, 290 of them between t27 and t28. From this release on, the pin tables (see
 `Views`_) hold every pin of both levels, and ``make pin-check`` fails a layout whose pins differ
 from them.
 
 The layout reaches 23 nm past the south and north edges (M5 furthest), where the rails at the row
-edges and the via stacks of the straps stand (t27). A neighbour must keep its spacing from those
+edges and the via stacks of the straps stand (t28). A neighbour must keep its spacing from those
 shapes, or share the rails' nets where it abuts.
 
 Layers and supply
@@ -111,7 +111,7 @@ Layers and supply
 The top routes signals on M2 to M7 over its whole outline and has rails on M1 and M2, so the block
 is a routing blockage on M1 to M7 for the chip. M8 and M9 hold only the block's supply mesh, and no
 signal of the chip may cross the block on them. The chip's signals therefore go round the block
-and reach its pins from the south, west and east. The straps above M6 are these (t27).
+and reach its pins from the south, west and east. The straps above M6 are these (t28).
 
 .. list-table::
    :header-rows: 1
@@ -123,29 +123,30 @@ and reach its pins from the south, west and east. The straps above M6 are these 
    * - M7
      - vertical
      - 0.544
-     - both rails at a 10.8 um pitch over the whole outline, joined to each slice's M6 supply pins
+     - both rails at a 5.4 um pitch over the whole outline, joined to each slice's M6 supply pins
    * - M8
      - horizontal
      - 1.6
-     - VSS at y = 5, 30, 55 and 80 um, VDD 2.6 um above each
+     - VSS at y = 5 + 12.5 k um, k from 0 to 7, VDD 2.6 um above each
    * - M9
      - vertical
      - 1.6
      - VSS at x = 10 + 50 k um and VDD at x = 35 + 50 k um, k from 0 to 21, from y = 4.2 (VSS) or
-       6.8 (VDD) to 80.8 or 83.4 um
+       6.8 (VDD) to 93.3 or 95.9 um
 
-Sign-off fed each rail at ideal bumps over its own M9 straps. Every strap has a bump at y = 25 um
-and one at y = 75 um, so each rail has 44 bumps at a 50 um pitch both ways, and the columns of the
+Sign-off fed each rail at ideal bumps over its own M9 straps. Every strap has a bump at y = 25, 50
+and 75 um, so each rail has 66 bumps at a 50 um pitch across and 25 um up, and the columns of the
 two rails alternate 25 um apart. A bump is taken as a 16 um pad, fed every 2 um along 16 um of its
-strap (the upper VSS pads stop where the strap ends, at 80.8 um). The supply is 0.7 V at TT. The
-slice was signed off with its M6 supply pins as ideal sources, and the top with each slice drawing
-its own sign-off power at those pins, so the drops of the two levels add. The drop in the bumps,
-the package and any die-level grid is outside these figures and is the chip's own.
+strap, which gives 594 points a rail (t28). The supply is 0.7 V at TT. The slice was signed off
+with its M6 supply pins as ideal sources, and the top with each slice drawing its own sign-off power
+at those pins, so the drops of the two levels add. The drop in the bumps, the package and any
+die-level grid is outside these figures and is the chip's own.
 
 The static drop at the required load is given in the *Context classifier specification* (section
-Power, IR drop at the required load). Measured on the full-load swath, the two levels together
-drop 5.13% on VDD and 5.00% on VSS at 1.25 times full load, over the 3% limit, so no part of the
-limit is left for the chip's bumps and package (r16 and t27, estimates).
+Power, IR drop at the required load). Measured on the full-load swath, each level meets its own
+share, and the two levels together drop 2.18% on VDD and 2.34% on VSS at 1.25 times full load,
+within the 3% limit. That leaves 0.82% (5.8 mV) on VDD and 0.66% (4.6 mV) on VSS for the chip's
+bumps and package (r17 and t28, estimates).
 
 .. list-table::
    :header-rows: 1
@@ -154,24 +155,24 @@ limit is left for the chip's bumps and package (r16 and t27, estimates).
      - value
      - source
    * - standard cells at full load, patch bus toggling
-     - 78.6 mW
-     - r16, t27
+     - 78.4 mW
+     - r17, t28
    * - 56 macros at full load, estimate
      - 175.7 mW
-     - r16, 97.3 mW of Liberty power with 1.5 mW a 1R1W macro and 0.8 mW a threshold table added
+     - r17, 97.3 mW of Liberty power with 1.5 mW a 1R1W macro and 0.8 mW a threshold table added
        (specification, Power)
    * - full load, estimate
-     - 254.3 mW, 363 mA a rail
-     - t27
+     - 254.1 mW, 363 mA a rail
+     - t28
    * - 1.25 times full load, estimate
-     - 317.9 mW, 454 mA a rail, 10.3 mA a bump
-     - t27
+     - 317.6 mW, 454 mA a rail, 6.9 mA a bump
+     - t28
    * - standard cells in idle between swaths
-     - 3.5 mW
-     - p12
+     - 3.4 mW
+     - p13
    * - power over the whole workload run, estimate
      - 98.3 mW
-     - t26, the layout before the release, whose sign-off took the whole run
+     - t26, a layout before the release runs, whose sign-off took the whole run
 
 Clocks
 ------
@@ -187,22 +188,22 @@ Clocks
    * - ``clk_pix``
      - 1.0 GHz
      - 100 MHz
-     - 612, 449, 356
-     - 15.8 over 280 registers, 50 allowed
+     - 514, 382, 306
+     - 10.4 over 280 registers (14.8 at FF), 50 allowed
    * - ``reg_clk``
      - 100 MHz, asynchronous to ``clk_pix``
      - 100 MHz
-     - 64, 47, 37
-     - 0.7 over 83 registers
+     - 67, 48, 38
+     - 0.8 over 83 registers
 
-The insertion delay is the mean arrival of the clock at the top's registers after its port (t27),
+The insertion delay is the mean arrival of the clock at the top's registers after its port (t28),
 and every port budget counts from it. The top's tree is balanced to the slices. Their clock pins
-are reached about 440 ps after the port at SS and the slice's own tree adds 168 ps (r16), so the
+are reached about 350 ps after the port at SS and the slice's own tree adds 162 ps (r17), so the
 slices' registers and the top's see one edge. The chip's tree must bring the clock to the partner
 registers of each interface (the renderer, the alignment block, the review-image buffer, the
 defect consumer and the host) at that arrival, within a skew that the chip keeps for itself,
 because the budgets below hold no clock skew between the block and its partners. The slew at the
-clock pins is at most 21.7 ps at TT (t27). The crossings between ``reg_clk`` and ``clk_pix`` are
+clock pins is at most 31.5 ps at TT (t28). The crossings between ``reg_clk`` and ``clk_pix`` are
 inside the block.
 
 The constraints set each port delay against a register near the mean arrival, through a procedure of
@@ -259,7 +260,7 @@ Scan
      - ``reg_clk``
      - inverted
 
-An instance has 34,148 scan flops (t27, the scan shift run on its netlists). An inverted chain
+An instance has 34,148 scan flops (t28, the scan shift run on its netlists). An inverted chain
 returns the complement of the bits shifted in. Chains shift at 100 MHz on both clocks, so a load of
 the longest chain takes 1,956 cycles, 19.56 us. ``scan_en`` high opens every clock gate and selects
 the scan inputs, and ``test_mode`` high bypasses the reset synchronizers. Both are constants in each
@@ -362,7 +363,7 @@ The slice's abstract obstructs M1 to M6 from 23 nm below its outline to 23 nm ab
 via stacks of its straps reach. With that abstract the M5 obstruction covered every south pin of
 the slice, so the top routes against a copy whose M5 obstruction stops at the outline (t12). The
 slice's GDS is merged into the top's unchanged, and DRC of the merged layout, run on 220 of the
-die's 1,100 windows, found no fault beyond those of a stock block (t27), so nothing changes inside
+die's 1,100 windows, found no fault beyond those of a stock block (t28), so nothing changes inside
 the block. A chip that places a slice on its own must read the slice's hand-off abstract, not the
 top's copy. Along the block's north edge the same 23 nm is the overhang given under `Outline and
 pins`_.
@@ -373,16 +374,16 @@ Two instances on one die
 Each instance signs off on its own, and the two share no signal of the block. With two on the die
 the following changes.
 
-* Bumps. Each instance needs its own 44 bumps a rail over its own M9 straps, at the points given
+* Bumps. Each instance needs its own 66 bumps a rail over its own M9 straps, at the points given
   under `Layers and supply`_ in the block's coordinates. Two instances in R0 share one bump grid
-  when their offset is a multiple of 50 um both ways. The upper instance can also be mirrored
-  (MX) so that the two north edges, which carry no pins, face each other. Its bump rows then fall
-  at 24.36 and 74.36 um from its origin, so an origin 100.64 um above the lower instance's keeps
-  both on one grid and leaves 1.28 um between the north edges. Two instances in R0 stacked at a
-  150 um pitch leave a 50.64 um channel for the upper one's south pins.
+  when their offset is a multiple of 50 um across and 25 um up. The upper instance can also be
+  mirrored (MX) so that the two north edges, which carry no pins, face each other. Its bump rows
+  then fall at 24.36, 49.36 and 74.36 um from its origin, so an origin 100.64 um above the lower
+  instance's keeps both on one grid and leaves 1.28 um between the north edges. Two instances in
+  R0 stacked at a 150 um pitch leave a 50.64 um channel for the upper one's south pins.
 * Supply. The drop inside each instance is unchanged, since each draws only through its own bumps,
-  but the two instances' current through the package adds. At TT the two draw 508.7 mW at full
-  load and 635.8 mW at 1.25 times full load, estimates (t27).
+  but the two instances' current through the package adds. At TT the two draw 508.1 mW at full
+  load and 635.2 mW at 1.25 times full load, estimates (t28).
 * Clocks. Each ``clk_pix`` and ``reg_clk`` port is a sink with the insertion delay given above.
   No data passes between the instances, so their clocks need be balanced only to their own
   partners. A partner shared by both, such as one host on ``reg_clk``, must meet the budgets of

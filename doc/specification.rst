@@ -505,7 +505,7 @@ The ratios are judged on the routed netlists of both levels with their extracted
 (``make power-check-routed``). The same ratios on the synthesized netlists are an early estimate,
 and the split into ``F``, ``P`` and ``S`` is a diagnostic that the power record breaks down part by
 part: neither is a target. The patch bus's wires and pins alone draw about 7 mW at full load, and
-the routed narrow swath stays above 60% (60.77% in the release run, p12).
+the routed narrow swath stays above 60% (60.73% in the release run, p13).
 
 The static IR drop at 1.25 times full load must be at most 3% per rail, which is 2.4% at the
 full-load workload since the drop scales with current. The slice takes 0.4% and the top 2.0%.
@@ -543,13 +543,13 @@ at full load.
      - 9.80
      - 31.22
    * - top
-     - 4.54
+     - 4.30
      - 8 x 31.22 (slices)
      -
-     - 254.33
+     - 254.07
 
 Each macro draws its Liberty power in the window and the estimate given under `Power`_ on top of
-it, so 70% of the slice's power and every figure below are estimates (r16, t27).
+it, so 70% of the slice's power and every figure below are estimates (r17, t28).
 
 .. list-table::
    :header-rows: 1
@@ -561,22 +561,22 @@ it, so 70% of the slice's power and every figure below are estimates (r16, t27).
      - share
    * - slice
      - VDD
-     - 0.852% (5.96 mV)
+     - 0.344% (2.40 mV)
      - threshold table
      - 0.4%
    * - slice
      - VSS
-     - 0.823% (5.76 mV)
+     - 0.358% (2.51 mV)
      - threshold table
      - 0.4%
    * - top
      - VDD
-     - 3.251% (22.76 mV)
-     - slice 4
+     - 1.397% (9.78 mV)
+     - slice 1
      - 2.0%
    * - top
      - VSS
-     - 3.175% (22.23 mV)
+     - 1.516% (10.61 mV)
      - slice 6
      - 2.0%
 
@@ -588,22 +588,27 @@ it, so 70% of the slice's power and every figure below are estimates (r16, t27).
      - both at 1.25 times full load
      - limit
    * - VDD
-     - 4.10% (28.72 mV)
-     - 5.13% (35.90 mV)
+     - 1.74% (12.19 mV)
+     - 2.18% (15.23 mV)
      - 3%
    * - VSS
-     - 4.00% (27.99 mV)
-     - 5.00% (34.98 mV)
+     - 1.87% (13.12 mV)
+     - 2.34% (16.40 mV)
      - 3%
 
-Both levels miss their shares at full load, and both rails miss the limit. In the slice the worst
-drop lies at the threshold table, whose 3.04 mW the sign-off feeds into the middle of its M4 supply
-bars. The worst standard cell drops 3.06 mV (0.437%) on VDD and 3.12 mV (0.446%) on VSS, in the
-rows above the highest M6 supply pin at the west edge, so the slice's own grid also misses its
-share there, though by much less than at the macro. In the top the worst drop is that of a whole
-slice, 13.8 to 22.8 mV over the eight on VDD, and is spread over the grid. The slices' M6 pins and
-the top's M8 straps carry the current along the row, and M7 and M9 carry the rest. The top alone
-must fall to 0.62 times its drop to meet 2.0%.
+Both levels meet their shares at full load, and both rails meet the limit, with 0.82% (5.77 mV)
+left on VDD and 0.66% (4.60 mV) on VSS. In the slice the worst drop still lies at the threshold
+table, whose 3.04 mW the sign-off feeds into the middle of its M4 supply bars. The worst standard
+cell drops 1.38 mV (0.198%) on VDD and 1.36 mV (0.195%) on VSS. In the top the worst drop is that
+of a whole slice, 5.8 to 9.8 mV over the eight on VDD and 5.6 to 10.6 mV on VSS, and is spread over
+the grid. The slices' M6 pins and the top's M8 straps carry the current along the row, and M7 and
+M9 carry the rest.
+
+The first release run (r16, t27) missed both shares and the limit. The slice dropped 0.852% and the
+top 3.251% on VDD, and both levels together 5.13% on VDD and 5.00% on VSS at 1.25 times full load.
+The grid of i2 brought every figure within. In the slice it moved the M6 straps so that the
+northmost pair lies over the macro row and gave the threshold table its own M5 straps. In the top
+it halved the M7 and M8 pitches and added a third row of bumps.
 
 Size
 ----
@@ -626,26 +631,26 @@ tables out of flops.
    * - ``ccl_slice``, each
      - 24,000
      - 15,678
-     - 18,792
-     - 20,597
-     - r16
+     - 19,086
+     - 20,891
+     - r17
    * - ``ccl_top``, own cells
      - 11,000
-     - 12,712
-     - 44,532
-     - 51,881
-     - t27
+     - 12,730
+     - 43,951
+     - 51,300
+     - t28
    * - eight slices and the top
      - 203,000
-     - 138,136
-     - 194,868
-     - 216,657
-     - r16, t27
+     - 138,154
+     - 196,639
+     - 218,428
+     - r17, t28
 
-The placed total is 4% under the estimate, and the two levels miss it in opposite directions. A
+The placed total is 3% under the estimate, and the two levels miss it in opposite directions. A
 slice has the registers that the estimate assumed (3,524 against about 3,600) and less logic
 around them. The top has 5,956 registers, almost half of its cells, and the layout more than
-triples it. The synthesized figures are those of the netlists that r16 and t27 were built from.
+triples it. The synthesized figures are those of the netlists that r17 and t28 were built from.
 The planned size is therefore about 19,000 cells a slice and 45,000 at the top as placed, 195,000 in
 all.
 Every unit holds its function as specified, and nothing in the RTL serves only to add cells.
@@ -880,42 +885,42 @@ Layout
 The layout adds buffers to both levels, and to the top far more than the 20% of area that the
 estimate allowed. The top's nets run along the 1,092.5 um row, so its slew, capacitance and
 length repair, hold cells and setup buffers stand mostly in the spine (at t26, 10,552, 5,612 and
-6,838 of them) and the rest in the channels. The slice grows by 18%, mostly by hold delay cells and
+6,838 of them) and the rest in the channels. The slice grows by 19%, mostly by hold delay cells and
 port buffers, and its ties are split to one a load.
 
 .. list-table::
    :header-rows: 1
 
    * - cells
-     - ``ccl_slice`` (r16)
-     - ``ccl_top`` (t27)
+     - ``ccl_slice`` (r17)
+     - ``ccl_top`` (t28)
    * - from synthesis, ties split
-     - 15,989
-     - 12,594
+     - 15,978
+     - 12,636
    * - slew, capacitance and length repair
-     - 19
-     - 14,006
+     - 0
+     - 13,863
    * - hold buffers and delay cells
-     - 1,092
-     - 7,957
+     - 1,097
+     - 7,327
    * - setup buffers
-     - 541
-     - 7,922
+     - 852
+     - 8,368
    * - port buffers
      - 872
-     - 900
+     - 901
    * - clock tree
-     - 180
-     - 1,018
+     - 166
+     - 733
    * - gates rebuilt by timing repair
-     - 98
-     - 133
+     - 120
+     - 121
    * - scan enable and test mode buffers
      - 1
      - 2
    * - placed
-     - 18,792
-     - 44,532
+     - 19,086
+     - 43,951
    * - taps
      - 1,805
      - 7,349
@@ -963,8 +968,8 @@ and macros, to 53% (r14).
      - 129.6 x 64.8 um, 8,398 um2
    * - utilization by cells, taps and macros, routed (r14)
      - 53.4%
-   * - the same with the delay cells of p11, in the same outline (r16)
-     - 51.7%
+   * - the same with the delay cells of p11, in the same outline (r17)
+     - 51.9%
 
 The row of eight slices with its channels and ends is 1,092.5 um long.
 
@@ -1059,7 +1064,10 @@ pairs at 5.4 um the rows at the edges of the macro channels were fed from up to 
 routed slice read 0.395% of drop against its 0.4% share (r11). At 2.7 um the drop was 0.222% (r9).
 The denser straps leave fewer M5 slots on the south edge, so the pins there stand three tracks
 apart. The macros' M4 supply
-bars join the M5 straps that cross them. The slice routes on M1 to M6.
+bars join the M5 straps that cross them. The M6 straps are offset 2.613 um, so that the northmost
+pair lies over the macro row 2.5 um from the north edge, and the threshold table has M5 straps of its
+own at a 0.675 um pitch, because its current leaves its M4 bars only where M5 crosses them (i2).
+The slice routes on M1 to M6.
 
 The flops are swapped to SDFH scan flops after the floorplan and stitched by place after global
 placement into four chains of 881 flops, each a quarter of the slice from west to east, ordered in
@@ -1079,8 +1087,10 @@ over 115% near the quarter node at the first global route (t4), and 30.24 um rou
 top die is 1,092.5 x 99.36 um.
 
 The top has M1 and M2 rails and M5 and M6 straps in the spine and the channels, M7 straps 0.544 um
-wide at a 10.8 um pitch over the whole row, joined to the slices' M6 pins, and an M8 and M9 mesh of
-1.6 um straps. It routes signals on M2 to M7. The channels and the ends of the row hold short rows
+wide at a 5.4 um pitch over the whole row, joined to the slices' M6 pins, and an M8 and M9 mesh of
+1.6 um straps, M8 at a 12.5 um pitch and M9 at 50 um. The kit allows no wider M7 or M8, so the grid
+that the IR drop at full load asks for is drawn as more straps (i2). Each rail has bumps on its M9
+straps at y = 25, 50 and 75 um. It routes signals on M2 to M7. The channels and the ends of the row hold short rows
 for the patch bus's port buffers, which otherwise sat in the spine and sent every patch net down and
 back (t2, t3). The M6 straps stand at the heights of the slices' own M6 straps, which the patch bus's
 M6 pins clear, so that the bus crosses each channel straight. With the straps 2.16 um lower, 24

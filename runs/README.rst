@@ -329,11 +329,43 @@ the records below give their causes and fixes.
      - 
      - 
      - 77.0 mW full load
+   * - i2
+     - grid for the IR drop at full load, power and IR only, PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r17
+     - slice of the second release run, SIGNOFF PASS
+     - +28.1
+     - 0
+     - +6.7 (FF)
+     - none
+     - 0
+     - 2,767 cells, 51.9%
+   * - t28
+     - top of the second release run, SIGNOFF PASS
+     - +12.5
+     - 0
+     - +10.6 (FF)
+     - none
+     - 0
+     - 5,398 cells
+   * - p13
+     - power of the second release run, FAIL (narrow swath 60.73%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 76.8 mW full load
 
 The committed pictures are the slice of run s12 after detailed placement (``ccl_slice_placed.png``),
-the routed slice of run r16 (``ccl_slice_routed.png``), and the routed top of run t27 whole
+the routed slice of run r17 (``ccl_slice_routed.png``), and the routed top of run t28 whole
 (``ccl_top_routed.png``) and at the channel between slices 3 and 4 (``ccl_top_spine.png``). The
-sign-off summaries of r16 and t27 are ``ccl_slice_signoff.txt`` and ``ccl_top_signoff.txt``, and
+sign-off summaries of r17 and t28 are ``ccl_slice_signoff.txt`` and ``ccl_top_signoff.txt``, and
 ``signoff.csv`` holds the figures that those runs recorded.
 
 Records
@@ -358,3 +390,5 @@ Records
    i1_ir_full_load
    m1_mutants
    r16_release
+   i2_ir_grid
+   r17_release

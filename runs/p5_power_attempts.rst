@@ -1,5 +1,5 @@
-p5 to p12: the narrow swath's power, part by part
-================================================
+p5 to p13: the narrow swath's power, part by part
+=================================================
 
 The narrow swath missed its target at 63.01% of full load on the routed netlists of t26 (p4). Run p5
 repeats p4 on the same layout and writes each cell's power, and ``scripts/power_breakdown.py`` sorts
@@ -163,7 +163,8 @@ The narrow swath is 61.09%, the best of the seven, and the miss stays open.
 
 Sign-off then failed the kept slice of p11 on ``electrical``: 224 patch inputs met a register with
 no buffer between. The patch inputs therefore keep a port buffer in the release run, which is the
-kit's smallest delay cell (HB1xp67), so that no hold padding is needed behind it.
+kit's smallest delay cell (HB1xp67), so that no hold padding is needed behind it. The release runs
+measured the narrow swath at 60.77% (p12) and, with the grid of i2, 60.73% (p13).
 
 What limits it
 --------------

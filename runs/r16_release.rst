@@ -32,7 +32,7 @@ patch inputs' port buffers as delay cells.
      - pass on the RTL and the routed netlists
      - 3
    * - ``vt-check``
-     - pass, SLVT 4.20% of cells
+     - pass, SLVT 4.20% of the synthesized cells
      - 1
    * - ``power-check`` (synthesized, estimate)
      - narrow swath 58.90%, idle 4.15%
