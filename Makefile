@@ -22,7 +22,10 @@ SLICE_RTL := $(call design_files,designs/ccl_slice.json)
 TOP_RTL := $(call design_files,design.json)
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 SLICE_SETUP := flow/ccl_slice/setup.tcl $(FLOW_LIB)
-TOP_SETUP := flow/ccl_top/setup.tcl $(FLOW_LIB)
+TOP_SETUP := flow/ccl_top/setup.tcl $(FLOW_LIB) tools/router_top.tcl
+
+# the router's own settings for the top's stages
+export ROUTER_SETTINGS := tools/router_top.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE ci test tool-check slice-function top-function slice-early-gplace early slice-synth slice-floorplan slice-gplace slice-place slice-abstract slice-check \

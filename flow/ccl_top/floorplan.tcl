@@ -4,6 +4,7 @@ read_physical $block_lefs
 read_views SS $block_libs
 read_verilog $synth_netlist
 link_design $design
+router_settings
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

@@ -17,7 +17,11 @@ report_top_stage $route_dir/route 5_1_global_before
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_hold $hold_margin
+# Hold is repaired here only where it fails. The global routes' estimate put a group gate's branch
+# 85 ps later than extraction did at the fast corner, and a margin here padded 3,782 ends, among them
+# stripe inputs that met hold by 80 ps at sign-off; the routed stage repairs hold to the margin on
+# extracted wires.
+repair_hold 0
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $route_dir/route/congestion_repair.rpt
@@ -27,12 +31,12 @@ save_stage $route_dir/route 5_1_global
 read_modes 1 {estimate_parasitics -global_routing}
 report_top_stage $route_dir/route 5_1_global
 
-# judged here: detailed routing is not started on a layout that misses setup by more than the
-# wires usually give back, or that misses hold
+# judged here: detailed routing is not started on a layout that misses setup or hold by more than
+# the extracted wires usually give back
 set setup [worst_slack max]
 set hold [worst_slack min]
 puts "global route: setup $setup, hold $hold"
-if {$setup < $global_setup_floor || $hold < 0} {
+if {$setup < $global_setup_floor || $hold < $global_hold_floor} {
   error "global route misses timing (setup $setup, hold $hold): detailed routing not started"
 }
 

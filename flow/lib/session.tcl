@@ -15,6 +15,11 @@ proc read_physical {{extra_lefs {}}} {
   }
 }
 
+# the router's own settings for a level, kept with its other commands
+proc router_settings {} {
+  source $::env(ROUTER_SETTINGS)
+}
+
 proc open_stage {db sdc {extra_libs {}}} {
   global platform_dir dont_use_cells
   read_db $db

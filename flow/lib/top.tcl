@@ -17,8 +17,10 @@ set hold_margin 6
 # the routed top is repaired to this much setup slack, since sign-off extracts the wires afresh
 set setup_margin 10
 
-# detailed routing gives back some setup on the global routes' estimate, never hold
+# detailed routing gives back some setup on the global routes' estimate; hold is judged there with a
+# small allowance, since that estimate puts the gated branches late, and is repaired on extracted wires
 set global_setup_floor -20
+set global_hold_floor -10
 
 # func and shift at the slow and the fast corner, the slice by its view of each corner
 proc open_top {source} {
@@ -32,6 +34,7 @@ proc open_top {source} {
   } else {
     read_db $source
   }
+  router_settings
   define_corners SS FF
   foreach corner {SS FF} {
     foreach lib [corner_libs $corner] {
