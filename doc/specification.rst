@@ -436,6 +436,10 @@ Clock gating
    * - gate
      - clocks
      - enabled while
+   * - slice
+     - the control and every gate and macro clock below, all of the slice but the patch column
+     - a gate below is enabled, a swath or refresh command or table request is at the ports, a
+       swath or refresh runs, or a table access or its acknowledge is in flight
    * - slice datapath
      - window, curvature, density, statistics, compare, record
      - the slice is in a swath or its pipeline holds a pixel or record
@@ -455,8 +459,10 @@ Clock gating
      - each FIFO entry
      - the entry is written
 
-Each enable is also high while its domain is in reset. The ``patch_out_valid`` flop is on the
-free-running clock with a reset, so that it falls after the last beat. In ``shift`` mode
+Each enable is also high while its domain is in reset. The slice gate comes first in the slice's
+tree and every other slice gate but the patch data gate is behind it, so a slice that is not
+enabled for the swath clocks only that gate and its patch column. The ``patch_out_valid`` flop is on
+the free-running clock with a reset, so that it falls after the last beat. In ``shift`` mode
 ``scan_en`` opens every gate through its test enable.
 
 Memories
@@ -862,8 +868,8 @@ The sizes follow from the RTL as below.
   with its output inverter and no other logic.
 * Memory wrappers: each holds its macro and one clock gate a port, and the 384 write-mask pins of
   the register files are tied high.
-* ``ccl_slice`` own: the datapath and threshold clock gates and the ties of the scan outputs, which
-  the layout stitches.
+* ``ccl_slice`` own: the slice, datapath and threshold clock gates, the slice gate's enable and the
+  ties of the scan outputs, which the layout stitches.
 * ``top_stripe``: each slice has its own copy of the configuration (122 bits), the table command
   and write data (73), the table read data (64), the stripe register (26) and its command and
   status flops, so that every slice is fed from registers under it. The eight copies hold 2,384
@@ -1032,7 +1038,7 @@ held in a column 7 um wide at the west edge beside line buffer 0 (s10), where th
 60% density. Every other pin is on the south edge, on M5, grouped by the unit that it serves.
 
 The patch inputs pass through the kit's smallest delay cell (HB1xp67) as their port buffer, which
-gives the registers their hold time without padding. The slice's other 15 clock gates stand in a box
+gives the registers their hold time without padding. The slice's other 16 clock gates stand in a box
 12 x 3.24 um above the clock pin, and the trees use BUFx4 and BUFx8. Hold is padded with the kit's
 HB delay cells, which the platform's list of weak cells otherwise bars. These choices come from the
 power runs p6 to p11, which cut the patch bus from 16.7 to 12.8 mW.

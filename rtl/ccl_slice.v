@@ -46,10 +46,13 @@ module ccl_slice (
   output [3:0]   scan_out
 );
 
+  wire clk_slice;
   wire clk_dp;
   wire clk_thr;
+  wire slice_enable;
   wire datapath_enable;
   wire threshold_enable;
+  wire window_memory_enable;
 
   // pixel input
   wire        in_valid;
@@ -103,22 +106,37 @@ module ccl_slice (
   wire [27:0] refresh_table_wdata;
 
   // clock gates
-  clock_gate u_datapath_gate (
+  // A disabled slice clocks only the patch column and this gate. Its enable holds the enable of
+  // every gate and memory below it, and each term on which a control register can change: a
+  // command or request at the ports, a swath or refresh under way, an access or acknowledge in
+  // flight (access_issue is in the table terms, in_valid in the datapath's).
+  assign slice_enable = datapath_enable | threshold_enable | window_memory_enable | classify_t9 |
+                        classify_t12 | stats_aux_ren | stats_aux_wen | table_aux_ce |
+                        ctl_swath | ctl_refresh | tab_req | tab_ack;
+
+  clock_gate u_slice_gate (
     .clk         (clk_pix),
+    .enable      (slice_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_slice)
+  );
+
+  clock_gate u_datapath_gate (
+    .clk         (clk_slice),
     .enable      (datapath_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_dp)
   );
 
   clock_gate u_threshold_gate (
-    .clk         (clk_pix),
+    .clk         (clk_slice),
     .enable      (threshold_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_thr)
   );
 
   slice_ctrl u_ctrl (
-    .clk_pix             (clk_pix),
+    .clk_slice           (clk_slice),
     .clk_dp              (clk_dp),
     .rst_n               (rst_n),
     .pix_valid           (pix_valid),
@@ -169,7 +187,7 @@ module ccl_slice (
   );
 
   slice_window u_window (
-    .clk_pix      (clk_pix),
+    .clk_mem      (clk_slice),
     .clk_dp       (clk_dp),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
@@ -184,7 +202,8 @@ module ccl_slice (
     .win_row      (win_row),
     .win_col      (win_col),
     .win_x        (win_x),
-    .win_dist     (win_dist)
+    .win_dist     (win_dist),
+    .memory_enable (window_memory_enable)
   );
 
   slice_curvature u_curvature (
@@ -202,7 +221,7 @@ module ccl_slice (
   );
 
   slice_stats u_stats (
-    .clk_pix      (clk_pix),
+    .clk_mem      (clk_slice),
     .clk_dp       (clk_dp),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
@@ -232,7 +251,7 @@ module ccl_slice (
   );
 
   slice_compare u_compare (
-    .clk_pix      (clk_pix),
+    .clk_mem      (clk_slice),
     .clk_dp       (clk_dp),
     .rst_n        (rst_n),
     .scan_en      (scan_en),

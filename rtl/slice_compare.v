@@ -1,5 +1,5 @@
 module slice_compare (
-  input             clk_pix,
+  input             clk_mem,
   input             clk_dp,
   input             rst_n,
   input             scan_en,
@@ -31,7 +31,7 @@ module slice_compare (
   wire [27:0] read_data;
 
   ram_1rw_64x28 u_table (
-    .clk     (clk_pix),
+    .clk     (clk_mem),
     .scan_en (scan_en),
     .ce      (classify_t9 | aux_ce),
     .we      (aux_we),

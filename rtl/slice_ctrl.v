@@ -1,5 +1,5 @@
 module slice_ctrl (
-  input             clk_pix,
+  input             clk_slice,
   input             clk_dp,
   input             rst_n,
 
@@ -67,7 +67,7 @@ module slice_ctrl (
   wire        last = (&col_count) & (row_next == cfg_rows);
   wire        classify = (|row_count[15:2]) & (|col_count[7:2]);
 
-  always @(posedge clk_pix) begin
+  always @(posedge clk_slice) begin
     if (!rst_n) begin
       swath <= 1'b0;
       started <= 1'b0;
@@ -96,7 +96,7 @@ module slice_ctrl (
   assign sts_done = done & ~ctl_swath;
 
   // pix input register
-  always @(posedge clk_pix) begin
+  always @(posedge clk_slice) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
       in_classify <= 1'b0;
@@ -118,7 +118,7 @@ module slice_ctrl (
   end
 
   // refresh
-  always @(posedge clk_pix) begin
+  always @(posedge clk_slice) begin
     if (!rst_n)
       sts_refresh_busy <= 1'b0;
     else if (ctl_refresh)
@@ -131,7 +131,7 @@ module slice_ctrl (
   reg access_issue;
   reg access_capture;
 
-  always @(posedge clk_pix) begin
+  always @(posedge clk_slice) begin
     if (!rst_n) begin
       access_issue <= 1'b0;
       access_capture <= 1'b0;

@@ -1,5 +1,5 @@
 module slice_stats (
-  input             clk_pix,
+  input             clk_mem,
   input             clk_dp,
   input             rst_n,
   input             scan_en,
@@ -132,7 +132,7 @@ module slice_stats (
   wire [6:0]  read_addr = aux_ren ? aux_addr : context_t9;
 
   ram_1r1w_128x64 u_table (
-    .clk     (clk_pix),
+    .clk     (clk_mem),
     .scan_en (scan_en),
     .ren     (read),
     .raddr   (read_addr),

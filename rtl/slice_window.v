@@ -1,5 +1,5 @@
 module slice_window (
-  input              clk_pix,
+  input              clk_mem,
   input              clk_dp,
   input              rst_n,
   input              scan_en,
@@ -14,7 +14,8 @@ module slice_window (
   output reg [15:0]  win_row,
   output reg [7:0]   win_col,
   output reg [7:0]   win_x,
-  output     [399:0] win_dist
+  output     [399:0] win_dist,
+  output             memory_enable
 );
 
   // lane positions of the arriving pixel
@@ -95,6 +96,8 @@ module slice_window (
     end
   end
 
+  assign memory_enable = line_read | line_write | diff_read | diff_write;
+
   // capture read data
   always @(posedge clk_dp) begin
     if (line_read)
@@ -120,7 +123,7 @@ module slice_window (
       end
 
       ram_1r1w_64x64 u_buffer (
-        .clk     (clk_pix),
+        .clk     (clk_mem),
         .scan_en (scan_en),
         .ren     (line_read),
         .raddr   (line_read_address),
@@ -134,7 +137,7 @@ module slice_window (
 
   // difference delay
   ram_1r1w_64x64 u_diff_delay (
-    .clk     (clk_pix),
+    .clk     (clk_mem),
     .scan_en (scan_en),
     .ren     (diff_read),
     .raddr   (diff_read_address),

@@ -122,7 +122,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # the clock gates beside the clock pin, so that the free-running part of the tree stays short and a
-# disabled slice clocks little more than its control; the patch bus's gate stays in its column
+# disabled slice clocks little more than the slice gate; the patch bus's gate stays in its column
 set gate_region [odb::dbRegion_create $block clock_gates]
 $gate_region setRegionType INCLUSIVE
 odb::dbBox_create $gate_region {*}[lmap edge $clock_gate_box {expr {round($edge * $dbu)}}]
@@ -134,8 +134,8 @@ foreach inst [$block getInsts] {
     incr gates
   }
 }
-if {$gates != 15} {
-  error "$gates clock gates found outside the patch column, not 15"
+if {$gates != 16} {
+  error "$gates clock gates found outside the patch column, not 16"
 }
 
 # tie cells next to their loads
