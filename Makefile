@@ -81,7 +81,8 @@ $(KIT_LEF): $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 slice-floorplan: $(SLICE)/floorplan/1_floorplan.odb
 
 $(SLICE)/floorplan.hash: $(SLICE)/synth/netlist.v $(KIT_LEF) FORCE
-	@$(STAMP) $@ $< $(KIT_LEF) $(SLICE_SETUP) flow/ccl_slice/floorplan.tcl flow/ccl_slice/pdn.tcl constraints/ccl_slice_func.sdc
+	@$(STAMP) $@ $< $(KIT_LEF) $(SLICE_SETUP) flow/ccl_slice/floorplan.tcl flow/ccl_slice/pdn.tcl \
+	  pins/ccl_slice.csv constraints/ccl_slice_func.sdc
 
 $(SLICE)/floorplan/1_floorplan.odb: $(SLICE)/floorplan.hash
 	@mkdir -p $(@D)
@@ -175,7 +176,7 @@ top-floorplan: $(TOP)/floorplan/1_floorplan.odb
 
 $(TOP)/floorplan.hash: $(TOP)/synth/netlist.v FORCE
 	@$(STAMP) $@ $< $(SLICE)/abstract/ccl_slice.lef $(TOP_SETUP) flow/ccl_top/floorplan.tcl flow/ccl_top/pdn.tcl \
-	  constraints/ccl_top_func.sdc
+	  pins/ccl_top.csv constraints/ccl_top_func.sdc
 
 $(TOP)/floorplan/1_floorplan.odb: $(TOP)/floorplan.hash
 	@mkdir -p $(@D)

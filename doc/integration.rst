@@ -57,7 +57,8 @@ abstract and Liberty views, and eight slices in the top's GDS. That manifest nam
 ``88439c6`` as dirty, because both sign-off runs had recorded their figures in the repository.
 
 The pin order of each level, with the layer and position of every pin, is given in *ccl_slice pins*
-and *ccl_top pins*, which are generated from the layout of t28.
+and *ccl_top pins*, which are generated from the level's pin source (``pins/ccl_slice.csv`` and
+``pins/ccl_top.csv``).
 
 Outline and pins
 ----------------
@@ -93,13 +94,15 @@ are 6.048 um and the east end is 7.344 um. The pins stand as follows (t28).
      - M5
      - x = 456 to 619
 
-The north edge has no pin. The 431 pins of the south edge stand at least four M5 tracks apart.
-The top's floorplan places the patch pins at the heights and layers of the first and last slice's
-own pins. Every south pin is placed by the pin placer from the connectivity, within its region
-(under its slice, or within 90 um of the edge's centre), so the south pins moved when the slice's
-views changed, 290 of them between t27 and t28. From this release on, the pin tables (see
-`Views`_) hold every pin of both levels, and ``make pin-check`` fails a layout whose pins differ
-from them.
+The north edge has no pin. Each floorplan places every signal pin where the level's pin source
+puts it and stops on any pin that lands elsewhere, so the pins no longer move with the slice's
+views or the power grid (290 south pins moved between t27 and t28, when the pin placer still chose
+them). The bits of each bus ascend from west to east. The stripe and scan pins of slice ``s`` stand
+under the slice pins that they feed or come from, at the same x for 216 of the 272 and at most
+0.432 um to the east where an M5 strap of the grid stands at that x. They keep the slice's own
+spacing of three M5 tracks (0.144 um), and the other south pins are four tracks apart. Every south
+pin keeps at least 72 nm from the M5 straps, so that it leaves the edge on a free track. ``make
+pin-check`` and the floorplan check fail a layout whose signal pins differ from the pin source.
 
 The layout reaches 23 nm past the south and north edges (M5 furthest), where the rails at the row
 edges and the via stacks of the straps stand (t28). A neighbour must keep its spacing from those

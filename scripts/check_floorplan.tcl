@@ -180,29 +180,27 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# every pin shape where the committed pin table has it
-set pin_table [expr {[info exists ::env(FLOORPLAN_PINS)] ? $::env(FLOORPLAN_PINS) : "doc/pins/$design.csv"}]
+# every signal pin shape where the pin source has it
+set pin_source [expr {[info exists ::env(FLOORPLAN_PINS)] ? $::env(FLOORPLAN_PINS) : "pins/$design.csv"}]
 set units [$tech getDbUnitsPerMicron]
 proc shape_text {shape} {
   lassign $shape layer x0 y0 x1 y1
   set microns [lmap value [list $x0 $y0 $x1 $y1] {format %.3f [expr {$value / double($::units)}]}]
   return "$layer ([join $microns { }])"
 }
-if {![file readable $pin_table]} {
-  miss "no pin table $pin_table"
+if {![file readable $pin_source]} {
+  miss "no pin source $pin_source"
 } else {
   set planned [dict create]
-  set table_file [open $pin_table]
-  foreach line [split [read $table_file] \n] {
-    if {$line eq "" || [string match #* $line] || [string match pin,* $line]} {
-      continue
-    }
-    lassign [split $line ,] name group edge layer position x0 y0 x1 y1
-    dict lappend planned $name [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]]
+  dict for {name pin} [read_pin_source $pin_source] {
+    lassign $pin group edge layer box
+    dict set planned $name [list [list $layer {*}$box]]
   }
-  close $table_file
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
     set shapes {}
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
@@ -210,24 +208,23 @@ if {![file readable $pin_table]} {
       }
     }
     if {![dict exists $planned $name]} {
-      miss "pin $name is not in $pin_table"
+      miss "pin $name is not in $pin_source"
       continue
     }
-    set table_shapes [dict get $planned $name]
+    set source_shapes [dict get $planned $name]
     dict unset planned $name
-    if {[lsort $shapes] eq [lsort $table_shapes]} {
+    if {[lsort $shapes] eq [lsort $source_shapes]} {
       continue
     }
-    if {[llength $shapes] == 1 && [llength $table_shapes] == 1} {
-      miss "pin $name is at [shape_text [lindex $shapes 0]], the pin table has [shape_text [lindex $table_shapes 0]]"
+    if {[llength $shapes] == 1} {
+      set planned_text [shape_text [lindex $source_shapes 0]]
+      miss "pin $name is at [shape_text [lindex $shapes 0]], the pin source has $planned_text"
     } else {
-      set lost [lmap shape $table_shapes {expr {$shape in $shapes ? [continue] : [shape_text $shape]}}]
-      set gained [lmap shape $shapes {expr {$shape in $table_shapes ? [continue] : [shape_text $shape]}}]
-      miss "pin $name differs from the pin table: lost [join $lost {, }], gained [join $gained {, }]"
+      miss "pin $name has [llength $shapes] shapes, the pin source has [shape_text [lindex $source_shapes 0]]"
     }
   }
   foreach name [dict keys $planned] {
-    miss "pin $name of the pin table is missing"
+    miss "pin $name of the pin source is missing"
   }
 }
 

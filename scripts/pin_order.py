@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-# pin_order.py tables DEF CSV RST | pin_order.py check DEF CSV
+# pin_order.py source LEVEL CSV | tables LEVEL SOURCE DEF CSV RST | check DEF SOURCE
 import csv
+import fnmatch
 import re
 import sys
 import textwrap
@@ -33,6 +34,251 @@ GROUPS = {
 }
 EDGE_ORDER = "SWEN-"
 FIELDS = ["pin", "group", "edge", "layer", "position", "xmin", "ymin", "xmax", "ymax"]
+SOURCE_FIELDS = ["pin", "group", "edge", "layer", "position", "width", "depth"]
+
+# track offset and pitch of each pin layer as the kit's make_tracks lays them, and the pin's width
+# along the edge and depth into the die, in nm
+LAYERS = {
+    "M4": (12, 48, 24, 84),
+    "M5": (12, 48, 24, 84),
+    "M6": (16, 64, 32, 70),
+}
+
+# supply strap pairs that reach the pin edges, as the low edge of VDD, the high edge of VSS and the
+# pitch in nm. A pin centre keeps the given distance from both straps of a pair, so that every south
+# pin leaves the edge on a free M5 track, even though the VSS strap stops short of the edge. On M5 the
+# distance is the spacing of a wide wire and half a pin, on M6 the clearance that the patch bus has
+# had from the start.
+STRAPS = {
+    "ccl_slice": {"M5": (240, 552, 2700), "M6": (2469, 3141, 5400)},
+    "ccl_top": {"M5": (240, 552, 5400)},
+}
+CLEARANCE = {"M4": 72, "M5": 84, "M6": 96}
+
+# least distance between pins in nm: three M5 tracks on the slice's south edge and under the slices,
+# four for the top's own pins, 0.192 um on each layer of the patch bus
+SOUTH_SPACING = 144
+CENTRE_SPACING = 192
+PATCH_SPACING = 192
+PATCH_LAYERS = ["M4", "M6"]
+
+# the top's own south pins stay within 90 um of the edge's centre
+CENTRE_REACH = 90000
+
+
+def bus(name, low, high=None):
+    if high is None:
+        low, high = 0, low
+    return [f"{name}[{bit}]" for bit in range(low, high)]
+
+
+# south pins in runs west to east, each run from its start x in um, or right after the run before it
+# where the two would meet
+SLICE_SOUTH = [
+    (15.7, bus("pix_dist", 16)),
+    (25.5, ["rst_n", "pix_valid", "pix_sol"] + bus("pix_diff", 8)),
+    (29.2, bus("cfg_edge_level", 16)),
+    (43.8, bus("cfg_density_edges", 35)),
+    (50.1, bus("scan_in", 4) + ["test_mode"] + bus("scan_out", 4)),
+    (58.5, ["scan_en", "ctl_refresh", "ctl_swath"] + bus("ctl_swath_id", 2) + ["clk_pix"]
+     + ["sts_busy", "sts_done", "sts_refresh_busy", "sts_sol_error"] + bus("cfg_rows", 16)),
+    (68.0, bus("cfg_weight_k", 3) + bus("cfg_thr_gain", 8) + bus("cfg_thr_min_count", 16)
+     + bus("cfg_thr_min", 14) + bus("cfg_thr_default", 14)),
+    (80.1, ["tab_req", "tab_write", "tab_table"] + bus("tab_addr", 7) + bus("tab_wdata", 64) + ["tab_ack"]
+     + bus("tab_rdata", 64)),
+    (108.1, ["rec_valid"] + bus("rec_data", 61)),
+]
+TOP_CENTRE = [
+    (456.3, bus("scan_in", 32, 36)),
+    (493.9, ["test_mode", "scan_en", "clk_pix"]),
+    (522.9, ["reg_clk", "rst_reg_n", "host_req", "host_write"] + bus("host_addr", 12) + bus("host_wdata", 32)
+     + ["host_ack"] + bus("host_rdata", 32)),
+    (541.0, bus("scan_out", 32, 36)),
+    (568.6, ["rst_pix_n"]),
+    (605.7, ["defect_valid", "defect_ready"] + bus("defect_data", 64)),
+]
+
+# the top port wired to a slice pin through the slice's stripe register or straight, with its bits
+BELOW = {
+    "pix_valid": ("stripe_valid", 1),
+    "pix_sol": ("stripe_sol", 1),
+    "pix_dist": ("stripe_dist", 16),
+    "pix_diff": ("stripe_diff", 8),
+    "scan_in": ("scan_in", 4),
+    "scan_out": ("scan_out", 4),
+}
+
+
+def settings(level):
+    with open(f"flow/{level}/setup.tcl") as setup:
+        text = setup.read()
+    values = {name: float(value) for name, value in re.findall(r"^set (\w+) (-?[\d.]+)$", text, re.M)}
+    for name, value in re.findall(r"^set (\w+) \{([-\d. ]+)\}$", text, re.M):
+        values[name] = [float(word) for word in value.split()]
+    south = re.search(r"^set south_pins \{(.*?)^\}", text, re.M | re.S)
+    if south:
+        values["south_pins"] = [(patterns.split(), nm(low), nm(high)) for patterns, low, high in
+                                re.findall(r"\{\{([^}]*)\}\s+([\d.]+)\s+([\d.]+)\}", south.group(1))]
+    values["die"] = (0, 0, nm(values["core_sites"] * values["site_width"]),
+                     nm(values["core_rows"] * values["row_height"]))
+    return values
+
+
+def nm(value):
+    return round(float(value) * 1000)
+
+
+class Edge:
+    def __init__(self, layer, straps):
+        self.offset, self.pitch, _, _ = LAYERS[layer]
+        self.straps = straps.get(layer)
+        self.clearance = CLEARANCE[layer]
+        self.taken = []
+
+    def blocked(self, x):
+        if self.straps is None:
+            return False
+        low, high, pitch = self.straps
+        first = (x - high - self.clearance) // pitch
+        for index in (first, first + 1):
+            if low + index * pitch - self.clearance < x < high + index * pitch + self.clearance:
+                return True
+        return False
+
+    def track(self, x):
+        return self.offset - (self.offset - x) // self.pitch * self.pitch
+
+    def take(self, target, spacing):
+        x = self.track(target)
+        while self.blocked(x) or any(abs(x - taken) < spacing for taken in self.taken):
+            x += self.pitch
+        self.taken.append(x)
+        return x
+
+    # tracks within a band, each at least the spacing above the one before
+    def slots(self, low, high, spacing):
+        found = []
+        x = self.track(low)
+        while x <= high:
+            if not self.blocked(x) and (not found or x - found[-1] >= spacing):
+                found.append(x)
+            x += self.pitch
+        return found
+
+
+def pin(name, level, edge, layer, position):
+    _, _, width, depth = LAYERS[layer]
+    return {"pin": name, "group": group_of(level, name), "edge": edge, "layer": layer,
+            "position": position, "width": width, "depth": depth}
+
+
+def lay_runs(edge, runs, spacing, level, layer="M5"):
+    rows = []
+    last = None
+    for start, ports in runs:
+        target = nm(start) if last is None else max(nm(start), last + spacing)
+        for name in ports:
+            last = edge.take(target, spacing)
+            rows.append(pin(name, level, "S", layer, last))
+            target = last + spacing
+    return rows
+
+
+def slice_source():
+    values = settings("ccl_slice")
+    rows = []
+
+    # patch bus through the slice at the same heights west and east, layers taken in turn
+    low, high = (nm(value) for value in values["patch_band"])
+    slots = {layer: Edge(layer, STRAPS["ccl_slice"]).slots(low, high, PATCH_SPACING)
+             for layer in PATCH_LAYERS}
+    west = ["patch_in_valid"] + bus("patch_in_data", 256)
+    east = ["patch_out_valid"] + bus("patch_out_data", 256)
+    for index, (west_port, east_port) in enumerate(zip(west, east)):
+        layer = PATCH_LAYERS[index % len(PATCH_LAYERS)]
+        y = slots[layer][index // len(PATCH_LAYERS)]
+        rows.append(pin(west_port, "ccl_slice", "W", layer, y))
+        rows.append(pin(east_port, "ccl_slice", "E", layer, y))
+
+    south = lay_runs(Edge("M5", STRAPS["ccl_slice"]), SLICE_SOUTH, SOUTH_SPACING, "ccl_slice")
+    for row in south:
+        regions = [(low, high) for patterns, low, high in values["south_pins"]
+                   if any(fnmatch.fnmatchcase(row["pin"], pattern) for pattern in patterns)]
+        if len(regions) != 1 or not regions[0][0] <= row["position"] <= regions[0][1]:
+            sys.exit(f"{row['pin']} at {um(row['position'])} is outside its south region")
+    return rows + south
+
+
+def top_source():
+    values = settings("ccl_top")
+    width = settings("ccl_slice")["die"][2]
+    channel = nm(values["channel"])
+    spine = nm(values["spine_rows"] * values["row_height"])
+    slice_rows = read_source("pins/ccl_slice.csv")
+    rows = []
+
+    # patch bus at the heights and layers of the first slice's inputs and the last slice's outputs
+    for row in slice_rows:
+        if row["edge"] in "WE" and row["pin"].startswith("patch_"):
+            rows.append(pin(row["pin"], "ccl_top", row["edge"], row["layer"], row["position"] + spine))
+
+    # stripe and scan pins of each slice straight under the slice pins they feed or come from
+    edge = Edge("M5", STRAPS["ccl_top"])
+    for index in range(int(values["slices"])):
+        origin = channel + index * (width + channel)
+        below = []
+        for row in slice_rows:
+            match = re.fullmatch(r"(\w+?)(?:\[(\d+)\])?", row["pin"])
+            if row["edge"] == "S" and match.group(1) in BELOW:
+                port, bits = BELOW[match.group(1)]
+                bit = index * bits + int(match.group(2) or 0)
+                below.append((origin + row["position"], f"{port}[{bit}]"))
+        last = None
+        for target, name in sorted(below):
+            target = target if last is None else max(target, last + SOUTH_SPACING)
+            last = edge.take(target, SOUTH_SPACING)
+            if not origin <= last <= origin + width:
+                sys.exit(f"{name} at {um(last)} is not under slice {index}")
+            rows.append(pin(name, "ccl_top", "S", "M5", last))
+
+    centre = values["die"][2] // 2
+    for row in lay_runs(edge, TOP_CENTRE, CENTRE_SPACING, "ccl_top"):
+        if abs(row["position"] - centre) > CENTRE_REACH:
+            sys.exit(f"{row['pin']} at {um(row['position'])} is over 90 um from the centre")
+        rows.append(row)
+    return rows
+
+
+def write_source(path, level, rows):
+    rows = sorted(rows, key=lambda row: (EDGE_ORDER.find(row["edge"]), row["position"], row["layer"]))
+    with open(path, "w", newline="") as out:
+        out.write(f"# {level} signal pins, first written by scripts/pin_order.py (source {level} CSV) and kept\n"
+                  "# as the source of the floorplan, the pin check and the pin tables. A position is the centre\n"
+                  "# along the edge, width runs along the edge and depth into the die, all in um.\n")
+        writer = csv.DictWriter(out, fieldnames=SOURCE_FIELDS, lineterminator="\n")
+        writer.writeheader()
+        for row in rows:
+            writer.writerow({**row, **{key: um(row[key]) for key in ("position", "width", "depth")}})
+
+
+def read_source(path):
+    with open(path, newline="") as source:
+        rows = list(csv.DictReader(line for line in source if not line.startswith("#")))
+    for row in rows:
+        for key in ("position", "width", "depth"):
+            row[key] = nm(row[key])
+    return rows
+
+
+def source_box(row, die):
+    half = row["width"] // 2
+    position, depth = row["position"], row["depth"]
+    return {
+        "S": (position - half, die[1], position + half, die[1] + depth),
+        "N": (position - half, die[3] - depth, position + half, die[3]),
+        "W": (die[0], position - half, die[0] + depth, position + half),
+        "E": (die[2] - depth, position - half, die[2], position + half),
+    }[row["edge"]]
 
 # orientation of a pin's shapes about its placement point
 ORIENTS = {
@@ -76,8 +322,8 @@ def read_def(path):
     for word in text:
         if word == ";":
             if statement:
-                name, shapes = pin_shapes(statement, path)
-                pins[name] = shapes
+                name, use, shapes = pin_shapes(statement, path)
+                pins[name] = (use, shapes)
             statement = []
         else:
             statement.append(word)
@@ -122,6 +368,7 @@ def pin_shapes(words, path):
             continue
         index += 1
 
+    use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
     shapes = []
     for port in ports:
         if port["place"] is None:
@@ -132,7 +379,7 @@ def pin_shapes(words, path):
             ax, ay = turn(x0, y0)
             bx, by = turn(x1, y1)
             shapes.append((layer, x + min(ax, bx), y + min(ay, by), x + max(ax, bx), y + max(ay, by)))
-    return name, sorted(shapes)
+    return name, use, sorted(shapes)
 
 
 def group_of(design, name):
@@ -160,7 +407,7 @@ def position_of(edge, box):
     return None
 
 
-def um(value, units):
+def um(value, units=1000):
     return f"{value / units:.3f}"
 
 
@@ -188,21 +435,16 @@ def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
-def write_csv(path, rows, source):
+def write_csv(path, rows, note):
     with open(path, "w", newline="") as out:
-        out.write(f"# generated from {source} by scripts/pin_order.py (make pin-tables)\n")
+        out.write(f"# generated from {note} by scripts/pin_order.py (make pin-tables)\n")
         writer = csv.DictWriter(out, fieldnames=FIELDS, lineterminator="\n")
         writer.writeheader()
         writer.writerows(rows)
 
 
-def read_csv(path):
-    pins = defaultdict(list)
-    with open(path, newline="") as source:
-        for row in csv.DictReader(line for line in source if not line.startswith("#")):
-            box = tuple(round(float(row[key]) * 1000) for key in ("xmin", "ymin", "xmax", "ymax"))
-            pins[row["pin"]].append((row["layer"], *box))
-    return {name: sorted(shapes) for name, shapes in pins.items()}
+def source_pins(rows, die):
+    return {row["pin"]: [(row["layer"], *source_box(row, die))] for row in rows}
 
 
 # runs of a bus on one edge and layer whose bits and positions both step evenly
@@ -212,7 +454,8 @@ def runs(rows):
     for row in rows:
         match = re.fullmatch(r"(.+)\[(\d+)\]", row["pin"])
         if match and row["position"]:
-            size = (float(row["xmax"]) - float(row["xmin"]), float(row["ymax"]) - float(row["ymin"]))
+            size = (round(float(row["xmax"]) - float(row["xmin"]), 3),
+                    round(float(row["ymax"]) - float(row["ymin"]), 3))
             buses[(match.group(1), row["edge"], row["layer"], size)].append((int(match.group(2)), row))
         else:
             singles.append([row])
@@ -291,19 +534,20 @@ def list_table(out, header, lines):
     out.write("\n")
 
 
-def write_rst(path, design, die, units, rows, source):
+def write_rst(path, design, die, rows, note, source, supply):
     title = f"{design} pins"
     signal = sum(1 for row in rows if row["group"] != "supply")
     tables = table_rows(design, rows)
     with open(path, "w") as out:
         out.write(f"{title}\n{'=' * len(title)}\n\n")
-        out.write(f"This file is generated from {source} by scripts/pin_order.py (make pin-tables).\n\n")
-        text = (f"The die of ``{design}`` is {um(die[2] - die[0], units)} x {um(die[3] - die[1], units)} um and "
-                f"has {signal} signal pins. A position is the centre of a pin along its edge, measured from the "
+        out.write(f"This file is generated from {note} by scripts/pin_order.py (make pin-tables).\n\n")
+        text = (f"The die of ``{design}`` is {um(die[2] - die[0])} x {um(die[3] - die[1])} um and "
+                f"has {signal} signal pins, each placed by the floorplan where the pin source {source} puts it. "
+                "A position is the centre of a pin along its edge, measured from the "
                 "south-west corner of the die, and a box gives x and y of the lower-left and upper-right "
                 "corners. Bits of a bus that step evenly in position on one edge and layer share a row, and "
-                "the other bits have rows of their own. The pin check compares every pin with the file of the "
-                "same name and the suffix csv.")
+                "the other bits have rows of their own. The pin check compares every signal pin of a layout "
+                f"with the pin source. The supply pins are drawn by the power grid and are listed from {supply}.")
         out.write(textwrap.fill(text, 100) + "\n\n")
         header = ["port", "bits", "edge", "layer", "position (um)", "last (um)", "pitch (um)", "count",
                   "box of the first (um)"]
@@ -321,7 +565,7 @@ def write_rst(path, design, die, units, rows, source):
 
 def describe(shape):
     layer, *box = shape
-    return f"{layer} ({' '.join(um(value, 1000) for value in box)})"
+    return f"{layer} ({' '.join(um(value) for value in box)})"
 
 
 def compare(def_pins, units, csv_pins):
@@ -347,26 +591,39 @@ def compare(def_pins, units, csv_pins):
 
 
 def main():
-    if len(sys.argv) == 5 and sys.argv[1] == "tables":
-        _, _, source, csv_path, rst_path = sys.argv
-        design, units, die, pins = read_def(source)
-        rows = rows_of(design, units, die, pins)
-        write_csv(csv_path, rows, source)
-        write_rst(rst_path, design, die, units, rows, source)
-        print(f"{design}: {len(pins)} pins from {source} into {csv_path} and {rst_path}")
+    if len(sys.argv) == 4 and sys.argv[1] == "source":
+        _, _, level, path = sys.argv
+        rows = {"ccl_slice": slice_source, "ccl_top": top_source}[level]()
+        write_source(path, level, rows)
+        print(f"{level}: {len(rows)} signal pins into {path}")
+    elif len(sys.argv) == 7 and sys.argv[1] == "tables":
+        _, _, level, source, layout, csv_path, rst_path = sys.argv
+        die = settings(level)["die"]
+        design, units, layout_die, pins = read_def(layout)
+        supply = {name: shapes for name, (use, shapes) in pins.items() if use in ("POWER", "GROUND")}
+        rows = rows_of(level, 1000, die, source_pins(read_source(source), die))
+        rows += rows_of(level, units, layout_die, supply)
+        note = f"{source}, with the supply pins of {layout},"
+        write_csv(csv_path, rows, note)
+        write_rst(rst_path, level, die, rows, note, source, layout)
+        print(f"{level}: {len(rows)} pin shapes from {source} and {layout} into {csv_path} and {rst_path}")
     elif len(sys.argv) == 4 and sys.argv[1] == "check":
-        _, _, source, csv_path = sys.argv
-        design, units, die, pins = read_def(source)
-        differences = compare(pins, units, read_csv(csv_path))
+        _, _, layout, source = sys.argv
+        design, units, die, pins = read_def(layout)
+        signal = {name: shapes for name, (use, shapes) in pins.items() if use not in ("POWER", "GROUND")}
+        scale = 1000 / units
+        planned = source_pins(read_source(source), [round(value * scale) for value in die])
+        differences = compare(signal, units, planned)
         for text in differences:
             print(f"DIFF {text}")
         if differences:
             plural = "s" if len(differences) > 1 else ""
-            print(f"pin check: {len(differences)} difference{plural} between {source} and {csv_path}")
+            print(f"pin check: {len(differences)} difference{plural} between {layout} and {source}")
             sys.exit(1)
-        print(f"pin check: {len(pins)} pins of {source} match {csv_path}")
+        print(f"pin check: {len(signal)} signal pins of {layout} match {source}")
     else:
-        sys.exit("usage: pin_order.py tables DEF CSV RST | pin_order.py check DEF CSV")
+        sys.exit("usage: pin_order.py source LEVEL CSV | pin_order.py tables LEVEL SOURCE DEF CSV RST | "
+                 "pin_order.py check DEF SOURCE")
 
 
 if __name__ == "__main__":

@@ -24,21 +24,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 source flow/ccl_slice/pdn.tcl
 
-# patch bus across the slice, over the macro row
-set west_ports [list patch_in_valid]
-set east_ports [list patch_out_valid]
-for {set bit 0} {$bit < 256} {incr bit} {
-  lappend west_ports "patch_in_data\[$bit\]"
-  lappend east_ports "patch_out_data\[$bit\]"
-}
-place_through_pins $west_ports $east_ports {M4 M6} $patch_band 0.192
-
-# south pins by interface
-foreach group $south_pins {
-  lassign $group patterns from to
-  set_io_pin_constraint -pin_names [port_names $patterns] -region bottom:$from-$to
-}
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 3 -min_distance_in_tracks
+# patch bus across the slice over the macro row, and the south pins by interface
+place_source_pins pins/ccl_slice.csv
 
 # scan flops
 set swapped [swap_scan_flops scan_en]

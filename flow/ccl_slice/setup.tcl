@@ -35,7 +35,7 @@ set patch_out_column {122.6 36.0 129.6 64.8}
 # clock gates in a box above the clock pin
 set clock_gate_box {54.0 1.08 66.0 4.32}
 
-# south pins by interface, west to east, as {ports, from x, to x}
+# regions of the pin source's south pins by interface, west to east, as {ports, from x, to x}
 set south_pins {
   {{pix_* rst_n}                                                          6.0  28.0}
   {{cfg_edge_level* cfg_density_edges*}                                  28.0  50.0}

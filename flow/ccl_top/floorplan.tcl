@@ -34,46 +34,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 source flow/ccl_top/pdn.tcl
 
-# patch bus in at the first slice's pins and out at the last slice's, at their heights and layers
-set first [find_macro "g_slice?0?.u_slice"]
-set last [find_macro "g_slice?[expr {$slices - 1}]?.u_slice"]
-foreach iterm [$first getITerms] {
-  set pin [[$iterm getMTerm] getName]
-  if {[string match patch_in* $pin]} {
-    place_facing_pin $pin $iterm west
-  }
-}
-foreach iterm [$last getITerms] {
-  set pin [[$iterm getMTerm] getName]
-  if {[string match patch_out* $pin]} {
-    place_facing_pin $pin $iterm east
-  }
-}
-
-# stripes and the slice's scan chains under their slices, everything else at the centre of the south
-# edge; a slice's chain reaches a port at the centre too late for the functional budget of its pins
-for {set slice 0} {$slice < $slices} {incr slice} {
-  set box [[find_macro "g_slice?$slice?.u_slice"] getBBox]
-  set ports [list "stripe_valid\[$slice\]" "stripe_sol\[$slice\]"]
-  for {set chain [expr {4 * $slice}]} {$chain < 4 * $slice + 4} {incr chain} {
-    lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
-  }
-  for {set bit 0} {$bit < 16} {incr bit} {
-    lappend ports "stripe_dist\[[expr {16 * $slice + $bit}]\]"
-  }
-  for {set bit 0} {$bit < 8} {incr bit} {
-    lappend ports "stripe_diff\[[expr {8 * $slice + $bit}]\]"
-  }
-  set_io_pin_constraint -pin_names $ports -region bottom:[microns [$box xMin]]-[microns [$box xMax]]
-}
-set centre [expr {$width / 2}]
-set own_chains {}
-foreach chain {32 33 34 35} {
-  lappend own_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-set_io_pin_constraint -pin_names [concat [port_names {defect_* host_* clk_pix reg_clk rst_* scan_en test_mode}] $own_chains] \
-  -region bottom:[expr {$centre - 90}]-[expr {$centre + 90}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 4 -min_distance_in_tracks
+# patch bus in at the first slice's pins and out at the last slice's, stripes and the slices' scan
+# chains under their slices, everything else at the centre of the south edge
+place_source_pins pins/ccl_top.csv
 
 # scan flops
 set swapped [swap_scan_flops scan_en]

@@ -59,93 +59,122 @@ proc place_macro_row {row} {
   }
 }
 
-# track heights on a horizontal layer inside a band, at a given spacing, clear of supply wires at the
-# west and east edges
-proc edge_slots {layer_name band spacing} {
+# the signal pins of a pin source by name, each as its group, edge, layer and box in database units
+proc read_pin_source {path} {
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set pins [dict create]
+  set source [open $path]
+  foreach line [split [read $source] \n] {
+    if {$line eq "" || [string match #* $line] || [string match pin,* $line]} {
+      continue
+    }
+    lassign [split $line ,] name group edge layer position width depth
+    lassign [lmap value [list $position $width $depth] {expr {round($value * $dbu)}}] position width depth
+    set low [expr {$position - $width / 2}]
+    set high [expr {$position + $width / 2}]
+    switch $edge {
+      S {set box [list $low [$die yMin] $high [expr {[$die yMin] + $depth}]]}
+      N {set box [list $low [expr {[$die yMax] - $depth}] $high [$die yMax]]}
+      W {set box [list [$die xMin] $low [expr {[$die xMin] + $depth}] $high]}
+      E {set box [list [expr {[$die xMax] - $depth}] $low [$die xMax] $high]}
+      default {error "pin $name of $path is on no edge ($edge)"}
+    }
+    dict set pins $name [list $group $edge $layer $box]
+  }
+  close $source
+  return $pins
+}
+
+# every signal pin where the pin source puts it. The floorplan stops on a port that the source lacks, a
+# source pin that is no port, and a pin that lands elsewhere, off its layer's tracks or within spacing
+# of a supply wire of its layer.
+proc place_source_pins {path} {
   set block [ord::get_db_block]
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  set die [$block getDieArea]
-  set grid [$block findTrackGrid $layer]
-  set east [microns [$die xMax]]
-  set reach 2.0
-  set keep_out {}
+  set tech [ord::get_db_tech]
+  set pins [read_pin_source $path]
+
+  # ports against the source
+  set ports [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+      dict set ports [$bterm getName] 1
+    }
+  }
+  set missing [lmap port [dict keys $ports] {expr {[dict exists $pins $port] ? [continue] : $port}}]
+  set extra [lmap name [dict keys $pins] {expr {[dict exists $ports $name] ? [continue] : $name}}]
+  if {[llength $missing]} {
+    error "[llength $missing] ports are missing from $path: [lrange $missing 0 9]"
+  }
+  if {[llength $extra]} {
+    error "[llength $extra] pins of $path are no port of [$block getName]: [lrange $extra 0 9]"
+  }
+
+  dict for {name pin} $pins {
+    lassign $pin group edge layer box
+    lassign $box x0 y0 x1 y1
+    set centre [list [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]]
+    set size [list [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]]]
+    place_pin -pin_name $name -layer $layer -location $centre -pin_size $size -force_to_die_boundary
+  }
+
+  # supply wires by layer, each with the spacing its width needs
+  set supply [dict create]
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
       continue
     }
     foreach swire [$net getSWires] {
       foreach wire [$swire getWires] {
-        set at_edge [expr {[microns [$wire xMin]] < $reach || [microns [$wire xMax]] > $east - $reach}]
-        if {[$wire getTechLayer] eq $layer && $at_edge} {
-          lappend keep_out [list [microns [$wire yMin]] [microns [$wire yMax]]]
+        if {![$wire isVia]} {
+          set wire_layer [$wire getTechLayer]
+          set spacing [$wire_layer getSpacing [expr {min([$wire getDX], [$wire getDY])}]]
+          set wire_box [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+          dict lappend supply [$wire_layer getName] [list {*}$wire_box $spacing]
         }
       }
     }
   }
-  lassign $band low high
-  set clearance [expr {2 * [microns [$layer getSpacing]] + [microns [$layer getWidth]]}]
-  set slots {}
-  set last -1e9
-  foreach track [$grid getGridY] {
-    set y [microns $track]
-    if {$y < $low || $y > $high || $y - $last < $spacing - 1e-6} {
-      continue
-    }
-    set free 1
-    foreach span $keep_out {
-      lassign $span bottom top
-      if {$y > $bottom - $clearance && $y < $top + $clearance} {
-        set free 0
-        break
+
+  set misses {}
+  dict for {name pin} $pins {
+    lassign $pin group edge layer box
+    set shapes {}
+    foreach bpin [[$block findBTerm $name] getBPins] {
+      foreach shape [$bpin getBoxes] {
+        set layer_name [[$shape getTechLayer] getName]
+        lappend shapes [list $layer_name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
-    if {$free} {
-      lappend slots $y
-      set last $y
+    if {$shapes ne [list [list $layer {*}$box]]} {
+      lappend misses "$name landed at $shapes, the source has $layer $box"
+      continue
+    }
+    lassign $box x0 y0 x1 y1
+    set tech_layer [$tech findLayer $layer]
+    set grid [$block findTrackGrid $tech_layer]
+    if {$edge in {S N}} {
+      lassign [$grid getGridPatternX 0] first count step
+      set centre [expr {($x0 + $x1) / 2}]
+    } else {
+      lassign [$grid getGridPatternY 0] first count step
+      set centre [expr {($y0 + $y1) / 2}]
+    }
+    if {($centre - $first) % $step} {
+      lappend misses "$name is off the $layer tracks"
+    }
+    foreach wire [expr {[dict exists $supply $layer] ? [dict get $supply $layer] : {}}] {
+      lassign $wire left bottom right top spacing
+      if {$x1 + $spacing > $left && $x0 - $spacing < $right &&
+          $y1 + $spacing > $bottom && $y0 - $spacing < $top} {
+        set at [lmap value [lrange $wire 0 3] {microns $value}]
+        lappend misses "$name is within [microns $spacing] um of a supply wire at $at"
+      }
     }
   }
-  return $slots
-}
-
-# a bus that enters on the west edge and leaves on the east edge at the same heights, bit by bit,
-# taking its layers in turn
-proc place_through_pins {west_ports east_ports layers band spacing} {
-  set die [[ord::get_db_block] getDieArea]
-  set east [microns [$die xMax]]
-  set slots {}
-  foreach layer $layers {
-    dict set slots $layer [edge_slots $layer $band $spacing]
+  if {[llength $misses]} {
+    puts [join [lrange $misses 0 19] \n]
+    error "[llength $misses] pins of $path are not placed as the source has them"
   }
-  set index 0
-  foreach west $west_ports east_port $east_ports {
-    set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    set taken [expr {$index / [llength $layers]}]
-    set free [dict get $slots $layer]
-    if {$taken >= [llength $free]} {
-      error "the band $band holds only [llength $free] pins on $layer"
-    }
-    set y [lindex $free $taken]
-    place_pin -pin_name $west -layer $layer -location [list 0 $y] -force_to_die_boundary
-    place_pin -pin_name $east_port -layer $layer -location [list $east $y] -force_to_die_boundary
-    incr index
-  }
-}
-
-proc port_names {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_full_name $port]
-  }
-  return $names
-}
-
-# a port on the west or east die edge, level with a block's pin of the same layer
-proc place_facing_pin {port iterm edge} {
-  set box [$iterm getBBox]
-  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
-  set layer [[$shape getTechLayer] getName]
-  set die [[ord::get_db_block] getDieArea]
-  set x [expr {$edge eq "west" ? 0 : [microns [$die xMax]]}]
-  place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+  puts "pins: [dict size $pins] placed from $path"
 }
