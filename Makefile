@@ -15,6 +15,7 @@ KIT_LEF := $(BUILD)/kit/fakeregfile_128x64.lef
 
 kit = $(shell echo 'source flow/lib/kit.tcl; puts [concat $(1)]' | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
 LIBS_SS := $(call kit,[cell_libs SS] $$macro_libs)
+LIBS_TT := $(call kit,[cell_libs TT])
 
 # RTL sources as the design descriptions list them
 design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
@@ -264,8 +265,13 @@ power-sim-routed: $(ROUTED_FILES)
 power-measure-routed: power-sim-routed
 	$(call power_routed,measure)
 
+# the breakdown by part, the top's added cells by kind and net, and the patch bus hop by hop, then the
+# ratios, which alone pass or fail
 power-check-routed: power-measure-routed
 	python3 scripts/power_breakdown.py $(POWER_ROUTED)/report $(ROUTED_TOP)/6_final.v -o $(POWER_ROUTED)/report/breakdown.tsv
+	python3 scripts/added_cells.py $(ROUTED_TOP)/6_final.v $(POWER_ROUTED)/report -o $(POWER_ROUTED)/report/added_cells.tsv
+	python3 scripts/patch_hops.py ccl_slice $(ROUTED_SLICE)/6_final.v $(LIBS_TT) -o $(POWER_ROUTED)/report/patch_hops_slice.tsv
+	python3 scripts/patch_hops.py ccl_top $(ROUTED_TOP)/6_final.v $(LIBS_TT) -o $(POWER_ROUTED)/report/patch_hops_top.tsv
 	$(call power_routed,summary)
 
 sram-idle-check-routed: power-sim-routed
