@@ -19,7 +19,7 @@ Views
 
 ``make handoff`` collects the views of both routed levels into ``build/handoff/``, one folder a
 level, without running a layout step again. Each level has the following views (``LEVEL`` is
-``ccl_slice`` or ``ccl_top``), 24 files in all.
+``ccl_slice`` or ``ccl_top``), 32 files in all.
 
 .. list-table::
    :header-rows: 1
@@ -46,8 +46,8 @@ level, without running a layout step again. Each level has the following views (
      - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - the sign-off extraction, one file copied to each corner
    * - constraints
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - functional and scan shift modes
+     - ``LEVEL_func_SS.sdc`` to ``LEVEL_shift_FF.sdc``
+     - functional and scan shift modes, one file for each corner (see `Clocks`_)
 
 ``MANIFEST.txt`` beside the folders gives the commit and each file's size, SHA-256 and source. The
 hand-off refuses a sign-off run that did not judge the layout that is there, and fails on any
@@ -209,9 +209,15 @@ because the budgets below hold no clock skew between the block and its partners.
 clock pins is at most 31.5 ps at TT (t28). The crossings between ``reg_clk`` and ``clk_pix`` are
 inside the block.
 
-The constraints set each port delay against a register near the mean arrival, through a procedure of
-the sign-off command. A timer without it can take the same delays against the clock at the port
-with the insertion delay above added.
+The project's constraints set each port delay against a register near the mean arrival, through a
+procedure of the sign-off command. The hand-off constraints need no such procedure. They are
+generated from the project's constraints and the sign-off runs, and give each port delay against the
+clock at the port, with that register's arrival in the file's corner added to an input delay and
+taken from an output delay. The arrival is the late one for the max delays and the early one for the
+min delays, as the sign-off timer takes it, so each corner has its own file, which names its run and
+its arrivals in its head. With the clocks propagated, as the file sets them, a timer finds at every
+port the slack of the sign-off (r17 and t28, within 0.002 ps in both modes and all three corners),
+and ``make handoff-sdc-check`` fails on a difference of more than 3 ps.
 
 Resets
 ------
