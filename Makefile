@@ -22,11 +22,11 @@ design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$
 SLICE_RTL := $(call design_files,designs/ccl_slice.json)
 TOP_RTL := $(call design_files,design.json)
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
-SLICE_SETUP := flow/ccl_slice/setup.tcl $(FLOW_LIB)
-TOP_SETUP := flow/ccl_top/setup.tcl $(FLOW_LIB) tools/router_top.tcl
+SLICE_SETUP := flow/ccl_slice/setup.tcl $(FLOW_LIB) tools/router_settings.tcl
+TOP_SETUP := flow/ccl_top/setup.tcl $(FLOW_LIB) tools/router_settings.tcl
 
-# the router's own settings for the top's stages
-export ROUTER_SETTINGS := tools/router_top.tcl
+# the router's own settings, read at every stage
+export ROUTER_SETTINGS := tools/router_settings.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE ci test tool-check slice-function top-function slice-early-gplace early slice-synth slice-floorplan slice-gplace slice-place slice-abstract slice-check \

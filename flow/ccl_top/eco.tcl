@@ -12,7 +12,7 @@ report_top_stage $route_dir/eco 6_1_eco_before
 # the repair would otherwise pad every end that meets hold narrowly
 set before [net_pins]
 global_route -start_incremental
-repair_design
+repair_design {*}$repair_design_options
 if {[worst_slack max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }

@@ -5,7 +5,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 
 # slew, load and fanout; scan_en is held by case analysis but still needs its tree
-repair_design -case_ports
+repair_design {*}$repair_design_options
 repair_timing -setup
 
 detailed_placement

@@ -15,7 +15,7 @@ report_top_stage $route_dir/route 5_1_global_before
 
 # repair on the global routes, then route the nets that it changed
 global_route -start_incremental
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup
 # Hold is repaired here only where it fails. The global routes' estimate put a group gate's branch
 # 85 ps later than extraction did at the fast corner, and a margin here padded 3,782 ends, among them

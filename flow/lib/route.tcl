@@ -4,6 +4,7 @@ set route_dir build/route/$design
 proc open_corners {db} {
   global platform_dir dont_use_cells macro_libs
   read_db $db
+  router_settings
   define_corners SS FF
   foreach corner {SS FF} {
     foreach lib [concat [cell_libs $corner] $macro_libs] {

@@ -15,7 +15,8 @@ proc read_physical {{extra_lefs {}}} {
   }
 }
 
-# the router's own settings for a level, kept with its other commands
+# the router's own settings, kept with its other commands; repair_design takes the options that
+# they give
 proc router_settings {} {
   source $::env(ROUTER_SETTINGS)
 }
@@ -23,6 +24,7 @@ proc router_settings {} {
 proc open_stage {db sdc {extra_libs {}}} {
   global platform_dir dont_use_cells
   read_db $db
+  router_settings
   read_views SS $extra_libs
   read_sdc $sdc
   source $platform_dir/setRC.tcl
