@@ -19,6 +19,7 @@ if {[worst_slack max] < $setup_margin} {
 if {[worst_slack min] < $hold_margin} {
   repair_hold $hold_margin
 }
+puts "scan enable tree: [size_scan_enable_tree] cells sized up"
 detailed_placement
 check_placement -verbose
 puts "eco: [unroute_changed $before] nets to route again"

@@ -180,3 +180,31 @@ proc loose_supply_pins {} {
   }
   return $count
 }
+
+# scan_en is held by case analysis in both modes, so repair never sees the slews of its tree: every
+# buffer and inverter of the tree is sized to drive at least as a x4 cell
+proc size_scan_enable_tree {} {
+  set block [ord::get_db_block]
+  set sized 0
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV)x(p?[0-9]+)[a-z]*_ASAP7_75t_(R|L|SL)$} $master -> kind size vt]} {
+        continue
+      }
+      lappend nets [[$inst findITerm Y] getNet]
+      if {[string match p* $size] || $size < 4} {
+        replace_cell [$inst getName] ${kind}x4_ASAP7_75t_$vt
+        incr sized
+      }
+    }
+  }
+  return $sized
+}
