@@ -167,3 +167,71 @@ Second review
      - high
      - The ``clk_pix`` return data register has no reset and is loaded only by a new transfer.
      - ``test=reset_sweep`` (``rst_pix_n`` swept over every cycle of a host read)
+
+Review of release 1.0
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The pin placer chose both levels' pins from connectivity, so the top's south pins moved
+       with each new slice view (290 between t27 and t28) and the slice's with the grid. A chip
+       team that has placed its blocks around this one cannot take that.
+     - high
+     - The pin order is a committed source for each level (``pins/``). Both floorplans place
+       every signal pin from it and stop on any pin that lands elsewhere, and the pin tables are
+       generated from it. The supply pins still follow the power grid's script.
+     - floorplan checks and ``make pin-check``, each seen failing on a pin moved 0.192 um
+   * - V2
+     - The worst setup paths of the top are stripe inputs with about 275 ps of delay cells. The
+       input budget counts from a register under the host gate, while the stripe register is
+       under the group gate, and the two branches scale differently from SS to FF, so hold at FF
+       asks for delay that costs more than twice as much setup at SS.
+     - medium
+     - Open. The global route stage no longer pads hold to a margin on its estimate, which took
+       3,782 cells out of that stage, but the clock stage's repair and the setup repair's own
+       hold fixes still put about 260 ps on the worst stripe input. The cause is the clock
+       tree's branch structure (runs/p14_power_recovery.rst, stripe inputs).
+     - worst paths of the release runs (runs/r19_release.rst)
+   * - V3
+     - The handed-off constraints sourced the sign-off command's own script for their port
+       budgets, which the chip team's timer does not have.
+     - medium
+     - ``make handoff`` writes standalone constraints for each level, mode and corner, with the
+       reference register's arrival of the sign-off run folded into each port delay.
+     - ``make handoff-sdc-check``: every port's slack in a timer session without the script
+       against sign-off's, seen failing on a budget moved by 20 ps
+   * - V4
+     - The routed slice is at 51.9% utilization (r17) against the 53% that the specification
+       plans for die cost.
+     - low
+     - Stated in the specification and the README with the release run's figure; the outline is
+       kept, since the top and the pin order are built on it.
+     - size figures of each release run
+   * - V5
+     - The slice gate added by this release is open whenever any gate below it is, and a mutant
+       that holds its enable or one of its terms high (survivor 8 of the slice's mutants, the
+       whole enable stuck at 1; survivor 18 of the top's, ``memory_enable`` stuck at 1) changes
+       only power. The bench sees no clock gate's enable without reaching inside the design.
+     - low
+     - Listed as a weakness of the bench, with the earlier survivors 22 and 93 of the same kind.
+       Each term that a control register needs was seen to be needed: removing ``tab_ack``,
+       ``ctl_refresh`` or ``tab_req`` from the enable fails the locked bench.
+     - ``test=registers`` (the three removals)
+   * - V6
+     - With the slice gate ahead of the other gates, the equivalence checker's control rule finds
+       no partner in the reference for that gate, and the slice's equivalence check of the placed
+       netlist ends inconclusive.
+     - low
+     - The check runs without the control rule and proves the netlist equal to the RTL; pulses on
+       the gated clocks that the reference lacks are no longer looked for by it (tools' notes).
+       Listed as a weakness of the check.
+     - ``make slice-equiv`` (inconclusive with the rule, equal without it); sign-off's ``equiv``
+       on the routed netlist

@@ -510,8 +510,11 @@ TT on the testbench's workloads (full load, idle, narrow swath).
 The ratios are judged on the routed netlists of both levels with their extracted wires
 (``make power-check-routed``). The same ratios on the synthesized netlists are an early estimate,
 and the split into ``F``, ``P`` and ``S`` is a diagnostic that the power record breaks down part by
-part: neither is a target. The patch bus's wires and pins alone draw about 7 mW at full load, and
-the routed narrow swath stays above 60% (60.73% in the release run, p13).
+part: neither is a target. The patch bus's wires and pins alone draw about 7 mW at full load.
+Release 1.0 missed the narrow swath at 60.73% (p13). The slice gate (see `Clock gating`_), which
+leaves a slice that is not enabled 0.03 mW of its 0.20, and the top's repairs without buffers
+against neighbours' switching brought it to 59.62% (p15), and release 1.1 draws the same 59.62%
+(p18).
 
 The static IR drop at 1.25 times full load must be at most 3% per rail, which is 2.4% at the
 full-load workload since the drop scales with current. The slice takes 0.4% and the top 2.0%.
@@ -544,18 +547,18 @@ at full load.
      - macros, added estimate (mW)
      - full load (mW)
    * - slice
-     - 9.26
+     - 9.34
      - 12.16
      - 9.80
-     - 31.22
+     - 31.30
    * - top
-     - 4.30
-     - 8 x 31.22 (slices)
+     - 3.20
+     - 8 x 31.30 (slices)
      -
-     - 254.07
+     - 253.58
 
 Each macro draws its Liberty power in the window and the estimate given under `Power`_ on top of
-it, so 70% of the slice's power and every figure below are estimates (r17, t28).
+it, so 70% of the slice's power and every figure below are estimates (r19, t30).
 
 .. list-table::
    :header-rows: 1
@@ -577,12 +580,12 @@ it, so 70% of the slice's power and every figure below are estimates (r17, t28).
      - 0.4%
    * - top
      - VDD
-     - 1.397% (9.78 mV)
+     - 1.399% (9.79 mV)
      - slice 1
      - 2.0%
    * - top
      - VSS
-     - 1.516% (10.61 mV)
+     - 1.517% (10.62 mV)
      - slice 6
      - 2.0%
 
@@ -594,18 +597,18 @@ it, so 70% of the slice's power and every figure below are estimates (r17, t28).
      - both at 1.25 times full load
      - limit
    * - VDD
-     - 1.74% (12.19 mV)
-     - 2.18% (15.23 mV)
+     - 1.74% (12.20 mV)
+     - 2.18% (15.24 mV)
      - 3%
    * - VSS
      - 1.87% (13.12 mV)
-     - 2.34% (16.40 mV)
+     - 2.34% (16.41 mV)
      - 3%
 
-Both levels meet their shares at full load, and both rails meet the limit, with 0.82% (5.77 mV)
-left on VDD and 0.66% (4.60 mV) on VSS. In the slice the worst drop still lies at the threshold
+Both levels meet their shares at full load, and both rails meet the limit, with 0.82% (5.76 mV)
+left on VDD and 0.66% (4.59 mV) on VSS. In the slice the worst drop still lies at the threshold
 table, whose 3.04 mW the sign-off feeds into the middle of its M4 supply bars. The worst standard
-cell drops 1.38 mV (0.198%) on VDD and 1.36 mV (0.195%) on VSS. In the top the worst drop is that
+cell drops 1.44 mV (0.205%) on VDD and 1.62 mV (0.231%) on VSS. In the top the worst drop is that
 of a whole slice, 5.8 to 9.8 mV over the eight on VDD and 5.6 to 10.6 mV on VSS, and is spread over
 the grid. The slices' M6 pins and the top's M8 straps carry the current along the row, and M7 and
 M9 carry the rest.
@@ -636,28 +639,28 @@ tables out of flops.
      - runs
    * - ``ccl_slice``, each
      - 24,000
-     - 15,678
-     - 19,086
-     - 20,891
-     - r17
+     - 15,774
+     - 19,245
+     - 21,050
+     - r19
    * - ``ccl_top``, own cells
      - 11,000
-     - 12,730
-     - 43,951
-     - 51,300
-     - t28
+     - 12,731
+     - 28,703
+     - 36,052
+     - t30
    * - eight slices and the top
      - 203,000
-     - 138,154
-     - 196,639
-     - 218,428
-     - r17, t28
+     - 138,923
+     - 182,663
+     - 204,452
+     - r19, t30
 
-The placed total is 3% under the estimate, and the two levels miss it in opposite directions. A
+The placed total is 10% under the estimate, and the two levels miss it in opposite directions. A
 slice has the registers that the estimate assumed (3,524 against about 3,600) and less logic
 around them. The top has 5,956 registers, almost half of its cells, and the layout more than
-triples it. The synthesized figures are those of the netlists that r17 and t28 were built from.
-The planned size is therefore about 19,000 cells a slice and 45,000 at the top as placed, 195,000 in
+doubles it. The synthesized figures are those of the netlists that r19 and t30 were built from.
+The planned size is therefore about 19,000 cells a slice and 29,000 at the top as placed, 183,000 in
 all.
 Every unit holds its function as specified, and nothing in the RTL serves only to add cells.
 
@@ -891,42 +894,42 @@ Layout
 The layout adds buffers to both levels, and to the top far more than the 20% of area that the
 estimate allowed. The top's nets run along the 1,092.5 um row, so its slew, capacitance and
 length repair, hold cells and setup buffers stand mostly in the spine (at t26, 10,552, 5,612 and
-6,838 of them) and the rest in the channels. The slice grows by 19%, mostly by hold delay cells and
+6,838 of them) and the rest in the channels. The slice grows by 20%, mostly by hold delay cells and
 port buffers, and its ties are split to one a load.
 
 .. list-table::
    :header-rows: 1
 
    * - cells
-     - ``ccl_slice`` (r17)
-     - ``ccl_top`` (t28)
+     - ``ccl_slice`` (r19)
+     - ``ccl_top`` (t30)
    * - from synthesis, ties split
-     - 15,978
-     - 12,636
+     - 16,016
+     - 12,499
    * - slew, capacitance and length repair
-     - 0
-     - 13,863
+     - 2
+     - 711
    * - hold buffers and delay cells
-     - 1,097
-     - 7,327
+     - 1,120
+     - 7,896
    * - setup buffers
-     - 852
-     - 8,368
+     - 865
+     - 5,846
    * - port buffers
      - 872
      - 901
    * - clock tree
-     - 166
-     - 733
+     - 194
+     - 729
    * - gates rebuilt by timing repair
-     - 120
-     - 121
+     - 175
+     - 119
    * - scan enable and test mode buffers
      - 1
      - 2
    * - placed
-     - 19,086
-     - 43,951
+     - 19,245
+     - 28,703
    * - taps
      - 1,805
      - 7,349
@@ -976,6 +979,11 @@ and macros, to 53% (r14).
      - 53.4%
    * - the same with the delay cells of p11, in the same outline (r17)
      - 51.9%
+   * - the same with the slice gate of release 1.1 (r19)
+     - 52.1%
+
+The routed slice of release 1.1 is at 52.1% utilization against the 53% planned for die cost. The
+outline is kept, because the top, the pin order and the power grid are built on it.
 
 The row of eight slices with its channels and ends is 1,092.5 um long.
 
@@ -1141,7 +1149,7 @@ same edge within the 30 ps allowed at port registers. An SDFHx1 flop of the top 
      - the later of the west neighbour's pin (420) and a 6 um channel (1, t8), and the top's west
        port at 550 with 6 um and its buffer. The minimum is the west neighbour's 78 ps less 18 ps
        for the skew between two slices' clock pins, which the top's tree holds to 11 ps (t26); flat
-       timing gives the bus between slices 89.9 ps of hold at FF (release run). It
+       timing gives the bus between slices at least 74.8 ps of hold at FF (r19, t30). It
        covers the patch registers' hold, since they are clocked up to 35 ps (SS) after the mean
        arrival. The top's west port has a minimum of 0, so the top pads slice 0's patch inputs.
    * - ``scan_in``, ``scan_out`` in shift mode
@@ -1160,6 +1168,11 @@ The RTL is frozen at commit ``ac78f92``, with ``SLICES`` at 8. At freeze the sli
 at 53.4% utilization routed (run r14), and the top's die is 1,092.5 x 99.36 um (run t24). The outline
 change of r14 came after freeze and left the RTL as it was. A later change
 to the RTL needs a reason from a report, a review or a failing test, and is recorded with its run.
+
+Release 1.1 changes the RTL once after freeze: the slice gate ahead of every other gate of the slice
+and its control registers (see `Clock gating`_). Its reason is the power breakdown of release 1.0,
+in which a slice that the narrow swath leaves off still drew 0.199 mW, 0.135 mW of it in its
+free-running clock tree (runs p14 to p16). The slice then synthesizes to 15,774 cells (r19).
 
 Test plan
 ---------

@@ -57,8 +57,8 @@ Three layouts were measured:
      - 2.03 / 13.61 / 7.61
 
 The slice and top layouts of p14 and p15 were built in the working tree with 8 and 7 threads; the
-release run (runs/r18_release.rst) builds both levels again from a clean checkout and measures
-them as p17.
+release runs (runs/r19_release.rst) build both levels again from clean checkouts and measure
+them as p17 and p18.
 
 A disabled slice
 ----------------
@@ -265,4 +265,4 @@ Not done or unchecked
   ICGx8DC that the tree builder chooses) was tried on the slice's tree alone: latency rose from
   204 to 300 ps and the tree from 186 to 227 buffers, so it was dropped.
 * p14 and p15 were measured on layouts built with other thread counts than the release run's
-  (8 threads); the release's own figures are p17.
+  (8 threads); the release's own figures are p18.
