@@ -269,7 +269,7 @@ Scan
      - ``reg_clk``
      - inverted
 
-An instance has 34,148 scan flops (t28, the scan shift run on its netlists). An inverted chain
+An instance has 34,148 scan flops (t30, the scan shift run on its netlists). An inverted chain
 returns the complement of the bits shifted in. Chains shift at 100 MHz on both clocks, so a load of
 the longest chain takes 1,956 cycles, 19.56 us. ``scan_en`` high opens every clock gate and selects
 the scan inputs, and ``test_mode`` high bypasses the reset synchronizers. Both are constants in each

@@ -361,12 +361,83 @@ the records below give their causes and fixes.
      - 
      - 
      - 76.8 mW full load
-
+   * - p14
+     - power, slice gate and the top's repair settings, FAIL (narrow swath 60.00%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 76.5 mW full load
+   * - p15
+     - power, control behind the slice gate and the pin source, PASS (narrow swath 59.62%)
+     - +9.6 (flow)
+     - 0
+     - +11.0 (FF, flow)
+     - none
+     - 0
+     - 76.5 mW full load
+   * - p16
+     - power, the release 1.0 slice under p14's top flow (narrow swath 60.62%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 76.4 mW full load
+   * - r18
+     - slice of the first release 1.1 run, SIGNOFF PASS
+     - +26.9
+     - 0
+     - +8.6 (FF)
+     - none
+     - 0
+     - 2,782 cells, 52.1%
+   * - t29
+     - top of the first release 1.1 run, SIGNOFF PASS
+     - +11.5
+     - 0
+     - +10.8 (FF)
+     - none
+     - 0
+     - 3,983 cells
+   * - p17
+     - power of the first release 1.1 run, PASS (narrow swath 59.62%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 76.5 mW full load
+   * - r19
+     - slice of release 1.1, SIGNOFF PASS, the same layout as r18
+     - +26.9
+     - 0
+     - +8.6 (FF)
+     - none
+     - 0
+     - 2,782 cells, 52.1%
+   * - t30
+     - top of release 1.1, SIGNOFF PASS, the same layout as t29
+     - +11.5
+     - 0
+     - +10.8 (FF)
+     - none
+     - 0
+     - 3,983 cells
+   * - p18
+     - power of release 1.1, PASS (narrow swath 59.62%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 76.5 mW full load
 The committed pictures are the slice of run s12 after detailed placement (``ccl_slice_placed.png``),
-the routed slice of run r17 (``ccl_slice_routed.png``), and the routed top of run t28 whole
+the routed slice of run r19 (``ccl_slice_routed.png``), and the routed top of run t30 whole
 (``ccl_top_routed.png``) and at the channel between slices 3 and 4 (``ccl_top_spine.png``). The
-sign-off summaries of r17 and t28 are ``ccl_slice_signoff.txt`` and ``ccl_top_signoff.txt``, and
-``signoff.csv`` holds the figures that those runs recorded.
+sign-off summaries of r19 and t30 are ``ccl_slice_signoff.txt`` and ``ccl_top_signoff.txt``, and
+``signoff.csv`` holds the figures that the sign-off runs recorded.
 
 Records
 -------
@@ -392,3 +463,5 @@ Records
    r16_release
    i2_ir_grid
    r17_release
+   p14_power_recovery
+   r19_release
