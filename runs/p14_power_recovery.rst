@@ -264,5 +264,5 @@ Not done or unchecked
 * Keeping the clock gates at their synthesized size through the tree (ICGx1 rather than the
   ICGx8DC that the tree builder chooses) was tried on the slice's tree alone: latency rose from
   204 to 300 ps and the tree from 186 to 227 buffers, so it was dropped.
-* p14 and p15 were measured on layouts built with other thread counts than the release run's
-  (8 threads); the release's own figures are p18.
+* The release runs rebuilt p15's layout, with the scan enable tree sized at the routed stage (307
+  cells), and their power run p18 matches p15 within 0.001 mW in every window.
