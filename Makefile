@@ -225,11 +225,11 @@ clean:
 
 include mk/slice_route.mk
 
-# power ratios, SRAM enables in idle, Vt mix and IR estimates on the synthesized netlists
+# power ratios, SRAM enables in idle and IR estimates on the synthesized netlists
 POWER := build/power
 POWER_CPUS ?= 12-14
 export POWER_CPUS
-.PHONY: power-sim power-measure power-check sram-idle-check vt-check ir-slice ir-top
+.PHONY: power-sim power-measure power-check sram-idle-check ir-slice ir-top
 
 power-sim: $(SLICE)/synth/netlist.v $(TOP)/synth/netlist.v
 	scripts/power_ratio.sh sim
@@ -242,9 +242,6 @@ power-check: power-measure
 
 sram-idle-check: power-sim
 	python3 scripts/sram_idle.py check $(POWER)/sim/sram.vcd
-
-vt-check: $(SLICE)/synth/netlist.v $(TOP)/synth/netlist.v
-	python3 scripts/vt_mix.py $(TOP)/synth/netlist.v $(SLICE)/synth/netlist.v
 
 ir-slice ir-top: ir-%: power-measure
 	IR_LEVEL=$* taskset -c $(POWER_CPUS) openroad -threads 3 -no_splash -exit scripts/ir_drop.tcl > $(POWER)/ir_$*.log 2>&1; \
@@ -276,6 +273,15 @@ power-check-routed: power-measure-routed
 
 sram-idle-check-routed: power-sim-routed
 	python3 scripts/sram_idle.py check $(POWER_ROUTED)/sim/sram.vcd
+
+# the Vt mix judged on the routed netlists, with the synthesized share beside it for reference, and
+# each level's GDS as prerequisite because its recipe writes the routed netlist
+VT_ROUTED := $(ROUTED_TOP)/6_final.v $(ROUTED_SLICE)/6_final.v
+VT_SYNTH := $(TOP)/synth/netlist.v $(SLICE)/synth/netlist.v
+.PHONY: vt-check
+
+vt-check: $(VT_ROUTED:.v=.gds) $(VT_SYNTH)
+	python3 scripts/vt_mix.py --stage routed $(VT_ROUTED) --reference-stage synthesized --reference $(VT_SYNTH)
 
 include mk/top_route.mk
 include mk/checks.mk

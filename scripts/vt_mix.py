@@ -14,7 +14,10 @@ VT_NAMES = {"L": "lvt", "SL": "slvt", "R": "rvt", "SRAM": "sram"}
 
 def read_verilog(path, modules):
     text = re.sub(r"/\*.*?\*/|//[^\n]*", "", open(path).read(), flags=re.S)
-    for name, body in re.findall(r"\bmodule\s+(\w+)\b(.*?)\bendmodule\b", text, flags=re.S):
+    found = re.findall(r"\bmodule\s+(\w+)\b(.*?)\bendmodule\b", text, flags=re.S)
+    if not found:
+        sys.exit(f"vt_mix: {path} holds no module")
+    for name, body in found:
         counts = Counter()
         for cell, _ in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", body, flags=re.M):
             if cell not in ("input", "output", "inout", "wire", "reg", "assign", "module"):
@@ -54,18 +57,15 @@ def expand(name, modules, total, scale, path):
             total[cell] += scale * count
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("files", nargs="+", help="Verilog netlists and DEF files")
-    parser.add_argument("--top", help="top design, by default the one that no other contains")
-    parser.add_argument("--limit", type=float, default=32.0, help="largest SLVT share in percent")
-    args = parser.parse_args()
-
+def tally(files, top):
     modules = {}
-    for path in args.files:
-        (read_def if path.endswith(".def") else read_verilog)(path, modules)
+    for path in files:
+        try:
+            (read_def if path.endswith(".def") else read_verilog)(path, modules)
+        except OSError as error:
+            sys.exit(f"vt_mix: cannot read {path}: {error.strerror}")
     used = {cell for counts in modules.values() for cell in counts}
-    tops = [args.top] if args.top else [name for name in modules if name not in used]
+    tops = [top] if top else [name for name in modules if name not in used]
     if len(tops) != 1 or tops[0] not in modules:
         sys.exit(f"vt_mix: cannot tell the top among {sorted(modules)}")
 
@@ -88,20 +88,45 @@ def main():
         sys.exit(f"vt_mix: no netlist or cell for {', '.join(sorted(unknown))}")
     cells = sum(by_vt.values())
     if cells == 0:
-        sys.exit("vt_mix: no standard cell found")
+        sys.exit(f"vt_mix: no standard cell found in {' '.join(files)}")
 
-    print(f"vt_mix: {tops[0]}, {cells} standard cells" +
+    return tops[0], cells, by_vt, skipped
+
+
+def report(stage, top, cells, by_vt, skipped):
+    prefix = f"{stage}_" if stage else ""
+    print(f"vt_mix: {stage + ' ' if stage else ''}{top}, {cells} standard cells" +
           "".join(f", {count} {kind} left out" for kind, count in sorted(skipped.items())))
-    print(f"FIGURE cells {cells}")
+    print(f"FIGURE {prefix}cells {cells}")
     for vt in ("lvt", "rvt", "slvt", "sram"):
         if vt in by_vt or vt != "sram":
-            print(f"FIGURE {vt}_cells {by_vt[vt]}")
-            print(f"FIGURE {vt}_pct {100.0 * by_vt[vt] / cells:.2f}")
-    share = 100.0 * by_vt["slvt"] / cells
+            print(f"FIGURE {prefix}{vt}_cells {by_vt[vt]}")
+            print(f"FIGURE {prefix}{vt}_pct {100.0 * by_vt[vt] / cells:.2f}")
+    return 100.0 * by_vt["slvt"] / cells
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("files", nargs="+", help="Verilog netlists and DEF files, judged against the limit")
+    parser.add_argument("--top", help="top design, by default the one that no other contains")
+    parser.add_argument("--limit", type=float, default=32.0, help="largest SLVT share in percent")
+    parser.add_argument("--stage", help="stage of the judged files, named in the report and its figures")
+    parser.add_argument("--reference", nargs="+", metavar="FILE",
+                        help="files of another stage, counted and reported but not judged")
+    parser.add_argument("--reference-stage", default="reference", help="stage of the reference files")
+    args = parser.parse_args()
+
+    judged = tally(args.files, args.top)
+    reference = tally(args.reference, args.top) if args.reference else None
+
+    share = report(args.stage, *judged)
+    verdict = f"SLVT is {share:.2f}% of the {args.stage + ' ' if args.stage else ''}standard cells"
+    if reference:
+        verdict += f" ({report(args.reference_stage, *reference):.2f}% {args.reference_stage})"
     if share > args.limit:
-        print(f"vt_mix: FAIL, SLVT is {share:.2f}% of the standard cells, limit {args.limit:g}%")
+        print(f"vt_mix: FAIL, {verdict}, limit {args.limit:g}%")
         return 1
-    print("vt_mix: PASS")
+    print(f"vt_mix: PASS, {verdict}, limit {args.limit:g}%")
     return 0
 
 
