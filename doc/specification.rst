@@ -520,6 +520,106 @@ The static IR drop at 1.25 times full load must be at most 3% per rail, which is
 full-load workload since the drop scales with current. The slice takes 0.4% and the top 2.0%.
 Macro power for analysis is 1.5 mW per 1R1W macro and 0.8 mW per threshold table, both estimates.
 
+Unknown net time
+~~~~~~~~~~~~~~~~
+
+The gate-level runs that give the window activity start every flip-flop from a random value, yet a
+net is still unknown (X) wherever a macro model returns an unknown word and a register takes it. In
+the release 1.1 routed power run (p18) the nets are unknown for 6.15% of the net time in the
+full-load window, 1.05% in idle and 1.01% in the narrow swath. A window above 10% is not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - source of the unknown value
+     - owner and nets
+     - full load
+     - idle
+     - narrow swath
+   * - line buffers and difference delay, read before their first write
+     - read data of every slice's five 64x64 macros (2,560 nets), the slice datapath behind them
+       (13,238 register and 64,214 gate outputs) and 70 nets in the top
+     - 81.19%
+     - 0
+     - 0
+   * - table return registers, which have no reset
+     - ``tab_rdata`` in ``slice_ctrl`` (156 bits in slices 0, 5 and 7), ``table_rdata`` in the
+       top's slice groups (156 bits), with their ports and buffers (1,872 nets)
+     - 15.31%
+     - 89.31%
+     - 93.29%
+   * - datapath registers without reset, until the first classified pixel
+     - ``threshold_t11`` to ``threshold_t14`` in ``slice_compare``, ``read_t11``, ``update_t12``
+       and ``mean_t12`` in ``slice_stats`` (687 registers, 1,882 nets)
+     - 3.13%
+     - 0
+     - 0
+   * - threshold table read data after the refresh writes
+     - read data of the eight 64x28 macros (224 nets)
+     - 0.37%
+     - 10.69%
+     - 6.71%
+
+Each share is of the window's unknown net time, in p18. The line buffers hold no reset value (see
+`Memories`_), so the first swath after power-up reads buffer 0 before its first write for one row
+(256 ns, 5% of the full-load window) and buffer 3 for four rows (20%). The datapath computes on
+that word like on any other until the rows leave the window, and those pixels are not classified.
+The narrow swath reads what the full-load swath wrote and has no such nets. The table return
+registers are loaded only by a host table read (see `Resets`_), which the workload makes after the
+narrow swath. They hold all through the three windows an unknown word taken at power-up from a macro
+that had not been read yet. The compare and statistics registers are loaded only when a classified
+pixel reaches them.
+The single-port model returns an unknown word after a write cycle, and the gated macro clock then
+holds it until the next read. The refresh ends in writes, so the threshold table's read data stays
+unknown in idle and in the four slices that the narrow swath leaves off.
+
+The activity file gives every net its time at 0 (``T0``), at 1 (``T1``) and unknown (``TX``), and
+its count of transitions between 0 and 1 (``TC``). Transitions into or out of X are not counted.
+The power analysis sets on every leaf pin of a net a toggle rate of ``TC / (T0 + T1)`` and a
+probability of ``T1 / (T0 + T1)``, so an unknown interval is taken to switch as the known rest of
+the net does. A net unknown for the whole window gets no toggles and a probability of 0.5. The
+timer's own ``read_saif`` divides ``TC`` and ``T1`` by the whole duration instead, which counts an
+unknown interval as quiet and at 0. The analysis does not use it. Both rules were checked on a
+two-inverter netlist whose input is unknown for half of the window.
+
+Every net that idle and the narrow swath leave unknown is held by a register or by a macro whose
+clock is gated, so it draws no switching power whatever its value. Only the full-load window moves
+when its unknown intervals are given other activity. The table gives the standard cell power of
+p18 under each rule for those intervals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - activity of an unknown interval
+     - full load (mW)
+     - idle (mW)
+     - narrow swath (mW)
+     - idle, % of full load
+     - narrow swath, % of full load
+   * - as the known rest of the net (the analysis)
+     - 76.485
+     - 2.118
+     - 45.604
+     - 2.77
+     - 59.62
+   * - as the same net in the active slices where it is known all window
+     - 76.351
+     - 2.118
+     - 45.604
+     - 2.77
+     - 59.73
+   * - no toggles
+     - 74.907
+     - 2.118
+     - 45.604
+     - 2.83
+     - 60.88
+
+With the activity of their known siblings the narrow swath moves by 0.11 points and idle by less
+than 0.01. The bound with no toggles at all is 1.26 points on the narrow swath and 0.06 on idle,
+and it would put the narrow swath above its 60% limit. That bound is not plausible for silicon,
+where the first rows read the buffers' power-up contents and the datapath switches on them.
+
 IR drop at the required load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
