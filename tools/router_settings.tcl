@@ -11,3 +11,7 @@ set ::repair_design_options {-case_ports}
 if {$::design eq "ccl_top"} {
   set_signoff_parts -noise_cures 0
 }
+
+# once the routed stage has taken out the hold cells that the extracted wires do not need, hold
+# repair pads only the ends that then miss, rather than every end near the margin
+set ::hold_missed_only_options {-hold_missed_only}
