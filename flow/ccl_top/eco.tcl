@@ -9,15 +9,17 @@ file mkdir $route_dir/eco
 report_top_stage $route_dir/eco 6_1_eco_before
 
 # slew, setup and hold on the extracted wires; a kind that meets its target is left alone, since
-# the repair would otherwise pad every end that meets hold narrowly
+# the repair would otherwise pad every end that meets hold narrowly. Hold cells that the extracted
+# wires do not need are taken out first, and hold is then repaired where that left an end short.
 set before [net_pins]
 global_route -start_incremental
 repair_design {*}$repair_design_options
 if {[worst_slack max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
+puts "hold cells taken out: [recover_hold $hold_recovery_margin]"
 if {[worst_slack min] < $hold_margin} {
-  repair_hold $hold_margin
+  repair_hold $hold_margin $hold_missed_only_options
 }
 puts "scan enable tree: [size_scan_enable_tree] cells sized up"
 detailed_placement

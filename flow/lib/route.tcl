@@ -37,13 +37,13 @@ proc set_route_layers {} {
 
 # hold is padded with the kit's delay cells, which the platform bars with its other weak cells: one
 # pads as much as two or three buffers, at a fraction of their power
-proc repair_hold {margin} {
+proc repair_hold {margin {options {}}} {
   set cells [get_lib_cells HB*xp67_ASAP7_75t_R]
   if {[llength $cells] < 4} {
     error "[llength $cells] delay cells found, fewer than 4"
   }
   unset_dont_use $cells
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$options
   set_dont_use $cells
 }
 

@@ -14,6 +14,9 @@ set min_clock_layer M4
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_skew 30
 set hold_margin 6
+# the routed stage takes out a hold cell only where its ends keep this much without it, since
+# sign-off's extraction read the ends that the flow left at the plain margin up to 7 ps worse (t32)
+set hold_recovery_margin 12
 # the routed top is repaired to this much setup slack, since sign-off extracts the wires afresh
 set setup_margin 10
 
@@ -207,4 +210,46 @@ proc size_scan_enable_tree {} {
     }
   }
   return $sized
+}
+
+# the least of hold slack less the cell's own delay over the worst paths through a hold cell, rising
+# and falling, in every scene: what the ends behind it keep if the cell is taken out
+proc hold_cell_spare {name} {
+  set input [get_pins $name/A]
+  set output [get_pins $name/Y]
+  set spare 1e9
+  foreach scene {SS FF SS_shift FF_shift} {
+    foreach edge {min_rise min_fall} {
+      set path [lindex [find_timing_paths -through $output -path_delay $edge -scenes $scene -group_path_count 1] 0]
+      if {$path eq ""} {
+        continue
+      }
+      set arrivals {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {$pin eq $input || $pin eq $output} {
+          lappend arrivals [get_property $point arrival]
+        }
+      }
+      if {[llength $arrivals] != 2} {
+        error "the worst $edge path through $name in $scene does not pass the cell"
+      }
+      set spare [expr {min($spare, [get_property $path slack] - ([lindex $arrivals 1] - [lindex $arrivals 0]))}]
+    }
+  }
+  return $spare
+}
+
+# hold cells that the stages before routing padded on estimated wires and clocks, and that the
+# extracted wires no longer need, are taken out one after the other, each judged on the timing that
+# the earlier removals left
+proc recover_hold {margin} {
+  set removed 0
+  foreach name [lsort -dictionary [lmap inst [get_cells -quiet hold*] {get_full_name $inst}]] {
+    if {[hold_cell_spare $name] >= $margin} {
+      remove_buffers [list $name]
+      incr removed
+    }
+  }
+  return $removed
 }
