@@ -17,9 +17,9 @@ repair_design {*}$repair_design_options
 if {[worst_slack max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
-puts "hold cells taken out: [recover_hold $hold_recovery_margin]"
-if {[worst_slack min] < $hold_margin} {
-  repair_hold $hold_margin $hold_missed_only_options
+puts "hold cells: [recover_hold $hold_recovery_margin]"
+if {[worst_slack min] < $hold_recovered_margin} {
+  repair_hold $hold_recovered_margin $hold_missed_only_options
 }
 puts "scan enable tree: [size_scan_enable_tree] cells sized up"
 detailed_placement

@@ -14,9 +14,12 @@ set min_clock_layer M4
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_skew 30
 set hold_margin 6
-# the routed stage takes out a hold cell only where its ends keep this much without it, since
-# sign-off's extraction read the ends that the flow left at the plain margin up to 7 ps worse (t32)
-set hold_recovery_margin 12
+# the routed stage takes out a hold cell only where its ends keep this much without it, and pads
+# the ends that then miss to a margin of their own: sign-off's extraction read ends that the flow
+# left at the plain margin up to 7 ps worse (t32), and flat timing read slice 0's patch inputs 10 ps
+# worse than the slice's view did (t33)
+set hold_recovery_margin 16
+set hold_recovered_margin 10
 # the routed top is repaired to this much setup slack, since sign-off extracts the wires afresh
 set setup_margin 10
 
@@ -251,5 +254,24 @@ proc recover_hold {margin} {
       incr removed
     }
   }
-  return $removed
+
+  # a delay cell that stays gives way to a shorter one of the kit's wherever its ends keep the margin
+  set shortened 0
+  foreach name [lsort -dictionary [lmap inst [get_cells -quiet hold*] {get_full_name $inst}]] {
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^HB([2-4])xp67_ASAP7_75t_R$} $master -> size]} {
+      continue
+    }
+    for {set shorter [expr {$size - 1}]} {$shorter >= 1} {incr shorter -1} {
+      replace_cell $name HB${shorter}xp67_ASAP7_75t_R
+      if {[get_property [get_pins $name/Y] slack_min] < $margin} {
+        replace_cell $name HB[expr {$shorter + 1}]xp67_ASAP7_75t_R
+        break
+      }
+    }
+    if {[get_property [get_cells $name] ref_name] ne $master} {
+      incr shortened
+    }
+  }
+  return "$removed taken out, $shortened made shorter"
 }
