@@ -38,3 +38,20 @@ reset-x-rtl: $(CHECKS)/cells/asap7.v
 reset-x-netlist: $(CHECKS)/cells/asap7.v
 	$(CHECK_PIN) scripts/reset_x.sh $(CHECKS)/reset_top_netlist top netlist $< $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST)
 	$(CHECK_PIN) scripts/reset_x.sh $(CHECKS)/reset_slice_netlist slice netlist $< $(SCAN_SLICE_NETLIST)
+
+# the stripe inputs' delay cells, and the hold check of each mode and corner that asks for each,
+# on the wires that sign-off extracted (make top-signoff first); a report, not judged
+STRIPE_HOLDS := $(CHECKS)/stripe_holds
+STRIPE_SIGNOFF ?= $(TOP_ROUTE)/so_top
+.PHONY: stripe-holds
+
+stripe-holds: $(TOP_ROUTE)/final/6_final.gds
+	@mkdir -p $(STRIPE_HOLDS)
+	@for run in func_SS func_FF shift_SS shift_FF; do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  test -f $(STRIPE_SIGNOFF)/parasitics/$$corner.spef || { echo "no $(STRIPE_SIGNOFF)/parasitics/$$corner.spef"; exit 1; }; \
+	  STRIPE_MODE=$$mode STRIPE_CORNER=$$corner STRIPE_DB=$(TOP_ROUTE)/final/6_final.odb \
+	    STRIPE_SPEF=$(STRIPE_SIGNOFF)/parasitics/$$corner.spef STRIPE_SLICE_LIB=$(SLICE_VIEWS)/ccl_slice_$$corner.lib \
+	    STRIPE_OUT=$(STRIPE_HOLDS)/$$run.tsv $(PIN) $(call route,scripts/stripe_holds.tcl,$(STRIPE_HOLDS)/$$run.log) || exit 1; \
+	done
+	python3 scripts/stripe_holds.py $(STRIPE_HOLDS) -o $(STRIPE_HOLDS)/stripe_holds.tsv | tee $(STRIPE_HOLDS)/summary.txt
