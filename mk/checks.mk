@@ -55,3 +55,17 @@ stripe-holds: $(TOP_ROUTE)/final/6_final.gds
 	    STRIPE_OUT=$(STRIPE_HOLDS)/$$run.tsv $(PIN) $(call route,scripts/stripe_holds.tcl,$(STRIPE_HOLDS)/$$run.log) || exit 1; \
 	done
 	python3 scripts/stripe_holds.py $(STRIPE_HOLDS) -o $(STRIPE_HOLDS)/stripe_holds.tsv | tee $(STRIPE_HOLDS)/summary.txt
+
+# the clk_pix tree by branch at SS and FF on sign-off's wires (make top-signoff first); a report
+CLOCK_BRANCHES := $(CHECKS)/clock_branches
+.PHONY: clock-branches
+
+clock-branches: $(TOP_ROUTE)/final/6_final.gds
+	@mkdir -p $(CLOCK_BRANCHES)
+	@for corner in SS FF; do \
+	  test -f $(STRIPE_SIGNOFF)/parasitics/$$corner.spef || { echo "no $(STRIPE_SIGNOFF)/parasitics/$$corner.spef"; exit 1; }; \
+	  BRANCH_CORNER=$$corner BRANCH_DB=$(TOP_ROUTE)/final/6_final.odb BRANCH_SPEF=$(STRIPE_SIGNOFF)/parasitics/$$corner.spef \
+	    BRANCH_SLICE_LIB=$(SLICE_VIEWS)/ccl_slice_$$corner.lib BRANCH_OUT=$(CLOCK_BRANCHES)/$$corner.tsv \
+	    $(PIN) $(call route,scripts/clock_branches.tcl,$(CLOCK_BRANCHES)/$$corner.log) || exit 1; \
+	done
+	python3 scripts/clock_branches.py $(CLOCK_BRANCHES)/SS.tsv $(CLOCK_BRANCHES)/FF.tsv | tee $(CLOCK_BRANCHES)/branches.txt

@@ -13,3 +13,22 @@ top-pictures:
 	  -rd close=$(PICTURES)/ccl_top_spine.png > $(PICTURES)/top_pictures.log 2>&1 \
 	  || { tail -20 $(PICTURES)/top_pictures.log; false; }
 	cp $(PICTURES)/ccl_top_routed.png $(PICTURES)/ccl_top_spine.png runs/
+
+# the top's clk_pix tree: the tree viewer's drawing of latency against the sinks, which needs the GUI,
+# and the clock nets over the cells, whole and at the channel between slices 3 and 4
+CLOCK_PICTURE_ENV = PICTURE_DEF=$(TOP_ROUTE)/final/6_final.def PICTURE_LEFS=$(TOP_ROUTE)/kit/ccl_slice.lef \
+  PICTURE_LIBS=$(SLICE_VIEWS)/ccl_slice_SS.lib QT_QPA_PLATFORM=offscreen
+.PHONY: clock-pictures
+
+clock-pictures:
+	@test -f $(TOP_ROUTE)/final/6_final.def || { echo "no $(TOP_ROUTE)/final/6_final.def: run make top-final first"; false; }
+	@mkdir -p $(PICTURES)
+	$(CLOCK_PICTURE_ENV) PICTURE_SPEF=$(TOP_ROUTE)/final/6_final.spef PICTURE_SDC=constraints/ccl_top_func.sdc \
+	  PICTURE_TREE=$(PICTURES)/ccl_top_clock_tree.png $(PIN) openroad -no_splash -gui -exit flow/lib/clock_picture.tcl \
+	  > $(PICTURES)/clock_tree.log 2>&1 || { tail -20 $(PICTURES)/clock_tree.log; false; }
+	$(CLOCK_PICTURE_ENV) PICTURE_LAYOUT=$(PICTURES)/ccl_top_clock_nets.png PICTURE_CLOSE=$(PICTURES)/ccl_top_clock_spine.png \
+	  PICTURE_AREA="400 0 700 40" $(PIN) openroad -no_splash -exit flow/lib/clock_picture.tcl \
+	  > $(PICTURES)/clock_nets.log 2>&1 || { tail -20 $(PICTURES)/clock_nets.log; false; }
+	@for picture in ccl_top_clock_tree ccl_top_clock_nets ccl_top_clock_spine; do \
+	  test -s $(PICTURES)/$$picture.png || { echo "no $(PICTURES)/$$picture.png"; exit 1; }; done
+	cp $(PICTURES)/ccl_top_clock_tree.png $(PICTURES)/ccl_top_clock_nets.png $(PICTURES)/ccl_top_clock_spine.png runs/
