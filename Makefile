@@ -274,6 +274,27 @@ power-check-routed: power-measure-routed
 sram-idle-check-routed: power-sim-routed
 	python3 scripts/sram_idle.py check $(POWER_ROUTED)/sim/sram.vcd
 
+# the nets that the routed power run leaves unknown, by source, owner and kind, and the window powers
+# with their unknown intervals quiet and with the activity of their known copies in the active
+# slices; a report on the files of make power-check-routed, not judged
+UNKNOWN := $(POWER_ROUTED)/unknown
+.PHONY: unknown-nets
+
+unknown-nets:
+	@test -f $(POWER_ROUTED)/sim/full.saif || { echo "no $(POWER_ROUTED)/sim/full.saif: run make power-check-routed first"; false; }
+	@mkdir -p $(UNKNOWN)/variants
+	POWER_DIR=$(POWER_ROUTED) NET_TABLE=$(UNKNOWN)/nets.tsv taskset -c $(POWER_CPUS) sta -no_splash -exit \
+	  scripts/unknown_drivers.tcl > $(UNKNOWN)/drivers.log 2>&1 || { tail -5 $(UNKNOWN)/drivers.log; false; }
+	python3 scripts/unknown_nets.py $(POWER_ROUTED) $(UNKNOWN)/nets.tsv -o $(UNKNOWN)/groups.tsv
+	python3 scripts/unknown_variants.py $(POWER_ROUTED)/sim $(UNKNOWN)/nets.tsv -o $(UNKNOWN)/variants
+	@for window in full idle narrow; do \
+	  POWER_DIR=$(POWER_ROUTED) POWER_STAGE=routed POWER_WINDOW=$$window VARIANTS="quiet sibling" \
+	    VARIANT_DIR=$(UNKNOWN)/variants POWER_TOP_SPEF=$(ROUTED_TOP)/6_final.spef \
+	    POWER_SLICE_SPEF=$(ROUTED_SLICE)/6_final.spef taskset -c $(POWER_CPUS) sta -no_splash -exit \
+	    scripts/unknown_bound.tcl > $(UNKNOWN)/bound_$$window.log 2>&1 & \
+	done; wait
+	@grep -h '^unknown_bound:' $(UNKNOWN)/bound_full.log $(UNKNOWN)/bound_idle.log $(UNKNOWN)/bound_narrow.log
+
 # the Vt mix judged on the routed netlists, with the synthesized share beside it for reference, and
 # each level's GDS as prerequisite because its recipe writes the routed netlist
 VT_ROUTED := $(ROUTED_TOP)/6_final.v $(ROUTED_SLICE)/6_final.v
