@@ -195,11 +195,15 @@ Review of release 1.0
        under the group gate, and the two branches scale differently from SS to FF, so hold at FF
        asks for delay that costs more than twice as much setup at SS.
      - medium
-     - Open. The global route stage no longer pads hold to a margin on its estimate, which took
-       3,782 cells out of that stage, but the clock stage's repair and the setup repair's own
-       hold fixes still put about 260 ps on the worst stripe input. The cause is the clock
-       tree's branch structure (runs/p14_power_recovery.rst, stripe inputs).
-     - worst paths of the release runs (runs/r19_release.rst)
+     - Partly fixed. Timed on sign-off's wires, the fast corner asked for 23 of the 91 ps (FF) on
+       the worst input, and 666 of the 687 delay cells on the stripe inputs were asked for by no
+       hold check: they were padding put in before routing on estimated clocks and wires. The
+       routed stage now takes out every hold cell that the extracted wires do not need and
+       shortens the rest, and the worst stripe input meets setup by 120.9 ps behind 71.9 ps of
+       delay (t38). What stays is asked for by hold at FF: the derates on the clock path that the
+       budget's reference register and a stripe register do not share, and the stripe register's
+       offset from the mean.
+     - ``make stripe-holds`` on each release run
    * - V3
      - The handed-off constraints sourced the sign-off command's own script for their port
        budgets, which the chip team's timer does not have.
@@ -235,3 +239,105 @@ Review of release 1.0
        Listed as a weakness of the check.
      - ``make slice-equiv`` (inconclusive with the rule, equal without it); sign-off's ``equiv``
        on the routed netlist
+
+Review of the clock structure plan
+----------------------------------
+
+A designed structure for the top's ``clk_pix`` tree, a trunk from the port to the slices' pins and
+a tree of the top's own registers beside it (trial k3), was reviewed against the requirements before
+it was routed, by working each gate's branch, shift mode, the patch column, a disabled slice, the
+host port's crossing and the port budgets at SS and FF through it. The structure was then routed
+(t31) and is not used (see `Clock structure` in the specification); each finding's fix says what
+became of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The two trees share only the port, so a path between a top register and a slice register,
+       or between two gates' branches, has about 560 ps of clock path on each side that the
+       derates charge in full. ``cfg_thr_gain`` into a slice keeps about 8 ps of setup.
+     - high
+     - Shown by t31: setup at SS fell from +11.5 to +0.7 ps, on ``cfg_thr_gain[5]`` into slice 0.
+       The structure is not used; the release keeps one tree for both levels, whose upper levels
+       the slices and the top's registers share.
+     - sign-off's slack item of t31 and of the release run
+   * - K2
+     - Chains stitched by location would mix ``reg_clk`` and ``clk_pix`` flops, and a hop between
+       the two clocks in shift needs about 500 ps of hold delay.
+     - high
+     - Not a fault: each clock has chains of its own (35 on ``clk_pix``, one on ``reg_clk``),
+       as the shift constraints list them.
+     - ``make scan-shift`` (36 top chains traced and flushed)
+   * - K3
+     - A scan hop between two gates' branches, or into a slice, needs hold delay that no budget
+       gives.
+     - medium
+     - Each hop is padded by hold repair as the extracted wires need it, and the routed stage
+       takes out what they do not. The chains keep their order by location, since they are
+       stitched before the tree exists and every register of the top lies within 30 ps of the
+       others.
+     - hold in shift mode at SS and FF, sign-off and flat timing
+   * - K4
+     - The trunk's delay was sized on estimates, so the slices' registers match the top's only by
+       chance once routed.
+     - medium
+     - Shown: balanced to 2.3 ps at the clock stage, the slices' registers came 72 ps (SS) and
+       56 ps (FF) late after routing, and 19.9 ps early and 11.8 ps late once resized (t31). The
+       structure is not used. In the release the builder balances the slices' pins against the
+       top's registers in one tree.
+     - ``slice_balance`` in the top's stage reports
+   * - K5
+     - Slices 3 and 4 part at the trunk's root, so the patch bus between them sees the derates on
+       the whole trunk against the 18 ps that ``patch_in`` allows for skew.
+     - medium
+     - Measured rather than assumed: flat timing times every bus hop and the west port's inputs
+       at SS and FF in both modes.
+     - ``make flat-timing`` (bus hops at FF of the release run)
+   * - K6
+     - The crossings between ``reg_clk`` and ``clk_pix`` keep a hold check under
+       ``set_max_delay -ignore_clock_latency``.
+     - medium
+     - Not a fault: both modes' constraints cut hold both ways with ``set_false_path -hold``, and
+       bound setup at one ``clk_pix`` period, each with its reason written.
+     - sign-off's ``constrained`` and ``exceptions`` items
+   * - K7
+     - One reset stage in the spine cannot reach eight slices within 150 ps.
+     - low
+     - Not a fault: the spine holds one reset register for each slice (``slice_rst_n``).
+     - sign-off's slack item
+   * - K8
+     - Nothing keeps the tree builder from taking the trunk's first buffer as a sink or from
+       rebuilding the trunk.
+     - low
+     - In k3 and t31 the trunk was inserted after the tree was built, its cells and nets kept from
+       change, and the slices' offset from the top's mean checked after routing.
+     - not in the release
+   * - K9
+     - The clock gating table listed neither the top's configuration, table return, record, merge
+       and register file gates nor the free-running registers, and put the FIFO under the slice
+       group gate.
+     - low
+     - The table lists every gate of the top with what it clocks and its enable, and the
+       free-running registers are named; the FIFO's entries have gates of their own on the free
+       clock.
+     - clock branches report of the release run
+   * - K10
+     - The plan gave no power figure for idle or full load.
+     - low
+     - t31 was measured (p19: 1.170 mW for the free-running tree against 0.955 mW in p18), and the
+       release's routed power run gives the tree's figure.
+     - ``make power-check-routed``
+   * - K11
+     - The budgets' reference moves by about 240 ps between SS and FF, and a chip tree balanced to
+       one corner misreads the other.
+     - low
+     - The integration notes give the insertion delay at each corner from the release run.
+     - integration notes
+

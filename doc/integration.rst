@@ -7,10 +7,10 @@ clock trees, reset synchronizers and scan chains. These notes give what the chip
 around an instance and what it can rely on. The function, ports and registers are given in the
 *Context classifier specification* and the *Context classifier interface*.
 
-Each figure names the run that gave it, as the run records keep them. Release 1.1 gave r19
-(the routed slice and its sign-off), t30 (the routed top and its sign-off) and p18 (the power of the
-routed netlists). Both sign-offs take power and IR drop on the full-load swath of the workload. The
-few figures that only earlier runs gave keep those runs' names.
+Each figure names the run that gave it, as the run records keep them. Release 1.2 gave r20
+(the routed slice and its sign-off, the layout of release 1.1), t38 (the routed top and its
+sign-off) and p21 (the power of the routed netlists). Both sign-offs take power and IR drop on the
+full-load swath of the workload. The few figures that only earlier runs gave keep those runs' names.
 Figures marked as estimates rest on the estimated power or the typical-only timing views of the
 SRAM macros (see `Memories`_).
 
@@ -51,10 +51,10 @@ level, without running a layout step again. Each level has the following views (
 
 ``MANIFEST.txt`` beside the folders gives the commit and each file's size, SHA-256 and source. The
 hand-off refuses a sign-off run that did not judge the layout that is there, and fails on any
-missing or empty file. For release 1.1 (r19, t30) it also found each clock-to-output arc
+missing or empty file. For release 1.2 (r20, t38) it also found each clock-to-output arc
 faster at FF than at SS, the same 883 signal pins (slice) and 945 (top) in each level's netlist,
 abstract and Liberty views, and eight slices in the top's GDS. That manifest names commit
-``dc9b16a`` as dirty, because both sign-off runs had recorded their figures in the repository.
+``80fd4fe`` as dirty, because both sign-off runs had recorded their figures in the repository.
 
 The pin order of each level, with the layer and position of every pin, is given in *ccl_slice pins*
 and *ccl_top pins*, which are generated from the level's pin source (``pins/ccl_slice.csv`` and
@@ -64,10 +64,10 @@ Outline and pins
 ----------------
 
 The block is 1,092.528 x 99.36 um with its origin at the lower left, and was signed off in R0
-(t30). The eight slices stand in one row along the north edge, from y = 34.56 um to the edge, and
+(t38). The eight slices stand in one row along the north edge, from y = 34.56 um to the edge, and
 the spine below them holds the top's logic and clock trees. Slice ``s`` stands at
 x = 6.048 + 135.648 s um and is 129.6 um wide, so the channels between slices and at the west end
-are 6.048 um and the east end is 7.344 um. The pins stand as follows (t30).
+are 6.048 um and the east end is 7.344 um. The pins stand as follows (t38).
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,7 @@ pin keeps at least 72 nm from the M5 straps, so that it leaves the edge on a fre
 pin-check`` and the floorplan check fail a layout whose signal pins differ from the pin source.
 
 The layout reaches 23 nm past the south and north edges (M5 furthest), where the rails at the row
-edges and the via stacks of the straps stand (t30). A neighbour must keep its spacing from those
+edges and the via stacks of the straps stand (t38). A neighbour must keep its spacing from those
 shapes, or share the rails' nets where it abuts.
 
 Layers and supply
@@ -114,7 +114,7 @@ Layers and supply
 The top routes signals on M2 to M7 over its whole outline and has rails on M1 and M2, so the block
 is a routing blockage on M1 to M7 for the chip. M8 and M9 hold only the block's supply mesh, and no
 signal of the chip may cross the block on them. The chip's signals therefore go round the block
-and reach its pins from the south, west and east. The straps above M6 are these (t30).
+and reach its pins from the south, west and east. The straps above M6 are these (t38).
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +140,7 @@ and reach its pins from the south, west and east. The straps above M6 are these 
 Sign-off fed each rail at ideal bumps over its own M9 straps. Every strap has a bump at y = 25, 50
 and 75 um, so each rail has 66 bumps at a 50 um pitch across and 25 um up, and the columns of the
 two rails alternate 25 um apart. A bump is taken as a 16 um pad, fed every 2 um along 16 um of its
-strap, which gives 594 points a rail (t30). The supply is 0.7 V at TT. The slice was signed off
+strap, which gives 594 points a rail (t38). The supply is 0.7 V at TT. The slice was signed off
 with its M6 supply pins as ideal sources, and the top with each slice drawing its own sign-off power
 at those pins, so the drops of the two levels add. The drop in the bumps, the package and any
 die-level grid is outside these figures and is the chip's own.
@@ -149,7 +149,7 @@ The static drop at the required load is given in the *Context classifier specifi
 Power, IR drop at the required load). Measured on the full-load swath, each level meets its own
 share, and the two levels together drop 2.18% on VDD and 2.34% on VSS at 1.25 times full load,
 within the 3% limit. That leaves 0.82% (5.8 mV) on VDD and 0.66% (4.6 mV) on VSS for the chip's
-bumps and package (r19 and t30, estimates).
+bumps and package (r20 and t38, estimates).
 
 .. list-table::
    :header-rows: 1
@@ -159,20 +159,20 @@ bumps and package (r19 and t30, estimates).
      - source
    * - standard cells at full load, patch bus toggling
      - 77.9 mW
-     - r19, t30
+     - r20, t38
    * - 56 macros at full load, estimate
      - 175.7 mW
-     - r19, 97.3 mW of Liberty power with 1.5 mW a 1R1W macro and 0.8 mW a threshold table added
+     - r20, 97.3 mW of Liberty power with 1.5 mW a 1R1W macro and 0.8 mW a threshold table added
        (specification, Power)
    * - full load, estimate
-     - 253.6 mW, 362 mA a rail
-     - t30
+     - 253.5 mW, 362 mA a rail
+     - t38
    * - 1.25 times full load, estimate
-     - 317.0 mW, 453 mA a rail, 6.9 mA a bump
-     - t30
+     - 316.9 mW, 453 mA a rail, 6.9 mA a bump
+     - t38
    * - standard cells in idle between swaths
      - 2.1 mW
-     - p18
+     - p21
    * - power over the whole workload run, estimate
      - 98.3 mW
      - t26, a layout before the release runs, whose sign-off took the whole run
@@ -191,7 +191,7 @@ Clocks
    * - ``clk_pix``
      - 1.0 GHz
      - 100 MHz
-     - 519, 390, 316
+     - 519, 390, 315
      - 13.6 over 280 registers (10.6 at FF), 50 allowed
    * - ``reg_clk``
      - 100 MHz, asynchronous to ``clk_pix``
@@ -199,14 +199,14 @@ Clocks
      - 73, 53, 41
      - 0.6 over 83 registers
 
-The insertion delay is the mean arrival of the clock at the top's registers after its port (t30),
+The insertion delay is the mean arrival of the clock at the top's registers after its port (t38),
 and every port budget counts from it. The top's tree is balanced to the slices. Their clock pins
-are reached about 335 ps after the port at SS and the slice's own tree adds 185 ps (r19), so the
+are reached about 335 ps after the port at SS and the slice's own tree adds 185 ps (r20), so the
 slices' registers and the top's see one edge. The chip's tree must bring the clock to the partner
 registers of each interface (the renderer, the alignment block, the review-image buffer, the
 defect consumer and the host) at that arrival, within a skew that the chip keeps for itself,
 because the budgets below hold no clock skew between the block and its partners. The slew at the
-clock pins is at most 30.0 ps at TT (t30). The crossings between ``reg_clk`` and ``clk_pix`` are
+clock pins is at most 30.0 ps at TT (t38). The crossings between ``reg_clk`` and ``clk_pix`` are
 inside the block.
 
 The project's constraints set each port delay against a register near the mean arrival, through a
@@ -216,7 +216,7 @@ clock at the port, with that register's arrival in the file's corner added to an
 taken from an output delay. The arrival is the late one for the max delays and the early one for the
 min delays, as the sign-off timer takes it, so each corner has its own file, which names its run and
 its arrivals in its head. With the clocks propagated, as the file sets them, a timer finds at every
-port the slack of the sign-off (r19 and t30, within 0.001 ps in both modes and all three corners),
+port the slack of the sign-off (r20 and t38, within 0.002 ps in both modes and all three corners),
 and ``make handoff-sdc-check`` fails on a difference of more than 3 ps.
 
 Resets
@@ -269,7 +269,7 @@ Scan
      - ``reg_clk``
      - inverted
 
-An instance has 34,148 scan flops (t30, the scan shift run on its netlists). An inverted chain
+An instance has 34,148 scan flops (t38, the scan shift run on its netlists). An inverted chain
 returns the complement of the bits shifted in. Chains shift at 100 MHz on both clocks, so a load of
 the longest chain takes 1,956 cycles, 19.56 us. ``scan_en`` high opens every clock gate and selects
 the scan inputs, and ``test_mode`` high bypasses the reset synchronizers. Both are constants in each
@@ -372,7 +372,7 @@ The slice's abstract obstructs M1 to M6 from 23 nm below its outline to 23 nm ab
 via stacks of its straps reach. With that abstract the M5 obstruction covered every south pin of
 the slice, so the top routes against a copy whose M5 obstruction stops at the outline (t12). The
 slice's GDS is merged into the top's unchanged, and DRC of the merged layout, run on 220 of the
-die's 1,100 windows, found no fault beyond those of a stock block (t30), so nothing changes inside
+die's 1,100 windows, found no fault beyond those of a stock block (t38), so nothing changes inside
 the block. A chip that places a slice on its own must read the slice's hand-off abstract, not the
 top's copy. Along the block's north edge the same 23 nm is the overhang given under `Outline and
 pins`_.
@@ -391,8 +391,8 @@ the following changes.
   instance's keeps both on one grid and leaves 1.28 um between the north edges. Two instances in
   R0 stacked at a 150 um pitch leave a 50.64 um channel for the upper one's south pins.
 * Supply. The drop inside each instance is unchanged, since each draws only through its own bumps,
-  but the two instances' current through the package adds. At TT the two draw 507.2 mW at full
-  load and 633.9 mW at 1.25 times full load, estimates (t30).
+  but the two instances' current through the package adds. At TT the two draw 507.1 mW at full
+  load and 633.8 mW at 1.25 times full load, estimates (t38).
 * Clocks. Each ``clk_pix`` and ``reg_clk`` port is a sink with the insertion delay given above.
   No data passes between the instances, so their clocks need be balanced only to their own
   partners. A partner shared by both, such as one host on ``reg_clk``, must meet the budgets of

@@ -453,17 +453,135 @@ Clock gating
      - the 256 ``patch_out_data`` flops
      - ``patch_in_valid`` is high
    * - top slice group
-     - a slice's stripe register, record register and FIFO
-     - the slice is enabled for the swath and the swath runs, or the FIFO holds a record
+     - a slice's pixel and status registers, its FIFO's write pointer and the record gate
+     - the slice is enabled for the swath and the swath runs, a pixel is offered, or a record is
+       held
+   * - top record
+     - a slice's record register, behind the slice group gate
+     - the slice offers a record (``rec_valid``)
+   * - top configuration
+     - a slice's configuration registers
+     - the host loads them
+   * - top table return
+     - a slice's table return registers
+     - the slice acknowledges a table access
    * - FIFO entry
      - each FIFO entry
      - the entry is written
+   * - merge node
+     - the head and the tail entry of each node's output buffer, one gate each
+     - the entry is loaded
+   * - register file
+     - the registers, drop counters and status flags of the register port
+     - a host write, the end of a table read, a dropped record or a framing error
 
 Each enable is also high while its domain is in reset. The slice gate comes first in the slice's
 tree and every other slice gate but the patch data gate is behind it, so a slice that is not
 enabled for the swath clocks only that gate and its patch column. The ``patch_out_valid`` flop is on
 the free-running clock with a reset, so that it falls after the last beat. In ``shift`` mode
 ``scan_en`` opens every gate through its test enable.
+
+The top's free-running registers are the stripe registers' control, the spine's reset stage of each
+slice (one register a slice), the sequencer, the merge nodes' state, the reset synchronizer and the
+``clk_pix`` side of the host port with its request synchronizer and acknowledge flop, 280 in all.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+``clk_pix`` enters at its port on the south edge (x = 494.3 um) and reaches the eight slices' clock
+pins and the top's 71 gates and 280 free-running registers through one tree, which the tree builder
+builds from the port. The slices are its sinks with the latency of their own tree, which their
+timing views give (about 186 ps at SS and 109 ps at FF, r20), so their pins are reached that much
+earlier than the top's registers and the registers of both levels see the edge together. The
+builder balances each gate's branch against the registers beside the gate, so every register of
+the top, under any gate or none, comes within 30 ps of the others at SS and 28 ps at FF (t38). The
+tree is built of LVT BUFx4 and BUFx8, the cells of the slice's own tree, with the gates' LVT ICGs.
+``reg_clk`` has its own tree from its port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - gates
+     - registers
+     - tree cells behind the gates
+     - latency, SS (ps)
+     - latency, FF (ps)
+   * - slice clock pins
+     -
+     - 8 pins
+     -
+     - 309.9 to 329.1
+     - 195.7 to 210.6
+   * - free-running registers
+     -
+     - 280
+     -
+     - 507.9 to 533.8
+     - 307.1 to 325.7
+   * - top slice group (pixel, status, FIFO pointer)
+     - 8
+     - 272
+     - 81 BUFx4, 22 BUFx8
+     - 508.6 to 533.7
+     - 307.2 to 328.1
+   * - top record
+     - 8
+     - 488
+     - 38 BUFx4, 5 BUFx8
+     - 511.4 to 532.8
+     - 310.9 to 320.9
+   * - top configuration
+     - 8
+     - 1,560
+     - 18 BUFx4, 66 BUFx8
+     - 515.0 to 529.4
+     - 306.3 to 322.1
+   * - top table return
+     - 8
+     - 512
+     - 51 BUFx4, 13 BUFx8
+     - 513.6 to 537.8
+     - 310.9 to 334.2
+   * - FIFO entry
+     - 32
+     - 1,952
+     - 162 BUFx4, 20 BUFx8
+     - 508.9 to 523.6
+     - 311.9 to 321.0
+   * - merge node
+     - 6
+     - 384
+     - 48 BUFx4, 4 BUFx8
+     - 512.0 to 524.8
+     - 309.8 to 324.0
+   * - register file
+     - 1
+     - 419
+     - 15 BUFx8
+     - 516.5 to 520.3
+     - 311.2 to 315.9
+
+The free-running part, from the port to the gates, the free-running registers and the slice pins,
+holds 181 buffers (94 BUFx4 and 87 BUFx8). The table comes from ``make clock-branches`` on sign-off's
+wires of t38.
+
+A designed trunk, an H-tree from the row's centre to a tap under each slice's pin, was built and
+measured in four forms (k1 to k4, t31 and t35) and is not used. The tree builder balances gated
+branches only in a tree that it builds from a clock's source. With the top's registers on the
+trunk's taps, their gated branches came 100 to 300 ps after the free-running registers, or the
+branches' latencies spread from 234 to 552 ps with their sinks. With the top's registers on a tree
+of their own beside the trunk, the two trees share only the port, and the derates on the 560 ps of
+clock path that they do not share took setup at SS from +11.5 ps to +0.7 ps (t31), while the
+free-running clock power rose from 0.955 to 1.170 mW.
+
+Hold is padded before routing on estimated clocks and wires, and the routed stage takes the padding
+back where the extracted wires do not need it. Each hold cell of the top is timed on its worst
+rising and falling paths in func and shift at SS and FF and taken out where its ends keep 16 ps
+without it. Each delay cell that stays is then made the shortest of the kit's delay cells that
+keeps 16 ps, and hold repair pads the ends that still miss to 10 ps. The margins cover sign-off's
+extraction, which read the flow's ends up to 7 ps worse (t32), and flat timing, which read slice
+0's patch inputs 10 ps worse than the slice's view (t33).
 
 Memories
 --------
@@ -513,8 +631,8 @@ and the split into ``F``, ``P`` and ``S`` is a diagnostic that the power record 
 part: neither is a target. The patch bus's wires and pins alone draw about 7 mW at full load.
 Release 1.0 missed the narrow swath at 60.73% (p13). The slice gate (see `Clock gating`_), which
 leaves a slice that is not enabled 0.03 mW of its 0.20, and the top's repairs without buffers
-against neighbours' switching brought it to 59.62% (p15), and release 1.1 draws the same 59.62%
-(p18).
+against neighbours' switching brought it to 59.62% (p15), and releases 1.1 and 1.2 draw the same
+59.62% (p18, p21).
 
 The static IR drop at 1.25 times full load must be at most 3% per rail, which is 2.4% at the
 full-load workload since the drop scales with current. The slice takes 0.4% and the top 2.0%.
@@ -526,7 +644,8 @@ Unknown net time
 The gate-level runs that give the window activity start every flip-flop from a random value, yet a
 net is still unknown (X) wherever a macro model returns an unknown word and a register takes it. In
 the release 1.1 routed power run (p18) the nets are unknown for 6.15% of the net time in the
-full-load window, 1.05% in idle and 1.01% in the narrow swath. A window above 10% is not measured.
+full-load window, 1.05% in idle and 1.01% in the narrow swath (6.26%, 1.06% and 1.01% in p21, which
+has fewer hold cells). A window above 10% is not measured.
 
 .. list-table::
    :header-rows: 1
@@ -652,13 +771,13 @@ at full load.
      - 9.80
      - 31.30
    * - top
-     - 3.20
+     - 3.15
      - 8 x 31.30 (slices)
      -
-     - 253.58
+     - 253.53
 
 Each macro draws its Liberty power in the window and the estimate given under `Power`_ on top of
-it, so 70% of the slice's power and every figure below are estimates (r19, t30).
+it, so 70% of the slice's power and every figure below are estimates (r20, t38).
 
 .. list-table::
    :header-rows: 1
@@ -742,26 +861,27 @@ tables out of flops.
      - 15,774
      - 19,245
      - 21,050
-     - r19
+     - r20
    * - ``ccl_top``, own cells
      - 11,000
      - 12,731
-     - 28,703
-     - 36,052
-     - t30
+     - 24,422
+     - 31,771
+     - t38
    * - eight slices and the top
      - 203,000
      - 138,923
-     - 182,663
-     - 204,452
-     - r19, t30
+     - 178,382
+     - 200,171
+     - r20, t38
 
-The placed total is 10% under the estimate, and the two levels miss it in opposite directions. A
+The placed total is 12% under the estimate, and the two levels miss it in opposite directions. A
 slice has the registers that the estimate assumed (3,524 against about 3,600) and less logic
-around them. The top has 5,956 registers, almost half of its cells, and the layout more than
-doubles it. The synthesized figures are those of the netlists that r19 and t30 were built from.
-The planned size is therefore about 19,000 cells a slice and 29,000 at the top as placed, 183,000 in
-all.
+around them. The top has 5,956 registers, almost half of its cells, and the layout nearly
+doubles it, after the routed stage has taken out the hold cells that the extracted wires do not
+need (28,703 placed in release 1.1, t30). The synthesized figures are those of the netlists that r20
+and t38 were built from. The planned size is therefore about 19,000 cells a slice and 24,000 at the
+top as placed, 178,000 in all.
 Every unit holds its function as specified, and nothing in the RTL serves only to add cells.
 
 Units
@@ -1001,8 +1121,8 @@ port buffers, and its ties are split to one a load.
    :header-rows: 1
 
    * - cells
-     - ``ccl_slice`` (r19)
-     - ``ccl_top`` (t30)
+     - ``ccl_slice`` (r20)
+     - ``ccl_top`` (t38)
    * - from synthesis, ties split
      - 16,016
      - 12,499
@@ -1011,7 +1131,7 @@ port buffers, and its ties are split to one a load.
      - 711
    * - hold buffers and delay cells
      - 1,120
-     - 7,896
+     - 3,615
    * - setup buffers
      - 865
      - 5,846
@@ -1029,7 +1149,7 @@ port buffers, and its ties are split to one a load.
      - 2
    * - placed
      - 19,245
-     - 28,703
+     - 24,422
    * - taps
      - 1,805
      - 7,349
@@ -1249,7 +1369,7 @@ same edge within the 30 ps allowed at port registers. An SDFHx1 flop of the top 
      - the later of the west neighbour's pin (420) and a 6 um channel (1, t8), and the top's west
        port at 550 with 6 um and its buffer. The minimum is the west neighbour's 78 ps less 18 ps
        for the skew between two slices' clock pins, which the top's tree holds to 11 ps (t26); flat
-       timing gives the bus between slices at least 74.8 ps of hold at FF (r19, t30). It
+       timing gives the bus between slices at least 74.7 ps of hold at FF (r20, t38). It
        covers the patch registers' hold, since they are clocked up to 35 ps (SS) after the mean
        arrival. The top's west port has a minimum of 0, so the top pads slice 0's patch inputs.
    * - ``scan_in``, ``scan_out`` in shift mode

@@ -433,10 +433,116 @@ the records below give their causes and fixes.
      - 
      - 
      - 76.5 mW full load
+   * - k1 to k4
+     - top clock stage, designed clock trunks (four structures)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - t31
+     - top, trunk to the slices and a tree of the top's own, sign-off's slack item
+     - +0.7
+     - 0
+     - +6.0 (FF)
+     - none
+     - 
+     - 
+   * - p19
+     - power of t31, PASS (narrow swath 59.79%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 76.8 mW full load
+   * - t32
+     - top, routed stage takes out hold cells (margin 6 ps), sign-off's slack item FAIL
+     - +39.1
+     - 0
+     - -1.0 (FF)
+     - none
+     - 
+     - 
+   * - t33
+     - top, hold recovery at 12 ps, sign-off's slack item
+     - +40.3
+     - 0
+     - +2.1 (FF)
+     - none
+     - 
+     - 
+   * - t34
+     - top, hold recovery at 16 ps and repair to 10 ps, sign-off's slack item
+     - +39.7
+     - 0
+     - +4.1 (FF)
+     - none
+     - 
+     - 
+   * - t35
+     - top, trunk with the top's registers on its taps, stopped at global route
+     - -87.6 (global route)
+     - 
+     - -57.5 (global route)
+     - none
+     - 
+     - 
+   * - t36
+     - top, t34 with delay cells shortened in the same pass, sign-off's slack item
+     - +40.8
+     - 0
+     - +4.2 (FF)
+     - none
+     - 
+     - 
+   * - t37
+     - top, t34 with delay cells shortened in a second pass, sign-off's slack item
+     - +39.7
+     - 0
+     - +4.2 (FF)
+     - none
+     - 
+     - 
+   * - p20
+     - power of t37, PASS (narrow swath 59.62%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 76.4 mW full load
+   * - r20
+     - slice of release 1.2, SIGNOFF PASS, the same layout as r19
+     - +26.9
+     - 0
+     - +8.6 (FF)
+     - none
+     - 0
+     - 2,782 cells, 52.1%
+   * - t38
+     - top of release 1.2, SIGNOFF PASS, the same layout as t37
+     - +39.7
+     - 0
+     - +4.2 (FF)
+     - none
+     - 0
+     - 3,706 cells
+   * - p21
+     - power of release 1.2, PASS (narrow swath 59.62%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 76.4 mW full load
 The committed pictures are the slice of run s12 after detailed placement (``ccl_slice_placed.png``),
-the routed slice of run r19 (``ccl_slice_routed.png``), and the routed top of run t30 whole
-(``ccl_top_routed.png``) and at the channel between slices 3 and 4 (``ccl_top_spine.png``). The
-sign-off summaries of r19 and t30 are ``ccl_slice_signoff.txt`` and ``ccl_top_signoff.txt``, and
+the routed slice of run r20 (``ccl_slice_routed.png``), and of run t38 the routed top whole
+(``ccl_top_routed.png``) and at the channel between slices 3 and 4 (``ccl_top_spine.png``), the
+``clk_pix`` tree as the tree viewer draws it (``ccl_top_clock_tree.png``) and the clock nets over the
+cells, whole (``ccl_top_clock_nets.png``) and at the same channel (``ccl_top_clock_spine.png``). The
+sign-off summaries of r20 and t38 are ``ccl_slice_signoff.txt`` and ``ccl_top_signoff.txt``, and
 ``signoff.csv`` holds the figures that the sign-off runs recorded.
 
 Records
@@ -465,3 +571,5 @@ Records
    r17_release
    p14_power_recovery
    r19_release
+   k1_clock_structure
+   r20_release

@@ -27,16 +27,16 @@ ccl_top,bench_idle_start_ns,16376.5
 ccl_top,bench_narrow_end_ns,25683
 ccl_top,bench_narrow_start_ns,20564
 ccl_top,bench_pixels_per_cycle,1
-ccl_top,cell_area_um2,3983.12
+ccl_top,cell_area_um2,3706.47
 ccl_top,core_area_um2,108554
 ccl_top,die_area_um2,108554
 ccl_top,excepted_endpoints,2722
 ccl_top,exceptions,16
-ccl_top,hold_slack_ns,0.010797
+ccl_top,hold_slack_ns,0.00421
 ccl_top,max_delays_ns,1
 ccl_top,period_ns,1
-ccl_top,power_mw,253.58
-ccl_top,setup_slack_ns,0.01147
+ccl_top,power_mw,253.53
+ccl_top,setup_slack_ns,0.039717
 ccl_top,synth_cells,12731
 ccl_top,timed_endpoints,32556
-ccl_top,wire_length_um,572547
+ccl_top,wire_length_um,570205
