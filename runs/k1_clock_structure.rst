@@ -57,6 +57,10 @@ each other in every trial.
        top's registers into the channels. With the FIFOs in them, the merge node's choice, which
        reads the count of all four FIFOs of its half in one cycle, missed setup by 164 ps
 
+The scripts of k3 and t31 and of k4 and t35 are kept beside this record as patches against commit
+``60b5678`` (``k3_clock_trunk.patch``, ``k4_clock_branches.patch``); t35 ran the second with the
+routed stage of commit ``86ec56e``.
+
 t31 was taken through routing, sign-off's slack item, flat timing and the routed power check (p19).
 The split at the port leaves about 560 ps of clock path that the slices' registers and the top's do
 not share, and the 5% derates on it cost the paths between them what the balance gained.
