@@ -30,7 +30,7 @@ macro_mw.fakeregfile_64x64 = 1.5
 macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.fakeram7_64x28 = 0.8
 
-# outline at RTL freeze: 129.6 x 64.8 um, 2:1, 53% utilization when routed
+# outline at 53% utilization of release 1.2's routed cells, taps and macros (4,375 um2), 2:1
 [[goal]]
 figure = "die_area_um2"
-max = 8400
+max = 8256

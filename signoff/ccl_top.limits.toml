@@ -89,7 +89,8 @@ load_ff = 5
 figure = "bench_pixels_per_cycle"
 min = 1.0
 
-# outline at RTL freeze: eight slices at 6 um channels over the spine, 1,092.5 x 99.36 um
+# eight slices of 8,256 um2 at 2:1, with release 1.2's channels and ends (55.7 um of the row)
+# and its 34.56 um spine
 [[goal]]
 figure = "die_area_um2"
-max = 108600
+max = 107100
