@@ -56,6 +56,38 @@ stripe-holds: $(TOP_ROUTE)/final/6_final.gds
 	done
 	python3 scripts/stripe_holds.py $(STRIPE_HOLDS) -o $(STRIPE_HOLDS)/stripe_holds.tsv | tee $(STRIPE_HOLDS)/summary.txt
 
+# every hold cell of the slice and the top by the cause it serves, with the unshared clock path of
+# each scan hop, in both modes at SS and FF on sign-off's wires (make top-signoff first); a report
+# that fails when a run can't be read or a hold cell of the netlist goes unclassified
+HOLD_CAUSES := $(CHECKS)/hold_causes
+HOLD_SLICE_DB ?= $(SLICE_ROUTE)/final/6_final.odb
+HOLD_SLICE_SIGNOFF ?= build/route/so_slice
+HOLD_TOP_DB ?= $(TOP_ROUTE)/final/6_final.odb
+HOLD_TOP_SIGNOFF ?= $(STRIPE_SIGNOFF)
+HOLD_SLICE_VIEWS ?= $(SLICE_VIEWS)
+hold_signoff_slice = $(HOLD_SLICE_SIGNOFF)
+hold_signoff_top = $(HOLD_TOP_SIGNOFF)
+hold_db_slice = $(HOLD_SLICE_DB)
+hold_db_top = $(HOLD_TOP_DB)
+.PHONY: hold-causes hold-causes-slice hold-causes-top
+
+hold-causes: hold-causes-slice hold-causes-top
+
+hold-causes-slice: $(HOLD_SLICE_DB)
+hold-causes-top: $(HOLD_TOP_DB)
+hold-causes-slice hold-causes-top: hold-causes-%:
+	@mkdir -p $(HOLD_CAUSES)/$*
+	@for run in func_SS func_FF shift_SS shift_FF; do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  test -f $(hold_signoff_$*)/parasitics/$$corner.spef || { echo "no $(hold_signoff_$*)/parasitics/$$corner.spef"; exit 1; }; \
+	  HOLD_LEVEL=$* HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_DB=$(hold_db_$*) \
+	    HOLD_SPEF=$(hold_signoff_$*)/parasitics/$$corner.spef HOLD_SLICE_LIB=$(HOLD_SLICE_VIEWS)/ccl_slice_$$corner.lib \
+	    HOLD_OUT=$(HOLD_CAUSES)/$*/$$run.tsv $(PIN) $(call route,scripts/hold_causes.tcl,$(HOLD_CAUSES)/$*/$$run.log) || exit 1; \
+	done
+	python3 scripts/hold_causes.py $(HOLD_CAUSES)/$* --netlist $(dir $(hold_db_$*))6_final.v \
+	  -o $(HOLD_CAUSES)/$*/cells.tsv > $(HOLD_CAUSES)/$*/summary.txt || { cat $(HOLD_CAUSES)/$*/summary.txt; false; }
+	@cat $(HOLD_CAUSES)/$*/summary.txt
+
 # the clk_pix tree by branch at SS and FF on sign-off's wires (make top-signoff first); a report
 CLOCK_BRANCHES := $(CHECKS)/clock_branches
 .PHONY: clock-branches
