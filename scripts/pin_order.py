@@ -50,7 +50,7 @@ LAYERS = {
 # distance is the spacing of a wide wire and half a pin, on M6 the clearance that the patch bus has
 # had from the start.
 STRAPS = {
-    "ccl_slice": {"M5": (240, 552, 2700), "M6": (2469, 3141, 5400)},
+    "ccl_slice": {"M5": (240, 552, 2700), "M6": (1929, 2601, 5400)},
     "ccl_top": {"M5": (240, 552, 5400)},
 }
 CLEARANCE = {"M4": 72, "M5": 84, "M6": 96}
@@ -62,7 +62,8 @@ CENTRE_SPACING = 192
 PATCH_SPACING = 192
 PATCH_LAYERS = ["M4", "M6"]
 
-# the top's own south pins stay within 90 um of the edge's centre
+# the top's own south pins in runs from the given distance to the edge's centre in um, and within 90 um
+# of it
 CENTRE_REACH = 90000
 
 
@@ -89,13 +90,13 @@ SLICE_SOUTH = [
     (108.1, ["rec_valid"] + bus("rec_data", 61)),
 ]
 TOP_CENTRE = [
-    (456.3, bus("scan_in", 32, 36)),
-    (493.9, ["test_mode", "scan_en", "clk_pix"]),
-    (522.9, ["reg_clk", "rst_reg_n", "host_req", "host_write"] + bus("host_addr", 12) + bus("host_wdata", 32)
+    (-89.9, bus("scan_in", 32, 36)),
+    (-52.4, ["test_mode", "scan_en", "clk_pix"]),
+    (-23.4, ["reg_clk", "rst_reg_n", "host_req", "host_write"] + bus("host_addr", 12) + bus("host_wdata", 32)
      + ["host_ack"] + bus("host_rdata", 32)),
-    (541.0, bus("scan_out", 32, 36)),
-    (568.6, ["rst_pix_n"]),
-    (605.7, ["defect_valid", "defect_ready"] + bus("defect_data", 64)),
+    (-5.3, bus("scan_out", 32, 36)),
+    (22.3, ["rst_pix_n"]),
+    (59.4, ["defect_valid", "defect_ready"] + bus("defect_data", 64)),
 ]
 
 # the top port wired to a slice pin through the slice's stripe register or straight, with its bits
@@ -242,7 +243,8 @@ def top_source():
             rows.append(pin(name, "ccl_top", "S", "M5", last))
 
     centre = values["die"][2] // 2
-    for row in lay_runs(edge, TOP_CENTRE, CENTRE_SPACING, "ccl_top"):
+    runs = [(centre / 1000 + offset, ports) for offset, ports in TOP_CENTRE]
+    for row in lay_runs(edge, runs, CENTRE_SPACING, "ccl_top"):
         if abs(row["position"] - centre) > CENTRE_REACH:
             sys.exit(f"{row['pin']} at {um(row['position'])} is over 90 um from the centre")
         rows.append(row)

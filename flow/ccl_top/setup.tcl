@@ -22,8 +22,8 @@ set row_height 0.27
 set slices 8
 set channel 6.048
 set spine_rows 128
-set core_sites 20232
-set core_rows 368
+set core_sites 19976
+set core_rows 366
 set macro_halo 1.08
 
 set min_routing_layer M2
