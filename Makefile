@@ -316,7 +316,7 @@ include mk/pictures.mk
 # run whatever came before it failed and counted at the end; the slice's routed views are written
 # before the top is built, since the top picks the views that exist, and each SRAM enable check
 # comes before its power check, whose reports a new simulation would delete
-SIGNOFF_STEPS := slice-views slice-signoff top-signoff flat-timing scan-shift reset-x vt-check \
+SIGNOFF_STEPS := slice-views slice-utilization slice-signoff top-signoff flat-timing scan-shift reset-x vt-check \
   sram-idle-check power-check sram-idle-check-routed power-check-routed pin-check abstract-check
 # SIGNOFF_FLAGS=--record has both levels' sign-off runs write their figures to runs/signoff.csv
 .PHONY: signoff

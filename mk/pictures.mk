@@ -32,3 +32,18 @@ clock-pictures:
 	@for picture in ccl_top_clock_tree ccl_top_clock_nets ccl_top_clock_spine; do \
 	  test -s $(PICTURES)/$$picture.png || { echo "no $(PICTURES)/$$picture.png"; exit 1; }; done
 	cp $(PICTURES)/ccl_top_clock_tree.png $(PICTURES)/ccl_top_clock_nets.png $(PICTURES)/ccl_top_clock_spine.png runs/
+
+# the slice's congestion at global route, from the placement after the route stage's repair
+SLICE_CONGESTION_LEFS = $(call kit,$$macro_lefs)
+.PHONY: slice-congestion
+
+slice-congestion:
+	@test -f $(SLICE_ROUTE)/route/5_1_global.def || { echo "no $(SLICE_ROUTE)/route/5_1_global.def: run make slice-route first"; false; }
+	@mkdir -p $(PICTURES)
+	HEATMAP_DEF=$(SLICE_ROUTE)/route/5_1_global.def HEATMAP_LAYERS=M2-M6 HEATMAP_CLOCK_LAYERS=M4-M6 \
+	  HEATMAP_CSV=$(PICTURES)/ccl_slice_congestion.csv QT_QPA_PLATFORM=offscreen \
+	  $(PIN) openroad -no_splash -gui -exit scripts/congestion_heatmap.tcl > $(PICTURES)/slice_congestion.log 2>&1 \
+	  || { tail -20 $(PICTURES)/slice_congestion.log; false; }
+	python3 scripts/congestion_map.py $(PICTURES)/ccl_slice_congestion.csv $(SLICE_ROUTE)/route/5_1_global.def \
+	  $(SLICE_CONGESTION_LEFS) $(PICTURES)/ccl_slice_congestion.png
+	cp $(PICTURES)/ccl_slice_congestion.png runs/

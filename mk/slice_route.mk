@@ -49,6 +49,23 @@ $(SLICE_ROUTE)/final/6_final.gds: $(SLICE_ROUTE)/final.hash
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(SLICE_LEFS)" -rd layouts="$(SLICE_CELL_GDS)" \
 	  -rd empty="fakeregfile_* fakeram7_*" > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; rm -f $@; false; }
 
+# the worst setup paths of the statistics loop and the curvature products at SS on the global routes
+.PHONY: slice-gr-paths
+slice-gr-paths: $(SLICE_ROUTE)/route/5_2_route.odb
+	PATHS_SETUP=flow/ccl_slice/setup.tcl PATHS_DB=$(SLICE_ROUTE)/route/5_1_global.odb \
+	  PATHS_GROUPS="statistics u_stats.*/D curvature u_curvature.*/D" PATHS_OUT=$(SLICE_ROUTE)/route/gr_paths.txt \
+	  $(PIN) $(call route,scripts/gr_paths.tcl,$(SLICE_ROUTE)/route/gr_paths.log)
+	@grep -E '^==|^Startpoint|^Endpoint|slack' $(SLICE_ROUTE)/route/gr_paths.txt
+
+# the routed slice against its floorplan targets, with the specification's 53% utilization by cells,
+# taps and macros as a floor
+.PHONY: slice-utilization
+slice-utilization: $(SLICE_ROUTE)/final/6_final.gds
+	FLOORPLAN_STAGE=routed FLOORPLAN_SETUP=flow/ccl_slice/setup.tcl FLOORPLAN_DEF=$(SLICE_ROUTE)/final/6_final.def \
+	  $(PIN) $(call route,scripts/check_floorplan.tcl,$(SLICE_ROUTE)/final/utilization_check.log)
+	@grep '^utilization' $(SLICE_ROUTE)/final/utilization_check.log
+	@tail -1 $(SLICE_ROUTE)/final/utilization_check.log
+
 # slice hand-off: LEF, netlist and one Liberty view a corner, each in its own session
 slice-views: $(SLICE_ROUTE)/views/ccl_slice.lef
 

@@ -35,12 +35,15 @@ if {[dict get $target aspect] > 0 && abs($aspect - [dict get $target aspect]) > 
   miss "the core is [format %.3f $aspect]:1 wide, the target is [dict get $target aspect]:1"
 }
 
-# utilization by cells, taps and macros
+# utilization by cells, taps and macros; fill and decap cells are not counted
 set used 0.0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -48,10 +51,20 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
+# the target is a ceiling on the placed cells, which routing then adds to, and a floor on the routed
+# layout, whose outline it sizes
+set stage [expr {[info exists ::env(FLOORPLAN_STAGE)] ? $::env(FLOORPLAN_STAGE) : "placed"}]
+if {$stage ni {placed routed}} {
+  miss "stage $stage is neither placed nor routed"
+}
 set utilization [expr {$used / $core_area}]
-puts [format "utilization %.1f%%" [expr {100 * $utilization}]]
-if {[dict get $target utilization] > 0 && $utilization > [dict get $target utilization]} {
-  miss [format "utilization %.1f%% is over the target of %.0f%%" [expr {100 * $utilization}] [expr {100 * [dict get $target utilization]}]]
+set goal [dict get $target utilization]
+puts [format "utilization %.2f%% %s" [expr {100 * $utilization}] $stage]
+if {$goal > 0 && $stage eq "placed" && $utilization > $goal} {
+  miss [format "placed utilization %.2f%% is over the ceiling of %.0f%%" [expr {100 * $utilization}] [expr {100 * $goal}]]
+}
+if {$goal > 0 && $stage eq "routed" && $utilization < $goal} {
+  miss [format "routed utilization %.2f%% is under the floor of %.0f%%" [expr {100 * $utilization}] [expr {100 * $goal}]]
 }
 
 # macros upright and placed as planned
