@@ -13,6 +13,14 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers e
 set_propagated_clock [all_clocks]
 read_constraints $func_sdc 1 {estimate_parasitics -placement}
 
+# scan chains again in the order of the tree
+set scan_ports {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend scan_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+order_scan_chains clk_pix $scan_ports $scan_avoid_last
+estimate_parasitics -placement
+
 # setup at the slow corner first, then hold at both
 repair_timing -setup
 

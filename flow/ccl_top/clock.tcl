@@ -15,6 +15,13 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers e
 # port budgets now count from the mean arrival at the registers
 set_propagated_clock [all_clocks]
 read_modes 1 {estimate_parasitics -placement}
+
+# scan chains again in the order of each tree
+order_scan_chains clk_pix {{scan_in[32] scan_out[32]} {scan_in[33] scan_out[33]} {scan_in[34] scan_out[34]}} \
+  $scan_avoid_last
+order_scan_chains reg_clk {{scan_in[35] scan_out[35]}} $scan_avoid_last
+estimate_parasitics -placement
+
 file mkdir $route_dir/clock
 report_top_stage $route_dir/clock 4_clock_tree
 
