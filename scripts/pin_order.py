@@ -50,7 +50,7 @@ LAYERS = {
 # distance is the spacing of a wide wire and half a pin, on M6 the clearance that the patch bus has
 # had from the start.
 STRAPS = {
-    "ccl_slice": {"M5": (240, 552, 2700), "M6": (1929, 2601, 5400)},
+    "ccl_slice": {"M5": (240, 552, 2700), "M6": (1389, 2061, 5400)},
     "ccl_top": {"M5": (240, 552, 5400)},
 }
 CLEARANCE = {"M4": 72, "M5": 84, "M6": 96}

@@ -7,12 +7,12 @@ set build_dir build/flow/ccl_slice
 set synth_netlist $build_dir/synth/netlist.v
 set func_sdc constraints/ccl_slice_func.sdc
 
-# outline: 2368 sites by 238 rows, 127.872 by 64.26 um; the width stays on the sites and the M5
+# outline: 2368 sites by 236 rows, 127.872 by 63.72 um; the width stays on the sites and the M5
 # tracks (0.432 um), and the rows stay even
 set site_width 0.054
 set row_height 0.27
 set core_sites 2368
-set core_rows 238
+set core_rows 236
 
 # macros west to east along the north edge, as {name pattern, orientation, gap to the west}
 # pairs face their pin edges across a channel that holds the logic they serve
@@ -29,9 +29,9 @@ set macro_halo 1.0
 
 # patch bus on the west and east edges at the heights of the macro row, with its registers in a
 # column at the west edge beside the first line buffer
-set patch_band {35.2 63.88}
-set patch_column {0.0 35.2 7.0 64.26}
-set patch_out_column {120.872 35.2 127.872 64.26}
+set patch_band {34.66 63.34}
+set patch_column {0.0 34.66 7.0 63.72}
+set patch_out_column {120.872 34.66 127.872 63.72}
 
 # clock gates in a box above the clock pin
 set clock_gate_box {54.0 1.08 66.0 4.32}

@@ -10,7 +10,7 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 # M6 at the slices' own strap heights, which the patch bus's M6 pins clear, so that the strap
 # segments in the channels leave the bus a straight path
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 4.233
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.693
 # the slices' current runs along the row in M7 and M8, so their straps come at a short pitch; the kit
 # allows no M7 wider than 0.544 um and no M8 wider than 2 um, so they cannot be widened instead
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0

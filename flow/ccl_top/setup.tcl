@@ -23,7 +23,7 @@ set slices 8
 set channel 6.048
 set spine_rows 128
 set core_sites 19976
-set core_rows 366
+set core_rows 364
 set macro_halo 1.08
 
 set min_routing_layer M2
