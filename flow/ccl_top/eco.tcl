@@ -17,11 +17,14 @@ repair_design {*}$repair_design_options
 if {[worst_slack max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
-puts "hold cells: [recover_hold $hold_recovery_margin]"
+puts "hold cells: [recover_hold $hold_recovery_margin $hold_recovered_margin $hold_trade_setup]"
 if {[worst_slack min] < $hold_recovered_margin} {
   repair_hold $hold_recovered_margin $hold_missed_only_options
+  puts "hold cells: [shorten_hold_cells $hold_recovery_margin $hold_recovered_margin $hold_trade_setup] made shorter after repair"
 }
-puts "scan enable tree: [size_scan_enable_tree] cells sized up"
+foreach port {scan_en test_mode} {
+  puts "$port tree: [size_case_port_tree $port] cells sized up"
+}
 detailed_placement
 check_placement -verbose
 puts "eco: [unroute_changed $before] nets to route again"

@@ -22,6 +22,10 @@ set hold_recovery_margin 16
 set hold_recovered_margin 10
 # the routed top is repaired to this much setup slack, since sign-off extracts the wires afresh
 set setup_margin 10
+# a hold cell on a path with less setup slack than this is taken out where its ends keep the
+# recovered margin: the release's aim of +30 ps, and the 10 ps by which sign-off read the worst port
+# path (patch_in_valid into slice 0) below the flow
+set hold_trade_setup 40
 
 # detailed routing gives back some setup on the global routes' estimate; hold is judged there with a
 # small allowance, since that estimate puts the gated branches late, and is repaired on extracted wires
@@ -187,12 +191,12 @@ proc loose_supply_pins {} {
   return $count
 }
 
-# scan_en is held by case analysis in both modes, so repair never sees the slews of its tree: every
-# buffer and inverter of the tree is sized to drive at least as a x4 cell
-proc size_scan_enable_tree {} {
+# scan_en and test_mode are held by case analysis in both modes, so repair never sees the slews of
+# their trees: every buffer and inverter of a tree is sized to drive at least as a x4 cell
+proc size_case_port_tree {port} {
   set block [ord::get_db_block]
   set sized 0
-  set nets [list [[$block findBTerm scan_en] getNet]]
+  set nets [list [[$block findBTerm $port] getNet]]
   while {[llength $nets] > 0} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -246,7 +250,7 @@ proc hold_cell_spare {name} {
 # hold cells that the stages before routing padded on estimated wires and clocks, and that the
 # extracted wires no longer need, are taken out one after the other, each judged on the timing that
 # the earlier removals left
-proc recover_hold {margin} {
+proc recover_hold {margin {short_margin {}} {short_setup {}}} {
   set removed 0
   foreach name [lsort -dictionary [lmap inst [get_cells -quiet hold*] {get_full_name $inst}]] {
     if {[hold_cell_spare $name] >= $margin} {
@@ -255,16 +259,37 @@ proc recover_hold {margin} {
     }
   }
 
-  # a delay cell that stays gives way to a shorter one of the kit's wherever its ends keep the margin
+  # on a path short of setup, the ends keep only the smaller margin
+  set traded 0
+  if {$short_margin ne ""} {
+    foreach name [lsort -dictionary [lmap inst [get_cells -quiet hold*] {get_full_name $inst}]] {
+      if {[get_property [get_pins $name/Y] slack_max] < $short_setup && [hold_cell_spare $name] >= $short_margin} {
+        remove_buffers [list $name]
+        incr traded
+      }
+    }
+  }
+
+  set shortened [shorten_hold_cells $margin $short_margin $short_setup]
+  return "$removed taken out, $traded more on paths short of setup, $shortened made shorter"
+}
+
+# a delay cell gives way to a shorter one of the kit's wherever its ends keep the margin, or the
+# smaller margin on a path short of setup
+proc shorten_hold_cells {margin {short_margin {}} {short_setup {}}} {
   set shortened 0
   foreach name [lsort -dictionary [lmap inst [get_cells -quiet hold*] {get_full_name $inst}]] {
     set master [get_property [get_cells $name] ref_name]
     if {![regexp {^HB([2-4])xp67_ASAP7_75t_R$} $master -> size]} {
       continue
     }
+    set keep $margin
+    if {$short_margin ne "" && [get_property [get_pins $name/Y] slack_max] < $short_setup} {
+      set keep $short_margin
+    }
     for {set shorter [expr {$size - 1}]} {$shorter >= 1} {incr shorter -1} {
       replace_cell $name HB${shorter}xp67_ASAP7_75t_R
-      if {[get_property [get_pins $name/Y] slack_min] < $margin} {
+      if {[get_property [get_pins $name/Y] slack_min] < $keep} {
         replace_cell $name HB[expr {$shorter + 1}]xp67_ASAP7_75t_R
         break
       }
@@ -273,5 +298,5 @@ proc recover_hold {margin} {
       incr shortened
     }
   }
-  return "$removed taken out, $shortened made shorter"
+  return $shortened
 }
