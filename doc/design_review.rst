@@ -280,10 +280,16 @@ became of it.
        gives.
      - medium
      - Each hop is padded by hold repair as the extracted wires need it, and the routed stage
-       takes out what they do not. The chains keep their order by location, since they are
-       stitched before the tree exists and every register of the top lies within 30 ps of the
-       others.
-     - hold in shift mode at SS and FF, sign-off and flat timing
+       takes out what they do not. The order by location was kept in release 1.2 on the grounds
+       that every register of the top lies within 30 ps of the others, which was the wrong
+       measure. The hold cells of release 1.2 by cause (h1) show that hold on a hop asks for the
+       derates on the clock path that its two flops do not share. No hop between flops on one
+       leaf buffer (unshared path about 2 ps) has a hold cell. Hops between leaves of one gate
+       carry 122 cells in the slice and 9 at the top, and hops across branches (median unshared
+       path 149 ps at FF) carry 189 and 2,385. Since release 1.3 the chains are ordered on the
+       tree after it is built (see `Power grid and scan` in the specification), and the top's
+       scan hops carry 43 hold cells and the slice's 29 (h2).
+     - ``make hold-causes`` (h1, h2); hold in shift mode at SS and FF, sign-off and flat timing
    * - K4
      - The trunk's delay was sized on estimates, so the slices' registers match the top's only by
        chance once routed.
@@ -340,4 +346,105 @@ became of it.
      - low
      - The integration notes give the insertion delay at each corner from the release run.
      - integration notes
+
+Review of the release 1.3 layout plan
+-------------------------------------
+
+The plan of release 1.3, scan chains ordered on the clock tree, the slice outline at 53% and the
+top around it, was reviewed against the requirements before the release run by working the patch
+bus across the shorter slice, the macro row at the new width, chain hops in shift mode at FF, the
+grid under the threshold table, the top's spine under the shorter row and the utilization rule
+through it. The reviewed plan had the first outline of 238 rows, which the chain order then left at
+52.87% (r22); the outline of 236 rows that replaced it is judged in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - Each rail's bumps stand on every M9 strap at y = 25, 50 and 75 um, so bumps of one rail are
+       25 um apart up the die and the two rails' bumps 25 um apart along it, against the
+       requirements' supply from bumps at a 50 um pitch. The IR figures of releases 1.1 to 1.3
+       rest on that bump plan.
+     - high
+     - Open. The plan (i2) reads the 50 um pitch as that of each rail along the row, where the M9
+       straps of a rail stand 50 um apart, and it added the third row for the drop at full load.
+       With each rail's bumps 50 um apart both ways, in rows at y = 25 and 75 um, sign-off's
+       bench, gate simulation, power and IR items on t44's layout gave 1.88% on VDD and 1.47% on
+       VSS against the top's 2.0% share, and 2.78% and 2.29% with the slice at 1.25 times full
+       load against 3% (i3). The fix is that bump plan in the top's sign-off configuration; it
+       came after the release run and is not in release 1.3.
+     - i3; not in the release run
+   * - A2
+     - The routed utilization is judged as a floor of 53%, and the chain order takes out hold
+       cells, so the outline sized from release 1.2's area could fall below it.
+     - medium
+     - Shown: with the chains ordered, 238 rows routed at 52.87% (r22). The outline was sized
+       again from that area, 236 rows, and routes at 53.54% (r23). The floor is kept, as the
+       specification's rule asks, and the routed check fails the release if it is missed.
+     - ``make slice-utilization`` (a step of ``make signoff``)
+   * - A3
+     - The plan gave the outline as 2:1 within 0.5%, and 127.872 by 64.26 um is 0.504% off.
+     - medium
+     - The outline of the release, 127.872 by 63.72 um, is 2.0068:1, 0.34% off. The floorplan
+       check holds the core within 0.02 of 2:1.
+     - ``make slice-floorplan-check``, ``make slice-utilization``
+   * - A4
+     - The chain rules (equal lengths, one clock a chain) were checked only at global placement,
+       on chains that the clock stage then replaces.
+     - medium
+     - The floorplan check runs on the routed slice too and counts the chain lengths there, and
+       the scan shift check traces every chain from its port in the routed netlists of both
+       levels and flushes it.
+     - ``make slice-utilization``, ``make scan-shift``
+   * - A5
+     - The rule against a synchronizer's first stage covers chain ends only, while a first
+       stage's output may drive the next flop's scan input anywhere in a chain, as
+       ``u_ack_sync.stage1`` did in release 1.2.
+     - medium
+     - Not changed. In functional mode the scan input is held off by case analysis, and sign-off's
+       crossings item, which searches each mode with its case analysis, passes in both modes. A
+       chain end is kept off a first stage as before.
+     - sign-off's crossings item of the release run
+   * - A6
+     - Equal lengths over the top's four chains cannot hold while each clock keeps its own chains,
+       and a chain cut from a walk of the whole tree can end far from the scan ports.
+     - low
+     - The lengths are equal within one clock (1,955 to 1,956 on ``clk_pix``, 89 on ``reg_clk``),
+       as the specification now says. The scan ports' nets are buffered like other long nets and
+       meet shift timing.
+     - ``make scan-shift``; sign-off's slack item in shift mode
+   * - A7
+     - The hold-cause table of release 1.2 links the top's hops into six pieces, not four chains,
+       so two hops are missing from it.
+     - low
+     - Open as a weakness of the report on release 1.2's layout, where two scan inputs in a FIFO
+       entry are reached through logic that the trace does not follow. On the release 1.3
+       layout the table links 5,952 hops, the flops less the chains.
+     - ``make hold-causes`` (h2)
+   * - A8
+     - The patch output column starts at 120.872 um, inside the threshold table's halo, which
+       reaches 121.63 um, so for its north 7 um the column holds blocked sites.
+     - low
+     - Not changed. The column is a region for the output buffers, which find room below the
+       table, and blocked sites take no cell.
+     - ``make slice-floorplan-check``
+   * - A9
+     - The top's own south pins, laid from the die's centre, move 1.728 um against slice 3's pins.
+     - low
+     - The pin source takes each pin's track only where no other pin is within the spacing, and the
+       pin check holds every routed pin to the source.
+     - ``make pin-check``
+   * - A10
+     - The channels' M5 straps stand at new distances from the slice edges, and in t23 a strap at
+       an edge pushed 20 patch pins off their heights.
+     - low
+     - The floorplan stops on any pin that lands off its track or within spacing of a supply wire
+       of its layer, and the top's routed pins match the source.
+     - top floorplan stage; ``make pin-check``
 

@@ -7,9 +7,9 @@ clock trees, reset synchronizers and scan chains. These notes give what the chip
 around an instance and what it can rely on. The function, ports and registers are given in the
 *Context classifier specification* and the *Context classifier interface*.
 
-Each figure names the run that gave it, as the run records keep them. Release 1.2 gave r20
-(the routed slice and its sign-off, the layout of release 1.1), t38 (the routed top and its
-sign-off) and p21 (the power of the routed netlists). Both sign-offs take power and IR drop on the
+Each figure names the run that gave it, as the run records keep them. Release 1.3 gave r24
+(the routed slice and its sign-off), t44 (the routed top and its sign-off) and p22 (the power of
+the routed netlists). Both sign-offs take power and IR drop on the
 full-load swath of the workload. The few figures that only earlier runs gave keep those runs' names.
 Figures marked as estimates rest on the estimated power or the typical-only timing views of the
 SRAM macros (see `Memories`_).
@@ -51,10 +51,10 @@ level, without running a layout step again. Each level has the following views (
 
 ``MANIFEST.txt`` beside the folders gives the commit and each file's size, SHA-256 and source. The
 hand-off refuses a sign-off run that did not judge the layout that is there, and fails on any
-missing or empty file. For release 1.2 (r20, t38) it also found each clock-to-output arc
+missing or empty file. For release 1.3 (r24, t44) it also found each clock-to-output arc
 faster at FF than at SS, the same 883 signal pins (slice) and 945 (top) in each level's netlist,
 abstract and Liberty views, and eight slices in the top's GDS. That manifest names commit
-``80fd4fe`` as dirty, because both sign-off runs had recorded their figures in the repository.
+``4373b42`` as dirty, because both sign-off runs had recorded their figures in the repository.
 
 The pin order of each level, with the layer and position of every pin, is given in *ccl_slice pins*
 and *ccl_top pins*, which are generated from the level's pin source (``pins/ccl_slice.csv`` and
@@ -63,11 +63,12 @@ and *ccl_top pins*, which are generated from the level's pin source (``pins/ccl_
 Outline and pins
 ----------------
 
-The block is 1,092.528 x 99.36 um with its origin at the lower left, and was signed off in R0
-(t38). The eight slices stand in one row along the north edge, from y = 34.56 um to the edge, and
+The block is 1,078.704 x 98.28 um with its origin at the lower left, and was signed off in R0
+(t44). The eight slices stand in one row along the north edge, from y = 34.56 um to the edge, and
 the spine below them holds the top's logic and clock trees. Slice ``s`` stands at
-x = 6.048 + 135.648 s um and is 129.6 um wide, so the channels between slices and at the west end
-are 6.048 um and the east end is 7.344 um. The pins stand as follows (t38).
+x = 6.048 + 133.92 s um and is 127.872 x 63.72 um, so the channels between slices and at the west
+end are 6.048 um and the east end is 7.344 um. Release 1.2 was 1,092.528 x 99.36 um with slices of
+129.6 x 64.8 um, so every pin below has moved. The pins stand as follows (t44).
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +80,7 @@ are 6.048 um and the east end is 7.344 um. The pins stand as follows (t38).
    * - ``patch_in_valid``, ``patch_in_data``
      - west
      - M4 and M6, bits alternating
-     - y = 70.57 to 98.96
+     - y = 69.23 to 97.68
    * - ``patch_out_valid``, ``patch_out_data``
      - east
      - M4 and M6
@@ -92,7 +93,7 @@ are 6.048 um and the east end is 7.344 um. The pins stand as follows (t38).
        ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` 32 to 35
      - south
      - M5
-     - x = 456 to 619
+     - x = 449 to 613, laid from the die's centre
 
 The north edge has no pin. Each floorplan places every signal pin where the level's pin source
 puts it and stops on any pin that lands elsewhere, so the pins no longer move with the slice's
@@ -105,8 +106,8 @@ pin keeps at least 72 nm from the M5 straps, so that it leaves the edge on a fre
 pin-check`` and the floorplan check fail a layout whose signal pins differ from the pin source.
 
 The layout reaches 23 nm past the south and north edges (M5 furthest), where the rails at the row
-edges and the via stacks of the straps stand (t38). A neighbour must keep its spacing from those
-shapes, or share the rails' nets where it abuts.
+edges and the via stacks of the straps stand (t38; the rails and straps of t44 are drawn alike). A
+neighbour must keep its spacing from those shapes, or share the rails' nets where it abuts.
 
 Layers and supply
 -----------------
@@ -134,22 +135,26 @@ and reach its pins from the south, west and east. The straps above M6 are these 
    * - M9
      - vertical
      - 1.6
-     - VSS at x = 10 + 50 k um and VDD at x = 35 + 50 k um, k from 0 to 21, from y = 4.2 (VSS) or
-       6.8 (VDD) to 93.3 or 95.9 um
+     - VSS at x = 10 + 50 k um, k from 0 to 21, and VDD at x = 35 + 50 k um, k from 0 to 20, from
+       y = 4.2 (VSS) or 6.8 (VDD) to 93.3 or 95.9 um
 
 Sign-off fed each rail at ideal bumps over its own M9 straps. Every strap has a bump at y = 25, 50
-and 75 um, so each rail has 66 bumps at a 50 um pitch across and 25 um up, and the columns of the
-two rails alternate 25 um apart. A bump is taken as a 16 um pad, fed every 2 um along 16 um of its
-strap, which gives 594 points a rail (t38). The supply is 0.7 V at TT. The slice was signed off
+and 75 um, so each rail's bumps stand 50 um apart across and 25 um up, and the columns of the two
+rails alternate 25 um apart. The requirements give bumps at a 50 um pitch, and whether this plan
+keeps to it is open (see A1 in the design review). With two rows a rail, at y = 25 and 75 um, the
+top dropped 1.88% on VDD and 1.47% on VSS (i3, t44's layout), within its 2.0% share. VSS has 66 bumps and VDD 63, since the shorter
+row of release 1.3 ends before a 22nd VDD strap. A bump is taken as a 16 um pad, fed every 2 um along
+16 um of its strap, which gives 594 points on VSS and 567 on VDD (t44). The supply is 0.7 V at TT. The slice was signed off
 with its M6 supply pins as ideal sources, and the top with each slice drawing its own sign-off power
 at those pins, so the drops of the two levels add. The drop in the bumps, the package and any
 die-level grid is outside these figures and is the chip's own.
 
 The static drop at the required load is given in the *Context classifier specification* (section
 Power, IR drop at the required load). Measured on the full-load swath, each level meets its own
-share, and the two levels together drop 2.18% on VDD and 2.34% on VSS at 1.25 times full load,
-within the 3% limit. That leaves 0.82% (5.8 mV) on VDD and 0.66% (4.6 mV) on VSS for the chip's
-bumps and package (r20 and t38, estimates).
+share, and the two levels together drop 2.55% on VDD and 2.12% on VSS at 1.25 times full load,
+within the 3% limit. That leaves 0.45% (3.2 mV) on VDD and 0.88% (6.2 mV) on VSS for the chip's
+bumps and package (r24 and t44, estimates). VDD drops more than in release 1.2 (2.18%), since the
+shorter row has one VDD strap on M9 less.
 
 .. list-table::
    :header-rows: 1
@@ -159,20 +164,20 @@ bumps and package (r20 and t38, estimates).
      - source
    * - standard cells at full load, patch bus toggling
      - 77.9 mW
-     - r20, t38
+     - r24, t44
    * - 56 macros at full load, estimate
      - 175.7 mW
-     - r20, 97.3 mW of Liberty power with 1.5 mW a 1R1W macro and 0.8 mW a threshold table added
+     - r24, 97.3 mW of Liberty power with 1.5 mW a 1R1W macro and 0.8 mW a threshold table added
        (specification, Power)
    * - full load, estimate
-     - 253.5 mW, 362 mA a rail
-     - t38
+     - 253.6 mW, 362 mA a rail
+     - t44
    * - 1.25 times full load, estimate
-     - 316.9 mW, 453 mA a rail, 6.9 mA a bump
-     - t38
+     - 317.0 mW, 453 mA a rail, 7.2 mA a VDD bump and 6.9 mA a VSS bump
+     - t44
    * - standard cells in idle between swaths
      - 2.1 mW
-     - p21
+     - p22
    * - power over the whole workload run, estimate
      - 98.3 mW
      - t26, a layout before the release runs, whose sign-off took the whole run
@@ -191,22 +196,23 @@ Clocks
    * - ``clk_pix``
      - 1.0 GHz
      - 100 MHz
-     - 519, 390, 315
-     - 13.6 over 280 registers (10.6 at FF), 50 allowed
+     - 609, 450, 358
+     - 15.1 over 280 registers (12.7 at FF), 50 allowed
    * - ``reg_clk``
      - 100 MHz, asynchronous to ``clk_pix``
      - 100 MHz
-     - 73, 53, 41
-     - 0.6 over 83 registers
+     - 75, 54, 42
+     - 0.5 over 83 registers
 
-The insertion delay is the mean arrival of the clock at the top's registers after its port (t38),
-and every port budget counts from it. The top's tree is balanced to the slices. Their clock pins
-are reached about 335 ps after the port at SS and the slice's own tree adds 185 ps (r20), so the
+The insertion delay is the mean arrival of the clock at the top's registers after its port (t44;
+519, 390 and 315 ps for ``clk_pix`` in release 1.2, whose tree the tree builder built three levels
+shallower), and every port budget counts from it. The top's tree is balanced to the slices. Their clock pins
+are reached 405 to 421 ps after the port at SS and the slice's own tree adds 187 ps (r24), so the
 slices' registers and the top's see one edge. The chip's tree must bring the clock to the partner
 registers of each interface (the renderer, the alignment block, the review-image buffer, the
 defect consumer and the host) at that arrival, within a skew that the chip keeps for itself,
 because the budgets below hold no clock skew between the block and its partners. The slew at the
-clock pins is at most 30.0 ps at TT (t38). The crossings between ``reg_clk`` and ``clk_pix`` are
+clock pins is at most 28.6 ps at TT (t44). The crossings between ``reg_clk`` and ``clk_pix`` are
 inside the block.
 
 The project's constraints set each port delay against a register near the mean arrival, through a
@@ -216,7 +222,7 @@ clock at the port, with that register's arrival in the file's corner added to an
 taken from an output delay. The arrival is the late one for the max delays and the early one for the
 min delays, as the sign-off timer takes it, so each corner has its own file, which names its run and
 its arrivals in its head. With the clocks propagated, as the file sets them, a timer finds at every
-port the slack of the sign-off (r20 and t38, within 0.002 ps in both modes and all three corners),
+port the slack of the sign-off (r24 and t44, within 0.001 ps in both modes and all three corners),
 and ``make handoff-sdc-check`` fails on a difference of more than 3 ps.
 
 Resets
@@ -269,7 +275,8 @@ Scan
      - ``reg_clk``
      - inverted
 
-An instance has 34,148 scan flops (t38, the scan shift run on its netlists). An inverted chain
+An instance has 34,148 scan flops (t44, the scan shift run on its netlists). The chains are ordered
+on the clock tree, so consecutive flops share a leaf buffer where they can. An inverted chain
 returns the complement of the bits shifted in. Chains shift at 100 MHz on both clocks, so a load of
 the longest chain takes 1,956 cycles, 19.56 us. ``scan_en`` high opens every clock gate and selects
 the scan inputs, and ``test_mode`` high bypasses the reset synchronizers. Both are constants in each
@@ -383,16 +390,16 @@ Two instances on one die
 Each instance signs off on its own, and the two share no signal of the block. With two on the die
 the following changes.
 
-* Bumps. Each instance needs its own 66 bumps a rail over its own M9 straps, at the points given
-  under `Layers and supply`_ in the block's coordinates. Two instances in R0 share one bump grid
+* Bumps. Each instance needs its own bumps (66 on VSS and 63 on VDD) over its own M9 straps, at the
+  points given under `Layers and supply`_ in the block's coordinates. Two instances in R0 share one bump grid
   when their offset is a multiple of 50 um across and 25 um up. The upper instance can also be
   mirrored (MX) so that the two north edges, which carry no pins, face each other. Its bump rows
-  then fall at 24.36, 49.36 and 74.36 um from its origin, so an origin 100.64 um above the lower
-  instance's keeps both on one grid and leaves 1.28 um between the north edges. Two instances in
-  R0 stacked at a 150 um pitch leave a 50.64 um channel for the upper one's south pins.
+  then fall at 23.28, 48.28 and 73.28 um from its origin, so an origin 101.72 um above the lower
+  instance's keeps both on one grid and leaves 3.44 um between the north edges. Two instances in
+  R0 stacked at a 150 um pitch leave a 51.72 um channel for the upper one's south pins.
 * Supply. The drop inside each instance is unchanged, since each draws only through its own bumps,
-  but the two instances' current through the package adds. At TT the two draw 507.1 mW at full
-  load and 633.8 mW at 1.25 times full load, estimates (t38).
+  but the two instances' current through the package adds. At TT the two draw 507.2 mW at full
+  load and 634.0 mW at 1.25 times full load, estimates (t44).
 * Clocks. Each ``clk_pix`` and ``reg_clk`` port is a sink with the insertion delay given above.
   No data passes between the instances, so their clocks need be balanced only to their own
   partners. A partner shared by both, such as one host on ``reg_clk``, must meet the budgets of

@@ -488,13 +488,15 @@ slice (one register a slice), the sequencer, the merge nodes' state, the reset s
 Clock structure
 ~~~~~~~~~~~~~~~
 
-``clk_pix`` enters at its port on the south edge (x = 494.3 um) and reaches the eight slices' clock
+``clk_pix`` enters at its port on the south edge (x = 487.4 um) and reaches the eight slices' clock
 pins and the top's 71 gates and 280 free-running registers through one tree, which the tree builder
 builds from the port. The slices are its sinks with the latency of their own tree, which their
-timing views give (about 186 ps at SS and 109 ps at FF, r20), so their pins are reached that much
-earlier than the top's registers and the registers of both levels see the edge together. The
-builder balances each gate's branch against the registers beside the gate, so every register of
-the top, under any gate or none, comes within 30 ps of the others at SS and 28 ps at FF (t38). The
+timing views give (about 187 ps at SS, r24), so their pins are reached that much earlier than the
+top's registers and the registers of both levels see the edge together. The builder balances each
+gate's branch against the registers beside the gate, so every register of the top, under any gate
+or none, comes within 35 ps of the others at SS and 24 ps at FF (t44). In release 1.3 the builder
+built the tree three levels deeper than in release 1.2, about 90 ps later at SS, on slice views that
+differ by at most 4 ps in their clock paths (record of the release 1.3 run, o1). The
 tree is built of LVT BUFx4 and BUFx8, the cells of the slice's own tree, with the gates' LVT ICGs.
 ``reg_clk`` has its own tree from its port.
 
@@ -511,60 +513,60 @@ tree is built of LVT BUFx4 and BUFx8, the cells of the slice's own tree, with th
      -
      - 8 pins
      -
-     - 309.9 to 329.1
-     - 195.7 to 210.6
+     - 404.6 to 421.0
+     - 240.6 to 252.5
    * - free-running registers
      -
      - 280
      -
-     - 507.9 to 533.8
-     - 307.1 to 325.7
+     - 598.2 to 624.0
+     - 352.9 to 368.1
    * - top slice group (pixel, status, FIFO pointer)
      - 8
      - 272
-     - 81 BUFx4, 22 BUFx8
-     - 508.6 to 533.7
-     - 307.2 to 328.1
+     - 86 BUFx4, 12 BUFx8
+     - 593.4 to 618.6
+     - 344.1 to 366.7
    * - top record
      - 8
      - 488
-     - 38 BUFx4, 5 BUFx8
-     - 511.4 to 532.8
-     - 310.9 to 320.9
+     - 38 BUFx4, 4 BUFx8
+     - 598.6 to 620.9
+     - 345.4 to 365.1
    * - top configuration
      - 8
      - 1,560
-     - 18 BUFx4, 66 BUFx8
-     - 515.0 to 529.4
-     - 306.3 to 322.1
+     - 6 BUFx4, 73 BUFx8
+     - 601.1 to 624.2
+     - 352.2 to 367.6
    * - top table return
      - 8
      - 512
-     - 51 BUFx4, 13 BUFx8
-     - 513.6 to 537.8
-     - 310.9 to 334.2
+     - 47 BUFx4, 12 BUFx8
+     - 604.3 to 619.5
+     - 354.1 to 366.8
    * - FIFO entry
      - 32
      - 1,952
-     - 162 BUFx4, 20 BUFx8
-     - 508.9 to 523.6
-     - 311.9 to 321.0
+     - 125 BUFx4, 49 BUFx8
+     - 595.3 to 619.9
+     - 349.9 to 364.8
    * - merge node
      - 6
      - 384
-     - 48 BUFx4, 4 BUFx8
-     - 512.0 to 524.8
-     - 309.8 to 324.0
+     - 29 BUFx4, 12 BUFx8
+     - 589.1 to 617.1
+     - 347.6 to 361.1
    * - register file
      - 1
      - 419
-     - 15 BUFx8
-     - 516.5 to 520.3
-     - 311.2 to 315.9
+     - 4 BUFx4, 12 BUFx8
+     - 599.7 to 603.1
+     - 353.7 to 357.1
 
 The free-running part, from the port to the gates, the free-running registers and the slice pins,
-holds 181 buffers (94 BUFx4 and 87 BUFx8). The table comes from ``make clock-branches`` on sign-off's
-wires of t38.
+holds 198 buffers (105 BUFx4 and 93 BUFx8). The table comes from ``make clock-branches`` on sign-off's
+wires of t44.
 
 A designed trunk, an H-tree from the row's centre to a tap under each slice's pin, was built and
 measured in four forms (k1 to k4, t31 and t35) and is not used. The tree builder balances gated
@@ -581,7 +583,9 @@ rising and falling paths in func and shift at SS and FF and taken out where its 
 without it. Each delay cell that stays is then made the shortest of the kit's delay cells that
 keeps 16 ps, and hold repair pads the ends that still miss to 10 ps. The margins cover sign-off's
 extraction, which read the flow's ends up to 7 ps worse (t32), and flat timing, which read slice
-0's patch inputs 10 ps worse than the slice's view (t33).
+0's patch inputs 10 ps worse than the slice's view (t33). On a path with less than 40 ps of setup a
+hold cell keeps only the 10 ps margin, both when it is taken out and when it is shortened, also after
+hold repair: this took ``patch_in_valid`` into slice 0 from +9.1 to +25.9 ps at SS (t40, t43).
 
 Memories
 --------
@@ -777,7 +781,8 @@ at full load.
      - 253.53
 
 Each macro draws its Liberty power in the window and the estimate given under `Power`_ on top of
-it, so 70% of the slice's power and every figure below are estimates (r20, t38).
+it, so 70% of the slice's power and every figure below are estimates (r24, t44; the power table
+above is of r20 and t38, whose full-load power r24 and t44 repeat to 0.1%).
 
 .. list-table::
    :header-rows: 1
@@ -789,23 +794,23 @@ it, so 70% of the slice's power and every figure below are estimates (r20, t38).
      - share
    * - slice
      - VDD
-     - 0.344% (2.40 mV)
+     - 0.343% (2.40 mV)
      - threshold table
      - 0.4%
    * - slice
      - VSS
-     - 0.358% (2.51 mV)
+     - 0.359% (2.51 mV)
      - threshold table
      - 0.4%
    * - top
      - VDD
-     - 1.399% (9.79 mV)
-     - slice 1
+     - 1.696% (11.87 mV)
+     - slice 7
      - 2.0%
    * - top
      - VSS
-     - 1.517% (10.62 mV)
-     - slice 6
+     - 1.337% (9.36 mV)
+     - slice 5
      - 2.0%
 
 .. list-table::
@@ -816,20 +821,21 @@ it, so 70% of the slice's power and every figure below are estimates (r20, t38).
      - both at 1.25 times full load
      - limit
    * - VDD
-     - 1.74% (12.20 mV)
-     - 2.18% (15.24 mV)
+     - 2.04% (14.27 mV)
+     - 2.55% (17.84 mV)
      - 3%
    * - VSS
-     - 1.87% (13.12 mV)
-     - 2.34% (16.41 mV)
+     - 1.70% (11.87 mV)
+     - 2.12% (14.84 mV)
      - 3%
 
-Both levels meet their shares at full load, and both rails meet the limit, with 0.82% (5.76 mV)
-left on VDD and 0.66% (4.59 mV) on VSS. In the slice the worst drop still lies at the threshold
-table, whose 3.04 mW the sign-off feeds into the middle of its M4 supply bars. The worst standard
-cell drops 1.44 mV (0.205%) on VDD and 1.62 mV (0.231%) on VSS. In the top the worst drop is that
-of a whole slice, 5.8 to 9.8 mV over the eight on VDD and 5.6 to 10.6 mV on VSS, and is spread over
-the grid. The slices' M6 pins and the top's M8 straps carry the current along the row, and M7 and
+Both levels meet their shares at full load, and both rails meet the limit, with 0.45% (3.16 mV)
+left on VDD and 0.88% (6.16 mV) on VSS (r24, t44). In the slice the worst drop still lies at the
+threshold table, whose 3.04 mW the sign-off feeds into the middle of its M4 supply bars; in r20 the
+worst standard cell dropped 1.44 mV (0.205%) on VDD and 1.62 mV (0.231%) on VSS. In the top the
+worst drop is that of a whole slice and is spread over the grid. On VDD it lies at slice 7, since
+the row of release 1.3 ends before a 22nd VDD strap on M9, and VDD dropped 1.399% and VSS 1.517% on
+the longer row of release 1.2 (t38). The slices' M6 pins and the top's M8 straps carry the current along the row, and M7 and
 M9 carry the rest.
 
 The first release run (r16, t27) missed both shares and the limit. The slice dropped 0.852% and the
@@ -859,29 +865,31 @@ tables out of flops.
    * - ``ccl_slice``, each
      - 24,000
      - 15,774
-     - 19,245
-     - 21,050
-     - r20
+     - 19,074
+     - 20,862
+     - r24
    * - ``ccl_top``, own cells
      - 11,000
-     - 12,731
-     - 24,422
-     - 31,771
-     - t38
+     - 12,736
+     - 21,983
+     - 29,260
+     - t44
    * - eight slices and the top
      - 203,000
-     - 138,923
-     - 178,382
-     - 200,171
-     - r20, t38
+     - 138,928
+     - 174,575
+     - 196,156
+     - r24, t44
 
-The placed total is 12% under the estimate, and the two levels miss it in opposite directions. A
+The placed total is 14% under the estimate, and the two levels miss it in opposite directions. A
 slice has the registers that the estimate assumed (3,524 against about 3,600) and less logic
-around them. The top has 5,956 registers, almost half of its cells, and the layout nearly
-doubles it, after the routed stage has taken out the hold cells that the extracted wires do not
-need (28,703 placed in release 1.1, t30). The synthesized figures are those of the netlists that r20
-and t38 were built from. The planned size is therefore about 19,000 cells a slice and 24,000 at the
-top as placed, 178,000 in all.
+around them. The top has 5,956 registers, over a quarter of its placed cells, and the layout adds
+73% to its synthesized cells (12,736, five more than in release 1.2, since the top is synthesized
+against the placed slice's timing view), mostly port buffers, repair and hold cells. With the chains ordered on
+the clock tree it holds 1,116 hold cells against 3,615 in release 1.2 (24,422 placed, t38). The
+synthesized figures are those of the netlists that r24 and t44 were built from. The planned size is
+therefore about 19,000 cells a slice and 22,000 at the top as placed, 175,000 in all.
+
 Every unit holds its function as specified, and nothing in the RTL serves only to add cells.
 
 Units
@@ -1112,47 +1120,71 @@ Layout
 ~~~~~~
 
 The layout adds buffers to both levels, and to the top far more than the 20% of area that the
-estimate allowed. The top's nets run along the 1,092.5 um row, so its slew, capacitance and
-length repair, hold cells and setup buffers stand mostly in the spine (at t26, 10,552, 5,612 and
-6,838 of them) and the rest in the channels. The slice grows by 20%, mostly by hold delay cells and
-port buffers, and its ties are split to one a load.
+estimate allowed. The top's nets run along the 1,078.7 um row (1,092.5 um before release 1.3), so
+its slew, capacitance and length repair, hold cells and setup buffers stand mostly in the spine (at
+t26, 10,552, 5,612 and 6,838 of them) and the rest in the channels. The slice grows by 19%, mostly
+by hold delay cells and port buffers, and its ties are split to one a load. With the scan chains
+ordered on the clock tree, release 1.3 holds 153 fewer hold cells in the slice and 2,499 fewer in
+the top.
 
 .. list-table::
    :header-rows: 1
 
    * - cells
      - ``ccl_slice`` (r20)
+     - ``ccl_slice`` (r24)
      - ``ccl_top`` (t38)
+     - ``ccl_top`` (t44)
    * - from synthesis, ties split
      - 16,016
+     - 16,045
      - 12,499
+     - 12,484
    * - slew, capacitance and length repair
      - 2
+     - 3
      - 711
+     - 721
    * - hold buffers and delay cells
      - 1,120
+     - 967
      - 3,615
+     - 1,116
    * - setup buffers
      - 865
+     - 843
      - 5,846
+     - 5,916
    * - port buffers
      - 872
+     - 872
+     - 901
      - 901
    * - clock tree
      - 194
+     - 182
      - 729
+     - 714
    * - gates rebuilt by timing repair
      - 175
+     - 161
      - 119
+     - 129
    * - scan enable and test mode buffers
      - 1
+     - 1
+     - 2
      - 2
    * - placed
      - 19,245
+     - 19,074
      - 24,422
+     - 21,983
    * - taps
      - 1,805
+     - 1,788
      - 7,349
+     - 7,277
 
 ``make placed-cells`` counts the placed cells, taps, fillers, decaps and macros of each level
 from its final DEF.
@@ -1199,13 +1231,29 @@ and macros, to 53% (r14).
      - 53.4%
    * - the same with the delay cells of p11, in the same outline (r17)
      - 51.9%
-   * - the same with the slice gate of release 1.1 (r19)
-     - 52.1%
+   * - the same with the slice gate of release 1.1 (r19, r20)
+     - 52.1%, 4,375 um2
+   * - outline at 53% of r20, 2368 sites by 238 rows, chains by location (r21)
+     - 127.872 x 64.26 um, 8,217.1 um2, 53.39% routed
+   * - the same with the chains ordered on the tree (r22)
+     - 52.87% routed, 4,344 um2
+   * - outline at 53% of r22, 2368 sites by 236 rows (r23, r24)
+     - 127.872 x 63.72 um, 8,148.0 um2, 53.54% routed, 4,363 um2
 
-The routed slice of release 1.1 is at 52.1% utilization against the 53% planned for die cost. The
-outline is kept, because the top, the pin order and the power grid are built on it.
+The outline is sized for 53% utilization by cells, taps and macros when routed, for die cost. The
+routed slice of release 1.2 was at 52.1% (r20), since its cells fell in the closure and power work
+after the outline was set. Release 1.3 sizes it again. The chain order of release 1.3 takes out hold
+cells, and with it the first new outline routed at 52.87% (r22), so the outline was sized once more
+from that area. The width stays a multiple of 0.432 um, on the sites and on the M5 tracks that the
+top relies on, and the row count stays even. At 127.872 x 63.72 um the core is 2.007:1.
 
-The row of eight slices with its channels and ends is 1,092.5 um long.
+The 53% is judged twice. At the floorplan and after global placement it is a ceiling on the placed
+cells, taps and macros (51.97% in r24), since the tree, repair and hold cells still to come add to
+them. On the routed slice it is a floor on the same count, fill and decap cells left out, since the
+outline is sized from it (53.54% in r24). ``make slice-floorplan-check`` judges the first and
+``make slice-utilization``, a step of ``make signoff``, the second.
+
+The row of eight slices with its channels and ends is 1,078.7 um long (1,092.5 um in release 1.2).
 
 Macro row
 ~~~~~~~~~
@@ -1253,17 +1301,28 @@ around it, and macros that stand back to back are 1.0 um apart.
 
 About 290 wires leave a pair of register files on M4 and turn down the channel on M3 and M5, for
 which 12 um gives 330 M3 tracks. The channel between the statistics and threshold tables holds the
-forwarding and update logic of the statistics loop, and is 2 um wider.
+forwarding and update logic of the statistics loop, and is 2 um wider. The row keeps its west edges
+in the outline of release 1.3, and the macros stand 1.08 um lower with the north edge. The 1.728 um
+taken from the width comes out of the east end, which is 7.24 um wide beside the threshold table
+(8.97 um in release 1.2) and holds the patch bus's output buffers, so no channel loses width. At
+global route the worst paths of the statistics loop and of the curvature products met by 20.1 and
+21.2 ps (r24, ``make slice-gr-paths``), against 12.4 and 14.4 ps in r20, and no gcell edge was left
+short of tracks.
 
 Pins and patch registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The patch bus enters on the west edge and leaves on the east edge at the same heights, from 36.0 to
-64.42 um, which is the height of the macro row, so that the bus crosses the row on M6 and each
-channel of the top in a straight line. Its pins alternate between M4 and M6, 0.192 um apart on
+The patch bus enters on the west edge and leaves on the east edge at the same heights, from 34.67 to
+63.12 um (a band of 34.66 to 63.34 um, 0.38 um below the north edge), which is the height of the
+macro row, so that the bus crosses the row on M6 and each channel of the top in a straight line. In
+release 1.3 the band moved down with the north edge and grew from 28.42 to 28.68 um, because moved
+alone it held only 127 M6 heights clear of the straps, one short of the 128 M6 pins (found on the
+outline of 238 rows). Its pins alternate between M4 and M6, 0.192 um apart on
 each layer and clear of the M6 supply straps. The 257 patch registers and their clock gate are
 held in a column 7 um wide at the west edge beside line buffer 0 (s10), where they sit at about
-60% density. Every other pin is on the south edge, on M5, grouped by the unit that it serves.
+60% density. Every other pin is on the south edge, on M5, grouped by the unit that it serves, in the
+order and at the positions of release 1.2, from 15.708 to 118.476 um. The patch bus's output buffers
+stand in a column from 120.872 um to the east edge, over the same heights.
 
 The patch inputs pass through the kit's smallest delay cell (HB1xp67) as their port buffer, which
 gives the registers their hold time without padding. The slice's other 16 clock gates stand in a box
@@ -1298,14 +1357,24 @@ pairs at 5.4 um the rows at the edges of the macro channels were fed from up to 
 routed slice read 0.395% of drop against its 0.4% share (r11). At 2.7 um the drop was 0.222% (r9).
 The denser straps leave fewer M5 slots on the south edge, so the pins there stand three tracks
 apart. The macros' M4 supply
-bars join the M5 straps that cross them. The M6 straps are offset 2.613 um, so that the northmost
-pair lies over the macro row 2.5 um from the north edge, and the threshold table has M5 straps of its
-own at a 0.675 um pitch, because its current leaves its M4 bars only where M5 crosses them (i2).
-The slice routes on M1 to M6.
+bars join the M5 straps that cross them. The M6 straps are offset 1.533 um, so that the northmost
+pair lies over the macro row 2.8 um from the north edge (2.613 um on the taller outline of release
+1.2), and the threshold table has M5 straps of its own at a 0.675 um pitch, because its current
+leaves its M4 bars only where M5 crosses them (i2). The slice routes on M1 to M6.
 
 The flops are swapped to SDFH scan flops after the floorplan and stitched by place after global
-placement into four chains of 881 flops, each a quarter of the slice from west to east, ordered in
-bands of 2.16 um from north to south.
+placement, which places them, into four chains of 881 flops. Once the clock tree is built, the
+chains are ordered on it. Each clock's chains follow a walk down its tree from the port, through
+buffers, inverters and clock gates, that steps to the nearest subtree next. The flops of one leaf
+buffer follow each other by a short path, and the walk is cut into chains of equal length on the
+same ports. A chain never ends on a synchronizer's first stage. The order is chosen for hold on the
+scan hops, which the scan inputs check in both modes. Hold on a hop asks for the derates on the
+clock path that its two flops do not share, about 2 ps on one leaf and a median of 149 ps at FF
+across branches (h1), and no hop on one leaf needed a hold cell in release 1.2. In release 1.3,
+3,384 of the slice's 3,520 hops are on one leaf, and its scan hops carry 29 hold cells (h2, 311 in
+release 1.2). The top orders its own chains the same way, ``clk_pix`` in chains 32 to 34 and
+``reg_clk`` in chain 35, and its scan hops carry 43 hold cells (2,394 in release 1.2). The scan
+wire grows from 16,377 to 17,120 um in the slice and falls from 57,863 to 57,376 um at the top.
 
 Top outline
 ~~~~~~~~~~~
@@ -1318,16 +1387,20 @@ M6 pins lie on the top's tracks. About 560 wires cross the spine at its centre (
 table write 72, table read 256, merge 64 and scan and control). A spine of 25.92 um left 283 tracks
 over 115% near the quarter node at the first global route (t4), and 30.24 um routed without overflow
 (t5). The spine is one step taller again to leave tracks for the tree, repair and hold buffers. The
-top die is 1,092.5 x 99.36 um.
+top die is 1,078.704 x 98.28 um (19976 sites by 364 rows, 106,015 um2), around the slice outline of
+release 1.3, with the channels, ends and spine of release 1.2 (1,092.528 x 99.36 um before). The
+top's own south pins are laid from the die's centre, so that they move with it and stay within 90
+um of it, in the order of release 1.2.
 
 The top has M1 and M2 rails and M5 and M6 straps in the spine and the channels, M7 straps 0.544 um
 wide at a 5.4 um pitch over the whole row, joined to the slices' M6 pins, and an M8 and M9 mesh of
 1.6 um straps, M8 at a 12.5 um pitch and M9 at 50 um. The kit allows no wider M7 or M8, so the grid
 that the IR drop at full load asks for is drawn as more straps (i2). Each rail has bumps on its M9
-straps at y = 25, 50 and 75 um. It routes signals on M2 to M7. The channels and the ends of the row hold short rows
+straps at y = 25, 50 and 75 um, which puts each rail's bumps 50 um apart along the row and 25 um
+apart up the die (see A1 in the design review). It routes signals on M2 to M7. The channels and the ends of the row hold short rows
 for the patch bus's port buffers, which otherwise sat in the spine and sent every patch net down and
-back (t2, t3). The M6 straps stand at the heights of the slices' own M6 straps, which the patch bus's
-M6 pins clear, so that the bus crosses each channel straight. With the straps 2.16 um lower, 24
+back (t2, t3). The M6 straps stand at the heights of the slices' own M6 straps (offset 3.693 um in
+release 1.3), which the patch bus's M6 pins clear, so that the bus crosses each channel straight. With the straps 2.16 um lower, 24
 patch nets shorted to them where an M7 strap drew a channel strap to a slice edge (t23).
 
 Each slice's 26 pixel registers (``pix_*``) and two status registers (``slice_busy``,
@@ -1393,6 +1466,9 @@ Release 1.1 changes the RTL once after freeze: the slice gate ahead of every oth
 and its control registers (see `Clock gating`_). Its reason is the power breakdown of release 1.0,
 in which a slice that the narrow swath leaves off still drew 0.199 mW, 0.135 mW of it in its
 free-running clock tree (runs p14 to p16). The slice then synthesizes to 15,774 cells (r19).
+
+Release 1.3 changes no RTL. It sizes the slice outline again to 127.872 x 63.72 um and the top die
+to 1,078.704 x 98.28 um (see `Slice outline`_ and `Top outline`_).
 
 Test plan
 ---------

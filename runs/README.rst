@@ -537,12 +537,134 @@ the records below give their causes and fixes.
      - 
      - 
      - 76.4 mW full load
+   * - h1
+     - hold cells of r20 and t38 by cause (``make hold-causes``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - scan hops 311 of 1,120 (slice), 2,394 of 3,615 (top)
+   * - r21
+     - slice at 2368 x 238 sites, chains by location
+     - +27.2
+     - 0
+     - +9.7 (FF)
+     - none
+     - 0
+     - 4,387 um2, 53.39%
+   * - t39
+     - top around r21
+     - +50.8
+     - 0
+     - +5.2 (FF)
+     - none
+     - 0
+     - 4,324 hold cells
+   * - o1
+     - chains ordered on the clock tree, release 1.2's outline, slice and top
+     - +34.8 / +29.8
+     - 0
+     - +9.5 / +8.2 (FF)
+     - none
+     - 0
+     - 839 and 1,551 hold cells
+   * - r22
+     - r21 with chains ordered on the tree, stopped at the routed check
+     - 
+     - 
+     - 
+     - none
+     - 0
+     - 4,344 um2, 52.87%, under 53%
+   * - r23
+     - slice at 2368 x 236 sites, chains on the tree
+     - +28.1
+     - 0
+     - +10.8 (FF)
+     - none
+     - 0
+     - 4,363 um2, 53.54%
+   * - t40
+     - top around r23, chains on the tree
+     - +9.1
+     - 0
+     - +9.7 (FF)
+     - none
+     - 0
+     - 1,116 hold cells
+   * - t41
+     - t40, routed stage repaired to 40 ps of setup, not kept
+     - +12.1
+     - 0
+     - +9.2 (FF)
+     - none
+     - 0
+     - 1,032 hold cells
+   * - t42
+     - t40, hold trade on paths short of setup at recovery only
+     - +9.1
+     - 0
+     - +9.7 (FF)
+     - none
+     - 0
+     - 1,116 hold cells
+   * - t43
+     - t42, and after hold repair too
+     - +25.9
+     - 0
+     - +9.7 (FF)
+     - none
+     - 0
+     - 1,116 hold cells
+   * - h2
+     - hold cells of r23 and t43 by cause
+     - 
+     - 
+     - 
+     - 
+     - 
+     - scan hops 29 of 967 (slice), 43 of 1,116 (top)
+   * - r24
+     - slice of release 1.3, SIGNOFF PASS, the same layout as r23
+     - +28.1
+     - 0
+     - +10.8 (FF)
+     - none
+     - 0
+     - 2,772 cells, 53.54%
+   * - t44
+     - top of release 1.3, SIGNOFF PASS, the same layout as t43
+     - +25.9
+     - 0
+     - +9.7 (FF)
+     - none
+     - 0
+     - 3,578 cells
+   * - p22
+     - power of release 1.3, PASS (narrow swath 59.72%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 76.5 mW full load
+   * - i3
+     - t44 with two bump rows a rail, 50 um apart both ways, power and IR items only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.88% VDD, 1.47% VSS drop
+
 The committed pictures are the slice of run s12 after detailed placement (``ccl_slice_placed.png``),
-the routed slice of run r20 (``ccl_slice_routed.png``), and of run t38 the routed top whole
-(``ccl_top_routed.png``) and at the channel between slices 3 and 4 (``ccl_top_spine.png``), the
+the routed slice of run r24 (``ccl_slice_routed.png``) and its congestion at global route
+(``ccl_slice_congestion.png``), of run t44 the routed top whole (``ccl_top_routed.png``) and at the
+channel between slices 3 and 4 (``ccl_top_spine.png``), and of run t38 the
 ``clk_pix`` tree as the tree viewer draws it (``ccl_top_clock_tree.png``) and the clock nets over the
 cells, whole (``ccl_top_clock_nets.png``) and at the same channel (``ccl_top_clock_spine.png``). The
-sign-off summaries of r20 and t38 are ``ccl_slice_signoff.txt`` and ``ccl_top_signoff.txt``, and
+sign-off summaries of r24 and t44 are ``ccl_slice_signoff.txt`` and ``ccl_top_signoff.txt``, and
 ``signoff.csv`` holds the figures that the sign-off runs recorded.
 
 Records
@@ -573,3 +695,4 @@ Records
    r19_release
    k1_clock_structure
    r20_release
+   r24_release

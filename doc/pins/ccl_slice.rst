@@ -3,7 +3,7 @@ ccl_slice pins
 
 This file is generated from pins/ccl_slice.csv, with the supply pins of build/route/ccl_slice/final/6_final.def, by scripts/pin_order.py (make pin-tables).
 
-The die of ``ccl_slice`` is 129.600 x 64.800 um and has 883 signal pins, each placed by the
+The die of ``ccl_slice`` is 127.872 x 63.720 um and has 883 signal pins, each placed by the
 floorplan where the pin source pins/ccl_slice.csv puts it. A position is the centre of a pin along
 its edge, measured from the south-west corner of the die, and a box gives x and y of the lower-left
 and upper-right corners. Bits of a bus that step evenly in position on one edge and layer share a
@@ -628,74 +628,74 @@ Patch bus west
      -
      - W
      - M4
-     - 36.012
+     - 34.668
      -
      -
      - 1
-     - 0.000 36.000 0.084 36.024
+     - 0.000 34.656 0.084 34.680
    * - ``patch_in_data``
-     - 0 to 42 by 2
+     - 0 to 44 by 2
      - W
      - M6
-     - 36.048
-     - 40.080
+     - 34.704
+     - 38.928
      - 0.192
-     - 22
-     - 0.000 36.032 0.070 36.064
+     - 23
+     - 0.000 34.688 0.070 34.720
    * - ``patch_in_data``
      - 1 to 255 by 2
      - W
      - M4
-     - 36.204
-     - 60.588
+     - 34.860
+     - 59.244
      - 0.192
      - 128
-     - 0.000 36.192 0.084 36.216
+     - 0.000 34.848 0.084 34.872
    * - ``patch_in_data``
-     - 44 to 90 by 2
+     - 46 to 92 by 2
      - W
      - M6
-     - 41.040
-     - 45.456
+     - 40.016
+     - 44.432
      - 0.192
      - 24
-     - 0.000 41.024 0.070 41.056
+     - 0.000 40.000 0.070 40.032
    * - ``patch_in_data``
-     - 92 to 138 by 2
+     - 94 to 140 by 2
      - W
      - M6
-     - 46.480
-     - 50.896
+     - 45.392
+     - 49.808
      - 0.192
      - 24
-     - 0.000 46.464 0.070 46.496
+     - 0.000 45.376 0.070 45.408
    * - ``patch_in_data``
-     - 140 to 186 by 2
+     - 142 to 188 by 2
      - W
      - M6
-     - 51.856
-     - 56.272
+     - 50.768
+     - 55.184
      - 0.192
      - 24
-     - 0.000 51.840 0.070 51.872
+     - 0.000 50.752 0.070 50.784
    * - ``patch_in_data``
-     - 188 to 234 by 2
+     - 190 to 236 by 2
      - W
      - M6
-     - 57.296
-     - 61.712
+     - 56.208
+     - 60.624
      - 0.192
      - 24
-     - 0.000 57.280 0.070 57.312
+     - 0.000 56.192 0.070 56.224
    * - ``patch_in_data``
-     - 236 to 254 by 2
+     - 238 to 254 by 2
      - W
      - M6
-     - 62.672
-     - 64.400
+     - 61.584
+     - 63.120
      - 0.192
-     - 10
-     - 0.000 62.656 0.070 62.688
+     - 9
+     - 0.000 61.568 0.070 61.600
 
 Patch bus east
 --------------
@@ -716,74 +716,74 @@ Patch bus east
      -
      - E
      - M4
-     - 36.012
+     - 34.668
      -
      -
      - 1
-     - 129.516 36.000 129.600 36.024
+     - 127.788 34.656 127.872 34.680
    * - ``patch_out_data``
-     - 0 to 42 by 2
+     - 0 to 44 by 2
      - E
      - M6
-     - 36.048
-     - 40.080
+     - 34.704
+     - 38.928
      - 0.192
-     - 22
-     - 129.530 36.032 129.600 36.064
+     - 23
+     - 127.802 34.688 127.872 34.720
    * - ``patch_out_data``
      - 1 to 255 by 2
      - E
      - M4
-     - 36.204
-     - 60.588
+     - 34.860
+     - 59.244
      - 0.192
      - 128
-     - 129.516 36.192 129.600 36.216
+     - 127.788 34.848 127.872 34.872
    * - ``patch_out_data``
-     - 44 to 90 by 2
+     - 46 to 92 by 2
      - E
      - M6
-     - 41.040
-     - 45.456
+     - 40.016
+     - 44.432
      - 0.192
      - 24
-     - 129.530 41.024 129.600 41.056
+     - 127.802 40.000 127.872 40.032
    * - ``patch_out_data``
-     - 92 to 138 by 2
+     - 94 to 140 by 2
      - E
      - M6
-     - 46.480
-     - 50.896
+     - 45.392
+     - 49.808
      - 0.192
      - 24
-     - 129.530 46.464 129.600 46.496
+     - 127.802 45.376 127.872 45.408
    * - ``patch_out_data``
-     - 140 to 186 by 2
+     - 142 to 188 by 2
      - E
      - M6
-     - 51.856
-     - 56.272
+     - 50.768
+     - 55.184
      - 0.192
      - 24
-     - 129.530 51.840 129.600 51.872
+     - 127.802 50.752 127.872 50.784
    * - ``patch_out_data``
-     - 188 to 234 by 2
+     - 190 to 236 by 2
      - E
      - M6
-     - 57.296
-     - 61.712
+     - 56.208
+     - 60.624
      - 0.192
      - 24
-     - 129.530 57.280 129.600 57.312
+     - 127.802 56.192 127.872 56.224
    * - ``patch_out_data``
-     - 236 to 254 by 2
+     - 238 to 254 by 2
      - E
      - M6
-     - 62.672
-     - 64.400
+     - 61.584
+     - 63.120
      - 0.192
-     - 10
-     - 129.530 62.656 129.600 62.688
+     - 9
+     - 127.802 61.568 127.872 61.600
 
 Scan and test
 -------------
@@ -848,11 +848,11 @@ Supply
      - edges
      - shapes
    * - ``VDD``
-     - M1 M2 M5 M6
-     - W/E/N
-     - 537
+     - M1 M2 M6
+     - W/E
+     - 508
    * - ``VSS``
-     - M1 M2 M5 M6
+     - M1 M2 M6
      - S/W/E/N
-     - 542
+     - 512
 

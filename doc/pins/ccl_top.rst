@@ -3,7 +3,7 @@ ccl_top pins
 
 This file is generated from pins/ccl_top.csv, with the supply pins of build/toproute/final/6_final.def, by scripts/pin_order.py (make pin-tables).
 
-The die of ``ccl_top`` is 1092.528 x 99.360 um and has 945 signal pins, each placed by the floorplan
+The die of ``ccl_top`` is 1078.704 x 98.280 um and has 945 signal pins, each placed by the floorplan
 where the pin source pins/ccl_top.csv puts it. A position is the centre of a pin along its edge,
 measured from the south-west corner of the die, and a box gives x and y of the lower-left and upper-
 right corners. Bits of a bus that step evenly in position on one edge and layer share a row, and the
@@ -54,22 +54,22 @@ Stripe
      - 11
      - 22.896 0.000 22.920 0.084
    * - ``stripe_valid``
-     - 0
+     - 0 to 3
      - S
      - M5
      - 31.692
-     -
-     -
-     - 1
+     - 433.452
+     - 133.920
+     - 4
      - 31.680 0.000 31.704 0.084
    * - ``stripe_sol``
-     - 0
+     - 0 to 3
      - S
      - M5
      - 31.836
-     -
-     -
-     - 1
+     - 433.596
+     - 133.920
+     - 4
      - 31.824 0.000 31.848 0.084
    * - ``stripe_diff``
      - 0 to 4
@@ -93,184 +93,193 @@ Stripe
      - 16 to 20
      - S
      - M5
-     - 157.404
-     - 157.980
+     - 155.676
+     - 156.252
      - 0.144
      - 5
-     - 157.392 0.000 157.416 0.084
+     - 155.664 0.000 155.688 0.084
    * - ``stripe_dist``
      - 21 to 31
      - S
      - M5
-     - 158.556
-     - 159.996
+     - 157.260
+     - 158.700
      - 0.144
      - 11
-     - 158.544 0.000 158.568 0.084
-   * - ``stripe_valid``
-     - 1
-     - S
-     - M5
-     - 167.340
-     -
-     -
-     - 1
-     - 167.328 0.000 167.352 0.084
-   * - ``stripe_sol``
-     - 1
-     - S
-     - M5
-     - 167.484
-     -
-     -
-     - 1
-     - 167.472 0.000 167.496 0.084
+     - 157.248 0.000 157.272 0.084
    * - ``stripe_diff``
      - 8 to 15
      - S
      - M5
-     - 168.060
-     - 169.068
+     - 165.900
+     - 166.908
      - 0.144
      - 8
-     - 168.048 0.000 168.072 0.084
+     - 165.888 0.000 165.912 0.084
    * - ``stripe_dist``
      - 32 to 36
      - S
      - M5
-     - 293.052
-     - 293.628
+     - 289.596
+     - 290.172
      - 0.144
      - 5
-     - 293.040 0.000 293.064 0.084
+     - 289.584 0.000 289.608 0.084
    * - ``stripe_dist``
-     - 37 to 47
+     - 37 to 44
      - S
      - M5
-     - 294.204
-     - 295.644
+     - 290.748
+     - 291.756
      - 0.144
-     - 11
-     - 294.192 0.000 294.216 0.084
-   * - ``stripe_valid``
-     - 2
+     - 8
+     - 290.736 0.000 290.760 0.084
+   * - ``stripe_dist``
+     - 45 to 47
      - S
      - M5
-     - 303.036
-     -
-     -
-     - 1
-     - 303.024 0.000 303.048 0.084
-   * - ``stripe_sol``
-     - 2
-     - S
-     - M5
-     - 303.180
-     -
-     -
-     - 1
-     - 303.168 0.000 303.192 0.084
+     - 292.236
+     - 292.524
+     - 0.144
+     - 3
+     - 292.224 0.000 292.248 0.084
    * - ``stripe_diff``
      - 16 to 23
      - S
      - M5
-     - 303.324
-     - 304.332
+     - 299.820
+     - 300.828
      - 0.144
      - 8
-     - 303.312 0.000 303.336 0.084
+     - 299.808 0.000 299.832 0.084
    * - ``stripe_dist``
      - 48 to 52
      - S
      - M5
-     - 428.700
-     - 429.276
+     - 423.516
+     - 424.092
      - 0.144
      - 5
-     - 428.688 0.000 428.712 0.084
+     - 423.504 0.000 423.528 0.084
    * - ``stripe_dist``
      - 53 to 63
      - S
      - M5
-     - 429.852
-     - 431.292
+     - 424.668
+     - 426.108
      - 0.144
      - 11
-     - 429.840 0.000 429.864 0.084
-   * - ``stripe_valid``
-     - 3 to 7
-     - S
-     - M5
-     - 438.636
-     - 981.228
-     - 135.648
-     - 5
-     - 438.624 0.000 438.648 0.084
-   * - ``stripe_sol``
-     - 3 to 7
-     - S
-     - M5
-     - 438.780
-     - 981.372
-     - 135.648
-     - 5
-     - 438.768 0.000 438.792 0.084
+     - 424.656 0.000 424.680 0.084
    * - ``stripe_diff``
      - 24 to 31
      - S
      - M5
-     - 438.924
-     - 439.932
+     - 433.740
+     - 434.748
      - 0.144
      - 8
-     - 438.912 0.000 438.936 0.084
+     - 433.728 0.000 433.752 0.084
    * - ``stripe_dist``
      - 64 to 68
      - S
      - M5
-     - 564.348
-     - 564.924
+     - 557.436
+     - 558.012
      - 0.144
      - 5
-     - 564.336 0.000 564.360 0.084
+     - 557.424 0.000 557.448 0.084
    * - ``stripe_dist``
      - 69 to 79
      - S
      - M5
-     - 565.500
-     - 566.940
+     - 558.588
+     - 560.028
      - 0.144
      - 11
-     - 565.488 0.000 565.512 0.084
+     - 558.576 0.000 558.600 0.084
+   * - ``stripe_valid``
+     - 4
+     - S
+     - M5
+     - 567.660
+     -
+     -
+     - 1
+     - 567.648 0.000 567.672 0.084
+   * - ``stripe_sol``
+     - 4
+     - S
+     - M5
+     - 567.804
+     -
+     -
+     - 1
+     - 567.792 0.000 567.816 0.084
    * - ``stripe_diff``
      - 32 to 39
      - S
      - M5
-     - 574.572
-     - 575.580
+     - 567.948
+     - 568.956
      - 0.144
      - 8
-     - 574.560 0.000 574.584 0.084
+     - 567.936 0.000 567.960 0.084
    * - ``stripe_dist``
-     - 80 to 84
+     - 80
      - S
      - M5
-     - 699.996
-     - 700.572
+     - 691.356
+     -
+     -
+     - 1
+     - 691.344 0.000 691.368 0.084
+   * - ``stripe_dist``
+     - 81 to 84
+     - S
+     - M5
+     - 691.836
+     - 692.268
      - 0.144
-     - 5
-     - 699.984 0.000 700.008 0.084
+     - 4
+     - 691.824 0.000 691.848 0.084
    * - ``stripe_dist``
-     - 85 to 92
+     - 85 to 95
      - S
      - M5
-     - 701.148
+     - 692.508
+     - 693.948
+     - 0.144
+     - 11
+     - 692.496 0.000 692.520 0.084
+   * - ``stripe_valid``
+     - 5 to 7
+     - S
+     - M5
+     - 701.292
+     - 969.132
+     - 133.920
+     - 3
+     - 701.280 0.000 701.304 0.084
+   * - ``stripe_sol``
+     - 5 to 7
+     - S
+     - M5
+     - 701.436
+     - 969.276
+     - 133.920
+     - 3
+     - 701.424 0.000 701.448 0.084
+   * - ``stripe_diff``
+     - 40 to 44
+     - S
+     - M5
+     - 701.580
      - 702.156
      - 0.144
-     - 8
-     - 701.136 0.000 701.160 0.084
-   * - ``stripe_dist``
-     - 93 to 95
+     - 5
+     - 701.568 0.000 701.592 0.084
+   * - ``stripe_diff``
+     - 45 to 47
      - S
      - M5
      - 702.636
@@ -278,78 +287,69 @@ Stripe
      - 0.144
      - 3
      - 702.624 0.000 702.648 0.084
-   * - ``stripe_diff``
-     - 40 to 47
-     - S
-     - M5
-     - 710.220
-     - 711.228
-     - 0.144
-     - 8
-     - 710.208 0.000 710.232 0.084
    * - ``stripe_dist``
      - 96 to 100
      - S
      - M5
-     - 835.644
-     - 836.220
+     - 825.276
+     - 825.852
      - 0.144
      - 5
-     - 835.632 0.000 835.656 0.084
+     - 825.264 0.000 825.288 0.084
    * - ``stripe_dist``
-     - 101 to 103
+     - 101 to 111
      - S
      - M5
-     - 836.796
-     - 837.084
+     - 826.860
+     - 828.300
      - 0.144
-     - 3
-     - 836.784 0.000 836.808 0.084
-   * - ``stripe_dist``
-     - 104 to 111
-     - S
-     - M5
-     - 837.660
-     - 838.668
-     - 0.144
-     - 8
-     - 837.648 0.000 837.672 0.084
+     - 11
+     - 826.848 0.000 826.872 0.084
    * - ``stripe_diff``
      - 48 to 55
      - S
      - M5
-     - 845.868
-     - 846.876
+     - 835.500
+     - 836.508
      - 0.144
      - 8
-     - 845.856 0.000 845.880 0.084
+     - 835.488 0.000 835.512 0.084
    * - ``stripe_dist``
      - 112 to 116
      - S
      - M5
-     - 971.292
-     - 971.868
+     - 959.196
+     - 959.772
      - 0.144
      - 5
-     - 971.280 0.000 971.304 0.084
+     - 959.184 0.000 959.208 0.084
    * - ``stripe_dist``
-     - 117 to 127
+     - 117 to 124
      - S
      - M5
-     - 972.636
-     - 974.076
+     - 960.348
+     - 961.356
      - 0.144
-     - 11
-     - 972.624 0.000 972.648 0.084
+     - 8
+     - 960.336 0.000 960.360 0.084
+   * - ``stripe_dist``
+     - 125 to 127
+     - S
+     - M5
+     - 961.836
+     - 962.124
+     - 0.144
+     - 3
+     - 961.824 0.000 961.848 0.084
    * - ``stripe_diff``
      - 56 to 63
      - S
      - M5
-     - 981.516
-     - 982.524
+     - 969.420
+     - 970.428
      - 0.144
      - 8
-     - 981.504 0.000 981.528 0.084
+     - 969.408 0.000 969.432 0.084
 
 Defect stream
 -------------
@@ -370,47 +370,56 @@ Defect stream
      -
      - S
      - M5
-     - 605.724
+     - 598.764
      -
      -
      - 1
-     - 605.712 0.000 605.736 0.084
+     - 598.752 0.000 598.776 0.084
    * - ``defect_ready``
      -
      - S
      - M5
-     - 605.916
+     - 598.956
      -
      -
      - 1
-     - 605.904 0.000 605.928 0.084
+     - 598.944 0.000 598.968 0.084
    * - ``defect_data``
-     - 0 to 22
+     - 0 to 2
      - S
      - M5
-     - 606.108
-     - 610.332
+     - 599.148
+     - 599.532
      - 0.192
-     - 23
-     - 606.096 0.000 606.120 0.084
+     - 3
+     - 599.136 0.000 599.160 0.084
    * - ``defect_data``
-     - 23 to 48
+     - 3 to 28
+     - S
+     - M5
+     - 600.060
+     - 604.860
+     - 0.192
+     - 26
+     - 600.048 0.000 600.072 0.084
+   * - ``defect_data``
+     - 29 to 54
+     - S
+     - M5
+     - 605.436
+     - 610.236
+     - 0.192
+     - 26
+     - 605.424 0.000 605.448 0.084
+   * - ``defect_data``
+     - 55 to 63
      - S
      - M5
      - 610.860
-     - 615.660
+     - 612.396
      - 0.192
-     - 26
+     - 9
      - 610.848 0.000 610.872 0.084
-   * - ``defect_data``
-     - 49 to 63
-     - S
-     - M5
-     - 616.236
-     - 618.924
-     - 0.192
-     - 15
-     - 616.224 0.000 616.248 0.084
 
 Patch bus west
 --------------
@@ -431,74 +440,74 @@ Patch bus west
      -
      - W
      - M4
-     - 70.572
+     - 69.228
      -
      -
      - 1
-     - 0.000 70.560 0.084 70.584
+     - 0.000 69.216 0.084 69.240
    * - ``patch_in_data``
-     - 0 to 42 by 2
+     - 0 to 44 by 2
      - W
      - M6
-     - 70.608
-     - 74.640
+     - 69.264
+     - 73.488
      - 0.192
-     - 22
-     - 0.000 70.592 0.070 70.624
+     - 23
+     - 0.000 69.248 0.070 69.280
    * - ``patch_in_data``
      - 1 to 255 by 2
      - W
      - M4
-     - 70.764
-     - 95.148
+     - 69.420
+     - 93.804
      - 0.192
      - 128
-     - 0.000 70.752 0.084 70.776
+     - 0.000 69.408 0.084 69.432
    * - ``patch_in_data``
-     - 44 to 90 by 2
+     - 46 to 92 by 2
      - W
      - M6
-     - 75.600
-     - 80.016
+     - 74.576
+     - 78.992
      - 0.192
      - 24
-     - 0.000 75.584 0.070 75.616
+     - 0.000 74.560 0.070 74.592
    * - ``patch_in_data``
-     - 92 to 138 by 2
+     - 94 to 140 by 2
      - W
      - M6
-     - 81.040
-     - 85.456
+     - 79.952
+     - 84.368
      - 0.192
      - 24
-     - 0.000 81.024 0.070 81.056
+     - 0.000 79.936 0.070 79.968
    * - ``patch_in_data``
-     - 140 to 186 by 2
+     - 142 to 188 by 2
      - W
      - M6
-     - 86.416
-     - 90.832
+     - 85.328
+     - 89.744
      - 0.192
      - 24
-     - 0.000 86.400 0.070 86.432
+     - 0.000 85.312 0.070 85.344
    * - ``patch_in_data``
-     - 188 to 234 by 2
+     - 190 to 236 by 2
      - W
      - M6
-     - 91.856
-     - 96.272
+     - 90.768
+     - 95.184
      - 0.192
      - 24
-     - 0.000 91.840 0.070 91.872
+     - 0.000 90.752 0.070 90.784
    * - ``patch_in_data``
-     - 236 to 254 by 2
+     - 238 to 254 by 2
      - W
      - M6
-     - 97.232
-     - 98.960
+     - 96.144
+     - 97.680
      - 0.192
-     - 10
-     - 0.000 97.216 0.070 97.248
+     - 9
+     - 0.000 96.128 0.070 96.160
 
 Patch bus east
 --------------
@@ -519,74 +528,74 @@ Patch bus east
      -
      - E
      - M4
-     - 70.572
+     - 69.228
      -
      -
      - 1
-     - 1092.444 70.560 1092.528 70.584
+     - 1078.620 69.216 1078.704 69.240
    * - ``patch_out_data``
-     - 0 to 42 by 2
+     - 0 to 44 by 2
      - E
      - M6
-     - 70.608
-     - 74.640
+     - 69.264
+     - 73.488
      - 0.192
-     - 22
-     - 1092.458 70.592 1092.528 70.624
+     - 23
+     - 1078.634 69.248 1078.704 69.280
    * - ``patch_out_data``
      - 1 to 255 by 2
      - E
      - M4
-     - 70.764
-     - 95.148
+     - 69.420
+     - 93.804
      - 0.192
      - 128
-     - 1092.444 70.752 1092.528 70.776
+     - 1078.620 69.408 1078.704 69.432
    * - ``patch_out_data``
-     - 44 to 90 by 2
+     - 46 to 92 by 2
      - E
      - M6
-     - 75.600
-     - 80.016
+     - 74.576
+     - 78.992
      - 0.192
      - 24
-     - 1092.458 75.584 1092.528 75.616
+     - 1078.634 74.560 1078.704 74.592
    * - ``patch_out_data``
-     - 92 to 138 by 2
+     - 94 to 140 by 2
      - E
      - M6
-     - 81.040
-     - 85.456
+     - 79.952
+     - 84.368
      - 0.192
      - 24
-     - 1092.458 81.024 1092.528 81.056
+     - 1078.634 79.936 1078.704 79.968
    * - ``patch_out_data``
-     - 140 to 186 by 2
+     - 142 to 188 by 2
      - E
      - M6
-     - 86.416
-     - 90.832
+     - 85.328
+     - 89.744
      - 0.192
      - 24
-     - 1092.458 86.400 1092.528 86.432
+     - 1078.634 85.312 1078.704 85.344
    * - ``patch_out_data``
-     - 188 to 234 by 2
+     - 190 to 236 by 2
      - E
      - M6
-     - 91.856
-     - 96.272
+     - 90.768
+     - 95.184
      - 0.192
      - 24
-     - 1092.458 91.840 1092.528 91.872
+     - 1078.634 90.752 1078.704 90.784
    * - ``patch_out_data``
-     - 236 to 254 by 2
+     - 238 to 254 by 2
      - E
      - M6
-     - 97.232
-     - 98.960
+     - 96.144
+     - 97.680
      - 0.192
-     - 10
-     - 1092.458 97.216 1092.528 97.248
+     - 9
+     - 1078.634 96.128 1078.704 96.160
 
 Register port
 -------------
@@ -607,92 +616,92 @@ Register port
      -
      - S
      - M5
-     - 523.308
+     - 516.348
      -
      -
      - 1
-     - 523.296 0.000 523.320 0.084
+     - 516.336 0.000 516.360 0.084
    * - ``host_write``
      -
      - S
      - M5
-     - 523.500
+     - 516.540
      -
      -
      - 1
-     - 523.488 0.000 523.512 0.084
+     - 516.528 0.000 516.552 0.084
    * - ``host_addr``
-     - 0
+     - 0 to 9
      - S
      - M5
-     - 523.692
-     -
-     -
-     - 1
-     - 523.680 0.000 523.704 0.084
+     - 516.732
+     - 518.460
+     - 0.192
+     - 10
+     - 516.720 0.000 516.744 0.084
    * - ``host_addr``
-     - 1
+     - 10
      - S
      - M5
-     - 523.884
+     - 519.036
      -
      -
      - 1
-     - 523.872 0.000 523.896 0.084
+     - 519.024 0.000 519.048 0.084
    * - ``host_addr``
-     - 2 to 11
+     - 11
+     - S
+     - M5
+     - 519.228
+     -
+     -
+     - 1
+     - 519.216 0.000 519.240 0.084
+   * - ``host_wdata``
+     - 0 to 23
+     - S
+     - M5
+     - 519.420
+     - 523.836
+     - 0.192
+     - 24
+     - 519.408 0.000 519.432 0.084
+   * - ``host_wdata``
+     - 24 to 31
      - S
      - M5
      - 524.460
-     - 526.188
+     - 525.804
      - 0.192
-     - 10
+     - 8
      - 524.448 0.000 524.472 0.084
-   * - ``host_wdata``
-     - 0 to 15
-     - S
-     - M5
-     - 526.380
-     - 529.260
-     - 0.192
-     - 16
-     - 526.368 0.000 526.392 0.084
-   * - ``host_wdata``
-     - 16 to 31
-     - S
-     - M5
-     - 529.836
-     - 532.716
-     - 0.192
-     - 16
-     - 529.824 0.000 529.848 0.084
    * - ``host_ack``
      -
      - S
      - M5
-     - 532.908
+     - 525.996
      -
      -
      - 1
-     - 532.896 0.000 532.920 0.084
+     - 525.984 0.000 526.008 0.084
    * - ``host_rdata``
-     - 0 to 8
+     - 0 to 16
      - S
      - M5
-     - 533.100
-     - 534.636
+     - 526.188
+     - 529.260
      - 0.192
-     - 9
-     - 533.088 0.000 533.112 0.084
+     - 17
+     - 526.176 0.000 526.200 0.084
    * - ``host_rdata``
-     - 9 to 31
+     - 17 to 31
      - S
      - M5
-     - 535.260
-     - 539.484
+     - 529.836
+     - 532.524
      - 0.192
-     - 23
-     - 535.248 0.000 535.272 0.084
+     - 15
+     - 529.824 0.000 529.848 0.084
 
 Clocks and resets
 -----------------
@@ -713,38 +722,38 @@ Clocks and resets
      -
      - S
      - M5
-     - 494.316
+     - 487.356
      -
      -
      - 1
-     - 494.304 0.000 494.328 0.084
+     - 487.344 0.000 487.368 0.084
    * - ``reg_clk``
      -
      - S
      - M5
-     - 522.924
+     - 515.964
      -
      -
      - 1
-     - 522.912 0.000 522.936 0.084
+     - 515.952 0.000 515.976 0.084
    * - ``rst_reg_n``
      -
      - S
      - M5
-     - 523.116
+     - 516.156
      -
      -
      - 1
-     - 523.104 0.000 523.128 0.084
+     - 516.144 0.000 516.168 0.084
    * - ``rst_pix_n``
      -
      - S
      - M5
-     - 568.620
+     - 561.660
      -
      -
      - 1
-     - 568.608 0.000 568.632 0.084
+     - 561.648 0.000 561.672 0.084
 
 Scan and test
 -------------
@@ -783,200 +792,218 @@ Scan and test
      - 4 to 7
      - S
      - M5
-     - 191.820
-     - 192.252
+     - 190.092
+     - 190.524
      - 0.144
      - 4
-     - 191.808 0.000 191.832 0.084
+     - 190.080 0.000 190.104 0.084
    * - ``scan_out``
      - 4 to 7
      - S
      - M5
-     - 192.540
-     - 192.972
+     - 190.812
+     - 191.244
      - 0.144
      - 4
-     - 192.528 0.000 192.552 0.084
+     - 190.800 0.000 190.824 0.084
    * - ``scan_in``
-     - 8 to 11
+     - 8
      - S
      - M5
-     - 327.468
-     - 327.900
-     - 0.144
-     - 4
-     - 327.456 0.000 327.480 0.084
+     - 324.012
+     -
+     -
+     - 1
+     - 324.000 0.000 324.024 0.084
+   * - ``scan_in``
+     - 9
+     - S
+     - M5
+     - 324.156
+     -
+     -
+     - 1
+     - 324.144 0.000 324.168 0.084
+   * - ``scan_in``
+     - 10
+     - S
+     - M5
+     - 324.636
+     -
+     -
+     - 1
+     - 324.624 0.000 324.648 0.084
+   * - ``scan_in``
+     - 11
+     - S
+     - M5
+     - 324.780
+     -
+     -
+     - 1
+     - 324.768 0.000 324.792 0.084
    * - ``scan_out``
      - 8 to 11
      - S
      - M5
-     - 328.188
-     - 328.620
+     - 324.924
+     - 325.356
      - 0.144
      - 4
-     - 328.176 0.000 328.200 0.084
+     - 324.912 0.000 324.936 0.084
    * - ``scan_in``
      - 32 to 35
      - S
      - M5
-     - 456.300
-     - 456.876
+     - 449.484
+     - 450.060
      - 0.192
      - 4
-     - 456.288 0.000 456.312 0.084
+     - 449.472 0.000 449.496 0.084
    * - ``scan_in``
      - 12 to 15
      - S
      - M5
-     - 463.116
-     - 463.548
+     - 457.932
+     - 458.364
      - 0.144
      - 4
-     - 463.104 0.000 463.128 0.084
+     - 457.920 0.000 457.944 0.084
    * - ``scan_out``
      - 12 to 15
      - S
      - M5
-     - 463.836
-     - 464.268
+     - 458.652
+     - 459.084
      - 0.144
      - 4
-     - 463.824 0.000 463.848 0.084
+     - 458.640 0.000 458.664 0.084
    * - ``test_mode``
      -
      - S
      - M5
-     - 493.932
+     - 486.972
      -
      -
      - 1
-     - 493.920 0.000 493.944 0.084
+     - 486.960 0.000 486.984 0.084
    * - ``scan_en``
      -
      - S
      - M5
-     - 494.124
+     - 487.164
      -
      -
      - 1
-     - 494.112 0.000 494.136 0.084
+     - 487.152 0.000 487.176 0.084
    * - ``scan_out``
      - 32 to 35
      - S
      - M5
-     - 541.020
-     - 541.596
+     - 534.060
+     - 534.636
      - 0.192
      - 4
-     - 541.008 0.000 541.032 0.084
+     - 534.048 0.000 534.072 0.084
    * - ``scan_in``
      - 16 to 19
      - S
      - M5
-     - 598.764
-     - 599.196
+     - 591.852
+     - 592.284
      - 0.144
      - 4
-     - 598.752 0.000 598.776 0.084
+     - 591.840 0.000 591.864 0.084
    * - ``scan_out``
-     - 16
+     - 16 to 19
      - S
      - M5
-     - 599.484
-     -
-     -
-     - 1
-     - 599.472 0.000 599.496 0.084
-   * - ``scan_out``
-     - 17 to 19
-     - S
-     - M5
-     - 600.060
-     - 600.348
+     - 592.572
+     - 593.004
      - 0.144
-     - 3
-     - 600.048 0.000 600.072 0.084
+     - 4
+     - 592.560 0.000 592.584 0.084
    * - ``scan_in``
-     - 20
+     - 20 to 23
      - S
      - M5
-     - 734.412
-     -
-     -
-     - 1
-     - 734.400 0.000 734.424 0.084
-   * - ``scan_in``
-     - 21
-     - S
-     - M5
-     - 734.556
-     -
-     -
-     - 1
-     - 734.544 0.000 734.568 0.084
-   * - ``scan_in``
-     - 22
-     - S
-     - M5
-     - 735.036
-     -
-     -
-     - 1
-     - 735.024 0.000 735.048 0.084
-   * - ``scan_in``
-     - 23
-     - S
-     - M5
-     - 735.180
-     -
-     -
-     - 1
-     - 735.168 0.000 735.192 0.084
+     - 725.772
+     - 726.204
+     - 0.144
+     - 4
+     - 725.760 0.000 725.784 0.084
    * - ``scan_out``
      - 20 to 23
      - S
      - M5
-     - 735.324
-     - 735.756
+     - 726.492
+     - 726.924
      - 0.144
      - 4
-     - 735.312 0.000 735.336 0.084
+     - 726.480 0.000 726.504 0.084
    * - ``scan_in``
      - 24 to 27
      - S
      - M5
-     - 870.060
-     - 870.492
+     - 859.692
+     - 860.124
      - 0.144
      - 4
-     - 870.048 0.000 870.072 0.084
+     - 859.680 0.000 859.704 0.084
    * - ``scan_out``
      - 24 to 27
      - S
      - M5
-     - 870.780
-     - 871.212
+     - 860.412
+     - 860.844
      - 0.144
      - 4
-     - 870.768 0.000 870.792 0.084
+     - 860.400 0.000 860.424 0.084
    * - ``scan_in``
-     - 28 to 31
+     - 28
      - S
      - M5
-     - 1005.708
-     - 1006.140
-     - 0.144
-     - 4
-     - 1005.696 0.000 1005.720 0.084
+     - 993.612
+     -
+     -
+     - 1
+     - 993.600 0.000 993.624 0.084
+   * - ``scan_in``
+     - 29
+     - S
+     - M5
+     - 993.756
+     -
+     -
+     - 1
+     - 993.744 0.000 993.768 0.084
+   * - ``scan_in``
+     - 30
+     - S
+     - M5
+     - 994.236
+     -
+     -
+     - 1
+     - 994.224 0.000 994.248 0.084
+   * - ``scan_in``
+     - 31
+     - S
+     - M5
+     - 994.380
+     -
+     -
+     - 1
+     - 994.368 0.000 994.392 0.084
    * - ``scan_out``
      - 28 to 31
      - S
      - M5
-     - 1006.428
-     - 1006.860
+     - 994.524
+     - 994.956
      - 0.144
      - 4
-     - 1006.416 0.000 1006.440 0.084
+     - 994.512 0.000 994.536 0.084
 
 Supply
 ------
@@ -991,9 +1018,9 @@ Supply
    * - ``VDD``
      - M1 M2 M6 M8
      - W/E
-     - 788
+     - 780
    * - ``VSS``
      - M1 M2 M6 M8
      - S/W/E/N
-     - 792
+     - 784
 
