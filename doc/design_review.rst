@@ -216,9 +216,10 @@ Review of release 1.0
      - The routed slice is at 51.9% utilization (r17) against the 53% that the specification
        plans for die cost.
      - low
-     - Stated in the specification and the README with the release run's figure; the outline is
-       kept, since the top and the pin order are built on it.
-     - size figures of each release run
+     - Fixed in release 1.3: the outline was sized again from the routed area that the chain order
+       leaves, to 127.872 x 63.72 um, which routes at 53.54% (r24), and the top, the pin sources
+       and the grid were built again around it.
+     - ``make slice-utilization`` (a step of ``make signoff``)
    * - V5
      - The slice gate added by this release is open whenever any gate below it is, and a mutant
        that holds its enable or one of its terms high (survivor 8 of the slice's mutants, the
