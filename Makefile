@@ -177,7 +177,7 @@ top-floorplan: $(TOP)/floorplan/1_floorplan.odb
 
 $(TOP)/floorplan.hash: $(TOP)/synth/netlist.v FORCE
 	@$(STAMP) $@ $< $(SLICE)/abstract/ccl_slice.lef $(TOP_SETUP) flow/ccl_top/floorplan.tcl flow/ccl_top/pdn.tcl \
-	  pins/ccl_top.csv constraints/ccl_top_func.sdc
+	  pins/ccl_top.csv pins/ccl_top_bumps.csv constraints/ccl_top_func.sdc
 
 $(TOP)/floorplan/1_floorplan.odb: $(TOP)/floorplan.hash
 	@mkdir -p $(@D)
@@ -311,13 +311,14 @@ include mk/size.mk
 include mk/pins.mk
 include mk/abstract.mk
 include mk/pictures.mk
+include mk/bumps.mk
 
 # every level from a clean checkout to GDS, each level's sign-off, then the project's own checks, each
 # run whatever came before it failed and counted at the end; the slice's routed views are written
 # before the top is built, since the top picks the views that exist, and each SRAM enable check
 # comes before its power check, whose reports a new simulation would delete
-SIGNOFF_STEPS := slice-views slice-utilization slice-signoff top-signoff flat-timing scan-shift reset-x vt-check \
-  sram-idle-check power-check sram-idle-check-routed power-check-routed pin-check abstract-check
+SIGNOFF_STEPS := slice-views slice-utilization slice-signoff top-signoff bump-check top-ir-map flat-timing scan-shift \
+  reset-x vt-check sram-idle-check power-check sram-idle-check-routed power-check-routed pin-check abstract-check
 # SIGNOFF_FLAGS=--record has both levels' sign-off runs write their figures to runs/signoff.csv
 .PHONY: signoff
 signoff:

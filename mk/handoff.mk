@@ -25,6 +25,7 @@ HANDOFF_COPIES = \
   $(TOP_VIEWS)/ccl_top.lef=ccl_top/ccl_top.lef \
   $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/ccl_top_$(corner).lib=ccl_top/ccl_top_$(corner).lib) \
   $(TOP_ROUTE)/final/6_final.v=ccl_top/ccl_top.v \
+  $(BUMPS)=ccl_top/ccl_top_bumps.csv \
   $(foreach corner,$(call signoff_corners,ccl_top),$(HANDOFF_TOP_PARASITICS)/$(corner).spef=ccl_top/ccl_top_$(corner).spef)
 HANDOFF_LAYOUT_INPUTS = $(TOP_ROUTE)/final/6_final.odb $(call level_sdc,ccl_slice) $(call level_sdc,ccl_top) \
   $(filter-out $(TOP_VIEWS)/% %.spef,$(foreach copy,$(HANDOFF_COPIES),$(firstword $(subst =, ,$(copy)))))
@@ -93,6 +94,7 @@ handoff-inputs:
 	  "the slice's views are older than its layout" || status=1; \
 	$(PIN) python3 scripts/handoff_check.py stamp $(TOP_ROUTE)/final.hash $(SLICE_ROUTE)/ \
 	  "the top was finished with another slice" || status=1; \
+	$(PIN) python3 scripts/check_bumps.py $(BUMPS) $(TOP_ROUTE)/final/6_final.def flow/ccl_top/setup.tcl || status=1; \
 	$(PIN) python3 scripts/handoff_check.py signoff ccl_slice --folder $(HANDOFF_SLICE_RUN) \
 	  --parasitics $(HANDOFF_SLICE_PARASITICS) --corners $(call signoff_corners,ccl_slice) \
 	  --judged $(SLICE_ROUTE)/final/6_final.def $(SLICE_ROUTE)/final/6_final.gds $(call level_sdc,ccl_slice) || status=1; \

@@ -1,4 +1,5 @@
 TOP_ROUTE := build/toproute
+BUMPS := pins/ccl_top_bumps.csv
 SLICE_FINAL := build/route/ccl_slice
 
 # the slice as the top sees it: the routed slice's views once they are written, the placed slice's
@@ -76,9 +77,10 @@ $(TOP_ROUTE)/final/6_final.gds: $(TOP_ROUTE)/final.hash
 # the supply bumps
 SLICE_SIGNOFF ?= build/route/so_slice/report.json
 
-$(TOP_ROUTE)/ccl_top.toml: signoff/ccl_top.toml scripts/top_signoff_config.py $(TOP_ROUTE)/final/6_final.gds FORCE
+$(TOP_ROUTE)/ccl_top.toml: signoff/ccl_top.toml scripts/top_signoff_config.py scripts/bumps.py $(BUMPS) \
+  $(TOP_ROUTE)/final/6_final.gds FORCE
 	python3 scripts/top_signoff_config.py $< $(TOP_ROUTE)/final/6_final.def $(TOP_ROUTE)/final/6_final.gds \
-	  $(TOP_ROUTE)/kit/ccl_slice.lef $(SLICE_VIEWS) $(SLICE_GDS) $(SLICE_SIGNOFF) $@.new
+	  $(TOP_ROUTE)/kit/ccl_slice.lef $(SLICE_VIEWS) $(SLICE_GDS) $(SLICE_SIGNOFF) $(BUMPS) $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # the step passes on SIGNOFF PASS alone, since an open item leaves the run's exit status at 0

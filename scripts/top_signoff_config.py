@@ -1,20 +1,14 @@
-# top_signoff_config.py BASE.toml DEF GDS SLICE_LEF SLICE_VIEWS SLICE_GDS SLICE_REPORT OUT.toml
+# top_signoff_config.py BASE.toml DEF GDS SLICE_LEF SLICE_VIEWS SLICE_GDS SLICE_REPORT BUMPS.csv OUT.toml
 # The top's sign-off configuration for a routed layout: its own files, the slice's routed views, and
-# the supply bumps as feed points on the M9 straps.
+# the bump table's pads as feed points on the M9 straps under them.
+import os
 import re
 import sys
 
-base, def_file, gds, slice_lef, slice_views, slice_gds, slice_report, out = sys.argv[1:]
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import bumps  # noqa: E402
 
-# each rail's bumps 50 um apart in x and 25 um in y, on every M9 strap of the rail at three heights,
-# each a 16 um pad over its own strap; where the two rails' straps stand closer than a pad, one row a
-# rail at heights of their own
-bump_plans = [
-    {"VDD": [25.0, 50.0, 75.0], "VSS": [25.0, 50.0, 75.0]},
-    {"VDD": [25.0], "VSS": [70.0]},
-]
-pad = 16.0
-step = 2.0
+base, def_file, gds, slice_lef, slice_views, slice_gds, slice_report, table, out = sys.argv[1:]
 
 text = open(base).read()
 
@@ -36,52 +30,16 @@ text, count = re.subn(r'\[\[macro\]\]\nname = "ccl_slice"\n(?:[a-z]+ = .*\n)+', 
 if count != 1:
     sys.exit(f"{base}: no [[macro]] entry of ccl_slice")
 
-# M9 straps of each supply net, from the DEF's special nets
-straps = {}
-net = None
-for line in open(def_file):
-    words = line.split()
-    if words[:1] == ["-"] and len(words) > 1:
-        net = words[1]
-    elif words[:1] == ["END"] and words[1:2] == ["SPECIALNETS"]:
-        break
-    match = re.search(r"M9 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( \d+ (\d+) \)", line)
-    if match and net in bump_plans[0]:
-        width, x, y0, y1 = (int(value) / 1000 for value in match.groups())
-        straps.setdefault(net, []).append((x, y0, y1))
-
-
-def bump_sources(rows_of):
-    pads = []
-    sources = {}
-    for net, rows in rows_of.items():
-        points = []
-        for x, y0, y1 in sorted(straps.get(net, [])):
-            for row in rows:
-                if any(other != net and abs(x - x_other) < pad and abs(row - y_other) < pad
-                       for other, x_other, y_other in pads):
-                    return None
-                pads.append((net, x, row))
-                low, high = max(row - pad / 2, y0), min(row + pad / 2, y1)
-                if high - low < pad / 2:
-                    sys.exit(f"{def_file}: the {net} strap at x {x} um does not reach the bump row at {row} um")
-                y = low
-                while y <= high + 1e-6:
-                    points.append(f'["M9", {x:.3f}, {y:.3f}]')
-                    y += step
-        if not points:
-            sys.exit(f"{def_file}: no M9 strap of {net}")
-        sources[net] = points
-    return sources
-
-
-for rows_of in bump_plans:
-    sources = bump_sources(rows_of)
-    if sources:
-        break
-else:
-    sys.exit(f"{def_file}: the bumps of the two rails overlap in every plan")
-print("bump rows: " + ", ".join(f"{net} at y {', '.join(f'{row:g}' for row in rows)} um" for net, rows in rows_of.items()))
+# points every 2 um along each own-rail M9 strap under each pad
+try:
+    header, plan = bumps.read_table(table)
+    die, straps = bumps.read_def(def_file)
+    points = bumps.feed_points(plan, header["pad"], straps)
+except bumps.TableError as error:
+    sys.exit(str(error))
+sources = {net: [f'["M9", {x:.3f}, {y:.3f}]' for x, y, width, name in found] for net, found in points.items()}
+print("bumps: " + ", ".join(f"{net} {sum(1 for bump in plan if bump['net'] == net)} bumps, {len(found)} points"
+                            for net, found in sources.items()))
 
 lines = ["", "[power.sources]"] + [f"{net} = [{', '.join(points)}]" for net, points in sources.items()]
 text = text.rstrip("\n") + "\n" + "\n".join(lines) + "\n"

@@ -192,7 +192,8 @@ proc loose_supply_pins {} {
 }
 
 # scan_en and test_mode are held by case analysis in both modes, so repair never sees the slews of
-# their trees: every buffer and inverter of a tree is sized to drive at least as a x4 cell
+# their trees: every buffer and inverter of a tree is sized to drive at least as a x4 cell. Sizing
+# for area can turn a buffer of the tree into a delay cell (HB), which becomes a x4 buffer again.
 proc size_case_port_tree {port} {
   set block [ord::get_db_block]
   set sized 0
@@ -206,6 +207,12 @@ proc size_case_port_tree {port} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
+      if {[regexp {^HB[0-9]xp67_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
+        replace_cell [$inst getName] BUFx4_ASAP7_75t_$vt
+        incr sized
+        lappend nets [[$inst findITerm Y] getNet]
+        continue
+      }
       if {![regexp {^(BUF|INV)x(p?[0-9]+)[a-z]*_ASAP7_75t_(R|L|SL)$} $master -> kind size vt]} {
         continue
       }
