@@ -32,3 +32,7 @@ top-ir-map: $(TOP_ROUTE)/final/6_final.gds $(TOP_ROUTE)/so_top/report.json $(SLI
 	  $(call top_power_mw,$(TOP_ROUTE)/so_top/report.json) $(TOP_IR_SCALE) > $(TOP_IR_MAP)/bump_currents.txt \
 	  || { cat $(TOP_IR_MAP)/bump_currents.txt; false; }
 	@cat $(TOP_IR_MAP)/bump_currents.txt
+	$(PIN) python3 scripts/bump_currents.py $(BUMPS) $(TOP_ROUTE)/final/6_final.def $(TOP_IR_MAP) \
+	  $$(python3 -c 'print($(call top_power_mw,$(TOP_ROUTE)/so_top/report.json) * $(TOP_IR_SCALE))') 1 \
+	  > $(TOP_IR_MAP)/bump_currents_spread.txt || { cat $(TOP_IR_MAP)/bump_currents_spread.txt; false; }
+	@cat $(TOP_IR_MAP)/bump_currents_spread.txt

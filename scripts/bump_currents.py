@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # bump_currents.py BUMPS.csv DEF IR_DIR POWER_MW SCALE
-# Each bump's current and the current of the worst M8 to M9 via array under a pad, from the segment
-# currents of an IR run (NET.current.csv, amperes) fed at the bump table's points, scaled to SCALE
-# times its load. The feed points are the rail's highest nodes (lowest on VSS), so a bump's current
+# Each bump's current, the current of the worst M8 to M9 via array under a pad and the worst V7 and
+# V6 segments of the grid model, from the segment currents of an IR run (NET.current.csv, amperes)
+# fed at the bump table's points, scaled to SCALE times its load. The feed points are the rail's highest nodes (lowest on VSS), so a bump's current
 # is what its points' segments carry to other nodes. The bumps of a rail must add up to the rail's
 # current within 2%.
 import collections
@@ -58,12 +58,18 @@ for net in ("VDD", "VSS"):
     rows_of_m8 = sorted((box[1], box[3]) for box in m8.get(net, []))
     current = collections.Counter()
     arrays = collections.Counter()
+    worst_cut = {}
     rows = 0
     with open(path) as handle:
         reader = csv.reader(handle)
         next(reader)
         for row in reader:
             rows += 1
+            if row[0] != row[3] and {row[0], row[3]} in ({"M6", "M7"}, {"M7", "M8"}):
+                amperes = abs(float(row[6]))
+                cut = "V6" if "M6" in (row[0], row[3]) else "V7"
+                if amperes > worst_cut.get(cut, (0.0,))[0]:
+                    worst_cut[cut] = (amperes, row[1], row[2])
             if row[0] != "M9" and row[3] != "M9":
                 continue
             try:
@@ -100,6 +106,11 @@ for net in ("VDD", "VSS"):
           f"mean {1e3 * scale * total / len(rail):.2f} mA, least {1e3 * scale * min(current[b['name']] for b in rail):.2f} mA; "
           f"worst V8 array under a pad {1e3 * scale * arrays[via]:.2f} mA ({via[0]}, M9 strap at x {via[1]:.3f} um, "
           f"M8 strap from y {via[2]:.3f} um)")
+    for cut in ("V7", "V6"):
+        if cut not in worst_cut:
+            sys.exit(f"bump_currents: FAIL, no {cut} segment in {path}")
+        amperes, x, y = worst_cut[cut]
+        print(f"{net}: worst {cut} segment of the model {1e3 * scale * amperes:.3f} mA at ({x}, {y}) um")
 if failed:
     sys.exit("bump_currents: FAIL, the bumps do not add up to the load")
 print("bump_currents: PASS")

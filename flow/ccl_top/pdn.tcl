@@ -47,10 +47,10 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
 # M8 spreads each column's current along the row, at the widest strap that the kit allows
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
-# M9 under each bump column, of the column's rail: straps no wider than the deck's 2 um, as many as
-# the column's width holds, so that each pad's V9 array lands on its own rail only. The two end
-# columns are clipped by the die edge, so their straps beyond the pad go to the other rail, which
-# would otherwise reach the end of the row only along M8.
+# M9 under each bump column, of the column's rail, in straps no wider than the 2 um that the deck's
+# rule M9.W.5 states, as many as the column's width holds, so that each pad's V9 array lands on its
+# own rail only. The two end columns are clipped by the die edge, so their straps beyond the pad go
+# to the other rail, which would otherwise reach the end of the row only along M8.
 set other {VDD VSS VSS VDD}
 set end_columns [list [lindex [lsort -real [dict keys $bump_columns]] 0] [lindex [lsort -real [dict keys $bump_columns]] end]]
 foreach {x net} $bump_columns {
