@@ -47,3 +47,19 @@ slice-congestion:
 	python3 scripts/congestion_map.py $(PICTURES)/ccl_slice_congestion.csv $(SLICE_ROUTE)/route/5_1_global.def \
 	  $(SLICE_CONGESTION_LEFS) $(PICTURES)/ccl_slice_congestion.png
 	cp $(PICTURES)/ccl_slice_congestion.png runs/
+
+# the top's congestion at global route, from the placement after the route stage's repair, on the
+# layers that the top routes signals on
+TOP_CONGESTION_DEF ?= $(TOP_ROUTE)/route/5_1_global.def
+TOP_CONGESTION_NAME ?= ccl_top_congestion
+.PHONY: top-congestion
+
+top-congestion:
+	@test -f $(TOP_CONGESTION_DEF) || { echo "no $(TOP_CONGESTION_DEF): run make top-route first"; false; }
+	@mkdir -p $(PICTURES)
+	HEATMAP_DEF=$(TOP_CONGESTION_DEF) HEATMAP_LAYERS=M2-M7 HEATMAP_CLOCK_LAYERS=M4-M7 \
+	  HEATMAP_LEFS=$(TOP_ROUTE)/kit/ccl_slice.lef HEATMAP_CSV=$(PICTURES)/$(TOP_CONGESTION_NAME).csv QT_QPA_PLATFORM=offscreen \
+	  $(PIN) openroad -no_splash -gui -exit scripts/congestion_heatmap.tcl > $(PICTURES)/$(TOP_CONGESTION_NAME).log 2>&1 \
+	  || { tail -20 $(PICTURES)/$(TOP_CONGESTION_NAME).log; false; }
+	python3 scripts/congestion_map.py $(PICTURES)/$(TOP_CONGESTION_NAME).csv $(TOP_CONGESTION_DEF) \
+	  $(SLICE_CONGESTION_LEFS) $(TOP_ROUTE)/kit/ccl_slice.lef $(PICTURES)/$(TOP_CONGESTION_NAME).png

@@ -1,7 +1,7 @@
 # the routing congestion of a placed layout by gcell, as the heat map's table of the GUI
 source flow/lib/kit.tcl
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
+foreach lef [concat $cell_lefs $macro_lefs [expr {[info exists ::env(HEATMAP_LEFS)] ? $::env(HEATMAP_LEFS) : ""}]] {
   read_lef $lef
 }
 read_def $::env(HEATMAP_DEF)
