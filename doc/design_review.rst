@@ -373,14 +373,14 @@ through it. The reviewed plan had the first outline of 238 rows, which the chain
        requirements' supply from bumps at a 50 um pitch. The IR figures of releases 1.1 to 1.3
        rest on that bump plan.
      - high
-     - Open. The plan (i2) reads the 50 um pitch as that of each rail along the row, where the M9
-       straps of a rail stand 50 um apart, and it added the third row for the drop at full load.
-       With each rail's bumps 50 um apart both ways, in rows at y = 25 and 75 um, sign-off's
-       bench, gate simulation, power and IR items on t44's layout gave 1.88% on VDD and 1.47% on
-       VSS against the top's 2.0% share, and 2.78% and 2.29% with the slice at 1.25 times full
-       load against 3% (i3). The fix is that bump plan in the top's sign-off configuration; it
-       came after the release run and is not in release 1.3.
-     - i3; not in the release run
+     - Closed by release 1.4. The plan (i2) read the 50 um pitch as that of each rail along the
+       row, and two rows a rail (i3) still kept the two rails' columns 25 um apart. Release 1.4
+       feeds the top from a 22 by 2 array at a 50 um pitch in both directions, columns
+       alternating VDD and VSS, written as the bump table, with the top's M8 and M9 drawn for it
+       (*Review of the release 1.4 supply plan*). The top drops 0.874% on VDD and 0.786% on
+       VSS against its 2.0% share, and both levels 1.52% and 1.43% at 1.25 times full
+       load against 3% (r25, t51).
+     - t51; ``make bump-check``
    * - A2
      - The routed utilization is judged as a floor of 53%, and the chain order takes out hold
        cells, so the outline sized from release 1.2's area could fall below it.
@@ -449,3 +449,98 @@ through it. The reviewed plan had the first outline of 238 rows, which the chain
        of its layer, and the top's routed pins match the source.
      - top floorplan stage; ``make pin-check``
 
+
+Review of the release 1.4 supply plan
+-------------------------------------
+
+The plan of release 1.4, the block's bumps as a 50 um array and the top's M8 and M9 drawn for it,
+was reviewed against the requirements before the release run, on the first layout with the grid
+(t45, t46) and its own analysis (i5), by working through it the array at the row's east end, the bumps
+over channels and the slice with the fewest bumps of a rail, the spine under the south row, the
+mirrored second instance, the worst via stack under one bump at 1.25 times full load and the top's
+M7 tracks and M8 and M9 rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The IR analysis draws each slice's current at one node of its M6 pins near the slice's
+       centre: in i5, 37.6 of slice 3's 47.1 mA on VSS entered through the V6 arrays of the one M7
+       strap at x = 471.8 um, and the median V6 array of the slice carried 0.007 mA. The slices'
+       ends are never loaded, and the worst bump, via and drop follow the slices' centres.
+     - medium
+     - Sign-off's IR item draws a hardened block the same way and keeps its figure, which is the
+       one judged. ``make top-ir-map`` analyses the same layout with each slice's power spread
+       evenly over the V6 arrays of its M6 pins, and the documents give both figures and both sets
+       of bump currents.
+     - i7 (``make top-ir-map``)
+   * - S2
+     - With 22 columns the west end column is VDD and the east end column VSS, so VSS reached the
+       first 40.85 um of the row and VDD the last 40.85 um along M8 alone, against 26.5 um inside
+       the row. The plan did not derive that drop.
+     - medium
+     - The end columns' straps beyond their pads go to the other rail (3 straps each, after a
+       gap of one strap), which cuts the one-sided run to 30 um. With the slices' power spread,
+       the worst VDD drop had stood at the east end (i6, 0.623%).
+     - t50, i7
+   * - S3
+     - The block had supply pins only at its west and east edges, on M1, M2, M6 and M8, so an
+       abstract of it gave the chip's V9 arrays no pin to land on, and the bump table alone said
+       where the bumps go.
+     - medium
+     - Each of the 8 straps under a pad is a supply pin on M9 over the pad's height (352 pins).
+       ``make bump-check`` fails a pad whose pins of its rail cover less than half its width, and
+       was seen failing on t49, which had none.
+     - ``make bump-check``; the hand-off abstract
+   * - S4
+     - No current limit is checked for the via stack under a bump, and the plan gave V8 only.
+       Under VSS_9_1 at 1.25 times full load in i5: V9 about 1.3 uA a cut, V8 24 uA, V7 43 uA
+       and V6 into the slice's pin 0.27 mA a cut, the last from the load of S1.
+     - low
+     - The kit states no current limit for any metal or via, so none is judged, as the
+       integration notes say. ``make top-ir-map`` gives each bump's current, the worst V8 array
+       under a pad and the worst V7 and V6 segments of both analyses.
+     - i7
+   * - S5
+     - The plan gave the deck's M9.W.5 as the reason for 2 um straps, but the deck's code flags
+       only M9 wider than 4 um, and the technology LEF gives M9 no maximum width.
+     - low
+     - The text says that the rule states 2 um, which the straps keep to, as M8 keeps to its
+       LEF maximum. No wider strap is drawn.
+     - sign-off's drc item of t51
+   * - S6
+     - A strap that only touched a pad's edge was taken as under the pad, so VSS_5_0 and VSS_5_1
+       were fed on 9 straps (2,136 VSS points against 2,112 on VDD).
+     - low
+     - A strap counts only where it overlaps a pad by 1 nm or more; every pad has 8 straps and
+       each rail 2,112 points.
+     - ``make bump-check``; the sign-off configuration of t51
+   * - S7
+     - The rule for two instances left out the row grid: 100 um is no whole number of 0.27 um
+       rows, so the edge rails of two instances cannot both meet chip rows, and under MX the
+       table's row 0 becomes the outer row.
+     - low
+     - The integration notes say that the edge pins are not for connection, that the chip abuts
+       no rows to both instances' west and east edges, and that under MX the rows fall at the same
+       heights from the instance's lower edge.
+     - integration notes
+   * - S8
+     - The plan's text of the grid did not match the layout: M7 has VSS at x = 2.0 + 5.4 k um
+       and VDD 0.64 um east, and the M9 straps run from y = 0.5 (VSS) or 3.5 um (VDD).
+     - low
+     - The integration notes and the specification give the straps as the DEF has them.
+     - integration notes
+   * - S9
+     - The plan did not say that the workload's power has the patch bus toggling, and i5 left out
+       0.629 mW of cells that its power table, from release 1.3's layout, did not hold.
+     - low
+     - The full-load window of the workload drives the patch bus, as the specification's power
+       section says. The analysis of ``make top-ir-map`` reads the power table of the same
+       layout's sign-off and fails when cells of over 1% of the power are missing.
+     - i7

@@ -7,9 +7,9 @@ clock trees, reset synchronizers and scan chains. These notes give what the chip
 around an instance and what it can rely on. The function, ports and registers are given in the
 *Context classifier specification* and the *Context classifier interface*.
 
-Each figure names the run that gave it, as the run records keep them. Release 1.3 gave r24
-(the routed slice and its sign-off), t44 (the routed top and its sign-off) and p22 (the power of
-the routed netlists). Both sign-offs take power and IR drop on the
+Each figure names the run that gave it, as the run records keep them. Release 1.4 gave r25
+(the routed slice and its sign-off, the layout of release 1.3's r24), t51 (the routed top and its
+sign-off), i7 (the top's drop map and bump currents) and p23 (the power of the routed netlists). Both sign-offs take power and IR drop on the
 full-load swath of the workload. The few figures that only earlier runs gave keep those runs' names.
 Figures marked as estimates rest on the estimated power or the typical-only timing views of the
 SRAM macros (see `Memories`_).
@@ -19,7 +19,7 @@ Views
 
 ``make handoff`` collects the views of both routed levels into ``build/handoff/``, one folder a
 level, without running a layout step again. Each level has the following views (``LEVEL`` is
-``ccl_slice`` or ``ccl_top``), 32 files in all.
+``ccl_slice`` or ``ccl_top``), 33 files in all.
 
 .. list-table::
    :header-rows: 1
@@ -48,13 +48,17 @@ level, without running a layout step again. Each level has the following views (
    * - constraints
      - ``LEVEL_func_SS.sdc`` to ``LEVEL_shift_FF.sdc``
      - functional and scan shift modes, one file for each corner (see `Clocks`_)
+   * - bumps (top only)
+     - ``ccl_top_bumps.csv``
+     - each supply bump's centre and rail, and the pad size (see `Layers and supply`_)
 
 ``MANIFEST.txt`` beside the folders gives the commit and each file's size, SHA-256 and source. The
 hand-off refuses a sign-off run that did not judge the layout that is there, and fails on any
-missing or empty file. For release 1.3 (r24, t44) it also found each clock-to-output arc
-faster at FF than at SS, the same 883 signal pins (slice) and 945 (top) in each level's netlist,
-abstract and Liberty views, and eight slices in the top's GDS. That manifest names commit
-``4373b42`` as dirty, because both sign-off runs had recorded their figures in the repository.
+missing or empty file. For release 1.4 (r25, t51) it also held the bump table to the routed top,
+found each clock-to-output arc faster at FF than at SS, the same 883 signal pins (slice) and 945
+(top) in each level's netlist, abstract and Liberty views, and eight slices in the top's GDS. That
+manifest names commit ``ee97ad1`` as dirty, because the sign-off runs had recorded their figures in
+the repository and the drop map had been written to it.
 
 The pin order of each level, with the layer and position of every pin, is given in *ccl_slice pins*
 and *ccl_top pins*, which are generated from the level's pin source (``pins/ccl_slice.csv`` and
@@ -64,11 +68,11 @@ Outline and pins
 ----------------
 
 The block is 1,078.704 x 98.28 um with its origin at the lower left, and was signed off in R0
-(t44). The eight slices stand in one row along the north edge, from y = 34.56 um to the edge, and
+(t51). The eight slices stand in one row along the north edge, from y = 34.56 um to the edge, and
 the spine below them holds the top's logic and clock trees. Slice ``s`` stands at
 x = 6.048 + 133.92 s um and is 127.872 x 63.72 um, so the channels between slices and at the west
 end are 6.048 um and the east end is 7.344 um. Release 1.2 was 1,092.528 x 99.36 um with slices of
-129.6 x 64.8 um, so every pin below has moved. The pins stand as follows (t44).
+129.6 x 64.8 um, so every pin below has moved. The pins stand as follows (t51, as in t44).
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +119,7 @@ Layers and supply
 The top routes signals on M2 to M7 over its whole outline and has rails on M1 and M2, so the block
 is a routing blockage on M1 to M7 for the chip. M8 and M9 hold only the block's supply mesh, and no
 signal of the chip may cross the block on them. The chip's signals therefore go round the block
-and reach its pins from the south, west and east. The straps above M6 are these (t38).
+and reach its pins from the south, west and east. The straps above M6 are these (t51).
 
 .. list-table::
    :header-rows: 1
@@ -127,34 +131,76 @@ and reach its pins from the south, west and east. The straps above M6 are these 
    * - M7
      - vertical
      - 0.544
-     - both rails at a 5.4 um pitch over the whole outline, joined to each slice's M6 supply pins
+     - VSS at x = 2.0 + 5.4 k um and VDD 0.64 um east of each, over the whole outline, joined to
+       each slice's M6 supply pins
    * - M8
      - horizontal
-     - 1.6
-     - VSS at y = 5 + 12.5 k um, k from 0 to 7, VDD 2.6 um above each
+     - 2.0
+     - VSS at y = 1.5 + 6 k um and VDD at y = 4.5 + 6 k um, k from 0 to 15, the whole row
    * - M9
      - vertical
-     - 1.6
-     - VSS at x = 10 + 50 k um, k from 0 to 21, and VDD at x = 35 + 50 k um, k from 0 to 20, from
-       y = 4.2 (VSS) or 6.8 (VDD) to 93.3 or 95.9 um
+     - 2.0
+     - a group of straps at a 3 um pitch under each bump column, of the column's rail: 16 straps
+       from x - 22.5 to x + 22.5 um around the column's x, and at the two end columns the 8 under
+       the pad with 3 straps of the other rail beyond them; VDD from y = 3.5 to 95.5 um, VSS from
+       0.5 to 92.5 um, 171 straps a rail
 
-Sign-off fed each rail at ideal bumps over its own M9 straps. Every strap has a bump at y = 25, 50
-and 75 um, so each rail's bumps stand 50 um apart across and 25 um up, and the columns of the two
-rails alternate 25 um apart. The requirements give bumps at a 50 um pitch, and whether this plan
-keeps to it is open (see A1 in the design review). With two rows a rail, at y = 25 and 75 um, the
-top dropped 1.88% on VDD and 1.47% on VSS (i3, t44's layout), within its 2.0% share. VSS has 66 bumps and VDD 63, since the shorter
-row of release 1.3 ends before a 22nd VDD strap. A bump is taken as a 16 um pad, fed every 2 um along
-16 um of its strap, which gives 594 points on VSS and 567 on VDD (t44). The supply is 0.7 V at TT. The slice was signed off
-with its M6 supply pins as ideal sources, and the top with each slice drawing its own sign-off power
-at those pins, so the drops of the two levels add. The drop in the bumps, the package and any
+The block is supplied from VDD and VSS bumps at a 50 um pitch in both directions. The bump table
+``ccl_top_bumps.csv`` of the hand-off gives each bump's centre and rail in the block's
+coordinates, written by ``scripts/bump_plan.py`` from the pitch, the pad size and the outline. It
+is a 22 by 2 array centred on the die: centres at x = 14.352 + 50 i um (i from 0 to 21) and y =
+24.14 and 74.14 um, even columns VDD and odd columns VSS, so each rail has 22 bumps, 100 um apart
+along the row and 50 um apart up the die. Every bump is 50 um from its neighbours whatever their
+rails. Alternate columns suit the grid, because M9 runs vertical: each column's straps carry one
+rail from the south edge to the north edge, and M8 spreads the current between columns. A pad is
+taken as 25 um square, the smallest that keeps the kit's Pad layer within its density rule (20% in
+every 100 um window) at this pitch. The Pad layer and V9 are the chip's and are not drawn in the
+block. Under each pad lie 8 whole M9 straps of its rail (16 um of the pad's 25 um width), and each
+of them is a supply pin on M9 over the pad's height, where the chip's V9 array lands. The block's
+other supply pins, on M1, M2, M6 and M8 at the west and east edges, are the ends of its grid and
+are not meant for connection. ``make bump-check`` fails the flow when two bumps stand closer than
+50 um, a pad reaches outside the die, another rail's M9 lies under a pad, the straps or pins of its
+rail under a pad cover less than half its width, a rail has no bump, or the table is not the one
+that its script writes for the layout's outline.
+
+Sign-off fed each rail at its bumps only, at a point every 2 um along each of the 8 straps under
+each pad (2,112 points a rail), as ideal sources at 0.7 V at TT. The slice was signed off with its
+M6 supply pins as ideal sources, and the top with each slice drawing its own sign-off power at
+those pins, so the drops of the two levels add. The drop in the bumps, the package and any
 die-level grid is outside these figures and is the chip's own.
 
 The static drop at the required load is given in the *Context classifier specification* (section
-Power, IR drop at the required load). Measured on the full-load swath, each level meets its own
-share, and the two levels together drop 2.55% on VDD and 2.12% on VSS at 1.25 times full load,
-within the 3% limit. That leaves 0.45% (3.2 mV) on VDD and 0.88% (6.2 mV) on VSS for the chip's
-bumps and package (r24 and t44, estimates). VDD drops more than in release 1.2 (2.18%), since the
-shorter row has one VDD strap on M9 less.
+Power, IR drop at the required load). Measured on the full-load swath, with the patch bus toggling,
+the top drops 0.874% on VDD and 0.786% on VSS against its 2.0% share, and the two levels
+together drop 1.52% on VDD and 1.43% on VSS at 1.25 times full load, within the 3% limit.
+That leaves 1.48% (10.4 mV) on VDD and 1.57% (11.0 mV) on VSS for the chip's bumps and package (r25 and
+t51, estimates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bump currents at 1.25 times full load, one instance
+     - VDD
+     - VSS
+   * - mean of the 22 bumps
+     - 20.6 mA
+     - 20.6 mA
+   * - worst bump, sign-off's model (each slice drawing its power at one node)
+     - 42.0 mA (VDD_20_1)
+     - 51.8 mA (VSS_9_1)
+   * - worst bump, each slice's power spread over the V6 arrays of its M6 pins (276 to 288 a slice a rail)
+     - 35.5 mA
+     - 35.9 mA
+   * - least bump, sign-off's model
+     - 7.4 mA
+     - 7.2 mA
+   * - worst M8 to M9 via array under a pad (one M8 strap across one M9 strap)
+     - 5.2 mA (3.0 spread)
+     - 7.4 mA (2.5 spread)
+
+The upper row, over the slices, carries two to three times the current of the lower row, which
+feeds the spine and reaches the slices through M9. The kit gives no current limit for any metal or via, so none is
+judged, and the package's own limits per bump are the chip's (``make top-ir-map``, i7).
 
 .. list-table::
    :header-rows: 1
@@ -164,20 +210,20 @@ shorter row has one VDD strap on M9 less.
      - source
    * - standard cells at full load, patch bus toggling
      - 77.9 mW
-     - r24, t44
+     - r25, t51
    * - 56 macros at full load, estimate
      - 175.7 mW
-     - r24, 97.3 mW of Liberty power with 1.5 mW a 1R1W macro and 0.8 mW a threshold table added
+     - r25, 97.3 mW of Liberty power with 1.5 mW a 1R1W macro and 0.8 mW a threshold table added
        (specification, Power)
    * - full load, estimate
      - 253.6 mW, 362 mA a rail
-     - t44
+     - t51
    * - 1.25 times full load, estimate
-     - 317.0 mW, 453 mA a rail, 7.2 mA a VDD bump and 6.9 mA a VSS bump
-     - t44
+     - 317.0 mW, 453 mA a rail, 20.6 mA a bump on average
+     - t51
    * - standard cells in idle between swaths
      - 2.1 mW
-     - p22
+     - p23
    * - power over the whole workload run, estimate
      - 98.3 mW
      - t26, a layout before the release runs, whose sign-off took the whole run
@@ -196,23 +242,23 @@ Clocks
    * - ``clk_pix``
      - 1.0 GHz
      - 100 MHz
-     - 609, 450, 358
-     - 15.1 over 280 registers (12.7 at FF), 50 allowed
+     - 527, 394, 318
+     - 9.3 over 280 registers (11.7 at FF), 50 allowed
    * - ``reg_clk``
      - 100 MHz, asynchronous to ``clk_pix``
      - 100 MHz
-     - 75, 54, 42
-     - 0.5 over 83 registers
+     - 74, 53, 41
+     - 0.4 over 83 registers
 
-The insertion delay is the mean arrival of the clock at the top's registers after its port (t44;
-519, 390 and 315 ps for ``clk_pix`` in release 1.2, whose tree the tree builder built three levels
-shallower), and every port budget counts from it. The top's tree is balanced to the slices. Their clock pins
-are reached 405 to 421 ps after the port at SS and the slice's own tree adds 187 ps (r24), so the
+The insertion delay is the mean arrival of the clock at the top's registers after its port (t51;
+609, 450 and 358 ps in release 1.3, whose tree the tree builder built deeper, and 519, 390 and 315
+ps in release 1.2), and every port budget counts from it. The top's tree is balanced to the slices. Their clock pins
+are reached 322 to 339 ps after the port at SS and the slice's own tree adds 187 ps (r25), so the
 slices' registers and the top's see one edge. The chip's tree must bring the clock to the partner
 registers of each interface (the renderer, the alignment block, the review-image buffer, the
 defect consumer and the host) at that arrival, within a skew that the chip keeps for itself,
 because the budgets below hold no clock skew between the block and its partners. The slew at the
-clock pins is at most 28.6 ps at TT (t44). The crossings between ``reg_clk`` and ``clk_pix`` are
+clock pins is at most 23.1 ps at TT (t51). The crossings between ``reg_clk`` and ``clk_pix`` are
 inside the block.
 
 The project's constraints set each port delay against a register near the mean arrival, through a
@@ -222,7 +268,7 @@ clock at the port, with that register's arrival in the file's corner added to an
 taken from an output delay. The arrival is the late one for the max delays and the early one for the
 min delays, as the sign-off timer takes it, so each corner has its own file, which names its run and
 its arrivals in its head. With the clocks propagated, as the file sets them, a timer finds at every
-port the slack of the sign-off (r24 and t44, within 0.001 ps in both modes and all three corners),
+port the slack of the sign-off (r25 and t51, within 0.002 ps in both modes and all three corners),
 and ``make handoff-sdc-check`` fails on a difference of more than 3 ps.
 
 Resets
@@ -275,7 +321,7 @@ Scan
      - ``reg_clk``
      - inverted
 
-An instance has 34,148 scan flops (t44, the scan shift run on its netlists). The chains are ordered
+An instance has 34,148 scan flops (t51, the scan shift run on its netlists). The chains are ordered
 on the clock tree, so consecutive flops share a leaf buffer where they can. An inverted chain
 returns the complement of the bits shifted in. Chains shift at 100 MHz on both clocks, so a load of
 the longest chain takes 1,956 cycles, 19.56 us. ``scan_en`` high opens every clock gate and selects
@@ -390,16 +436,22 @@ Two instances on one die
 Each instance signs off on its own, and the two share no signal of the block. With two on the die
 the following changes.
 
-* Bumps. Each instance needs its own bumps (66 on VSS and 63 on VDD) over its own M9 straps, at the
-  points given under `Layers and supply`_ in the block's coordinates. Two instances in R0 share one bump grid
-  when their offset is a multiple of 50 um across and 25 um up. The upper instance can also be
-  mirrored (MX) so that the two north edges, which carry no pins, face each other. Its bump rows
-  then fall at 23.28, 48.28 and 73.28 um from its origin, so an origin 101.72 um above the lower
-  instance's keeps both on one grid and leaves 3.44 um between the north edges. Two instances in
-  R0 stacked at a 150 um pitch leave a 51.72 um channel for the upper one's south pins.
+* Bumps. Each instance needs its own 44 bumps, 22 on VDD and 22 on VSS, at the centres of its bump
+  table, on the chip's bump array at the same 50 um pitch with the same alternate columns. An
+  instance in R0 at origin (X, Y) puts its bumps at (X + 14.352 + 50 i, Y + 24.14 + 50 j) um, so X
+  and Y must land them on the array, with the block's column 0 on a VDD column. The second instance
+  can be mirrored (MX) so that the two north edges, which carry no signal pins, face each other.
+  Its rows are centred on its die, so they fall again at 24.14 and 74.14 um from its lower edge and
+  its columns and rails are unchanged: the same rule holds. An MX instance whose lower edge is 100
+  um above the first one's origin leaves 1.72 um between the two north edges. Two instances in R0
+  stacked at a 150 um pitch leave a 51.72 um channel for the upper one's south pins. Mirroring
+  about the y axis (MY) or turning by 180 degrees would swap the rails of every column, since the
+  array has an even number of columns. The two instances' rows lie on one 0.27 um grid only when
+  their offset up the die is a multiple of it, which 100 um is not, so the chip abuts no rows of
+  its own to the west and east edges of both.
 * Supply. The drop inside each instance is unchanged, since each draws only through its own bumps,
   but the two instances' current through the package adds. At TT the two draw 507.2 mW at full
-  load and 634.0 mW at 1.25 times full load, estimates (t44).
+  load and 634.0 mW at 1.25 times full load, estimates (t51).
 * Clocks. Each ``clk_pix`` and ``reg_clk`` port is a sink with the insertion delay given above.
   No data passes between the instances, so their clocks need be balanced only to their own
   partners. A partner shared by both, such as one host on ``reg_clk``, must meet the budgets of

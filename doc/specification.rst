@@ -491,12 +491,14 @@ Clock structure
 ``clk_pix`` enters at its port on the south edge (x = 487.4 um) and reaches the eight slices' clock
 pins and the top's 71 gates and 280 free-running registers through one tree, which the tree builder
 builds from the port. The slices are its sinks with the latency of their own tree, which their
-timing views give (about 187 ps at SS, r24), so their pins are reached that much earlier than the
+timing views give (about 187 ps at SS, r25), so their pins are reached that much earlier than the
 top's registers and the registers of both levels see the edge together. The builder balances each
 gate's branch against the registers beside the gate, so every register of the top, under any gate
-or none, comes within 35 ps of the others at SS and 24 ps at FF (t44). In release 1.3 the builder
-built the tree three levels deeper than in release 1.2, about 90 ps later at SS, on slice views that
-differ by at most 4 ps in their clock paths (record of the release 1.3 run, o1). The
+or none, comes within 31 ps of the others at SS and 28 ps at FF (t51). The builder chooses the
+tree's depth itself: in release 1.3 it built the tree about 90 ps later at SS than in release 1.2,
+on slice views that differ by at most 4 ps in their clock paths (record of the release 1.3 run,
+o1), and in release 1.4, on the same slice views and a new grid, about as early as in release 1.2
+(527 ps of insertion at SS against 609 ps and 519 ps). The
 tree is built of LVT BUFx4 and BUFx8, the cells of the slice's own tree, with the gates' LVT ICGs.
 ``reg_clk`` has its own tree from its port.
 
@@ -513,60 +515,60 @@ tree is built of LVT BUFx4 and BUFx8, the cells of the slice's own tree, with th
      -
      - 8 pins
      -
-     - 404.6 to 421.0
-     - 240.6 to 252.5
+     - 322.4 to 338.8
+     - 194.1 to 210.5
    * - free-running registers
      -
      - 280
      -
-     - 598.2 to 624.0
-     - 352.9 to 368.1
+     - 514.2 to 536.3
+     - 307.6 to 326.4
    * - top slice group (pixel, status, FIFO pointer)
      - 8
      - 272
-     - 86 BUFx4, 12 BUFx8
-     - 593.4 to 618.6
-     - 344.1 to 366.7
+     - 98 BUFx4, 25 BUFx8
+     - 512.9 to 534.6
+     - 304.7 to 330.1
    * - top record
      - 8
      - 488
-     - 38 BUFx4, 4 BUFx8
-     - 598.6 to 620.9
-     - 345.4 to 365.1
+     - 63 BUFx4, 4 BUFx8
+     - 518.8 to 538.5
+     - 308.8 to 325.0
    * - top configuration
      - 8
      - 1,560
-     - 6 BUFx4, 73 BUFx8
-     - 601.1 to 624.2
-     - 352.2 to 367.6
+     - 40 BUFx4, 112 BUFx8
+     - 523.5 to 534.8
+     - 311.3 to 328.8
    * - top table return
      - 8
      - 512
-     - 47 BUFx4, 12 BUFx8
-     - 604.3 to 619.5
-     - 354.1 to 366.8
+     - 61 BUFx4, 9 BUFx8
+     - 524.2 to 543.7
+     - 319.0 to 332.0
    * - FIFO entry
      - 32
      - 1,952
-     - 125 BUFx4, 49 BUFx8
-     - 595.3 to 619.9
-     - 349.9 to 364.8
+     - 248 BUFx4, 39 BUFx8
+     - 519.6 to 530.1
+     - 306.6 to 323.3
    * - merge node
      - 6
      - 384
-     - 29 BUFx4, 12 BUFx8
-     - 589.1 to 617.1
-     - 347.6 to 361.1
+     - 40 BUFx4, 9 BUFx8
+     - 517.8 to 529.0
+     - 307.4 to 323.0
    * - register file
      - 1
      - 419
-     - 4 BUFx4, 12 BUFx8
-     - 599.7 to 603.1
-     - 353.7 to 357.1
+     - 25 BUFx8
+     - 527.6 to 531.0
+     - 322.4 to 325.1
 
 The free-running part, from the port to the gates, the free-running registers and the slice pins,
-holds 198 buffers (105 BUFx4 and 93 BUFx8). The table comes from ``make clock-branches`` on sign-off's
-wires of t44.
+holds 205 buffers (130 BUFx4 and 75 BUFx8). The table comes from ``make clock-branches`` on sign-off's
+wires of t51.
 
 A designed trunk, an H-tree from the row's centre to a tap under each slice's pin, was built and
 measured in four forms (k1 to k4, t31 and t35) and is not used. The tree builder balances gated
@@ -749,9 +751,9 @@ IR drop at the required load
 The limit is 3% of the 0.7 V supply at TT (21 mV) on each rail, at 1.25 times the full-load
 workload with the patch bus toggling, for the drops of the slice and the top added. Each level's
 sign-off gives its worst static drop per rail with ideal supplies. The slice is fed at its M6
-supply pins. The top is fed at its bumps and carries each slice as a load at the slice's supply
-pins, drawing the power of the slice's own sign-off. The two worst drops are added wherever they
-lie.
+supply pins. The top is fed only at its bumps, 22 a rail at a 50 um pitch, as the bump table gives
+them (see `Top outline`_), and carries each slice as a load at the slice's supply pins, drawing the
+power of the slice's own sign-off. The two worst drops are added wherever they lie.
 
 Power and drop are taken over the full-load swath of the testbench's workload run, from
 ``full_start_ns`` to ``full_end_ns`` (10,994 to 16,113 ns), which the sign-off configurations give
@@ -781,8 +783,8 @@ at full load.
      - 253.53
 
 Each macro draws its Liberty power in the window and the estimate given under `Power`_ on top of
-it, so 70% of the slice's power and every figure below are estimates (r24, t44; the power table
-above is of r20 and t38, whose full-load power r24 and t44 repeat to 0.1%).
+it, so 70% of the slice's power and every figure below are estimates (r25, t51; the power table
+above is of r20 and t38, whose full-load power r25 and t51 repeat to 0.1%).
 
 .. list-table::
    :header-rows: 1
@@ -804,13 +806,13 @@ above is of r20 and t38, whose full-load power r24 and t44 repeat to 0.1%).
      - 0.4%
    * - top
      - VDD
-     - 1.696% (11.87 mV)
-     - slice 7
+     - 0.874% (6.12 mV)
+     - slice 2
      - 2.0%
    * - top
      - VSS
-     - 1.337% (9.36 mV)
-     - slice 5
+     - 0.786% (5.50 mV)
+     - slice 0
      - 2.0%
 
 .. list-table::
@@ -821,28 +823,40 @@ above is of r20 and t38, whose full-load power r24 and t44 repeat to 0.1%).
      - both at 1.25 times full load
      - limit
    * - VDD
-     - 2.04% (14.27 mV)
-     - 2.55% (17.84 mV)
+     - 1.22% (8.52 mV)
+     - 1.52% (10.65 mV)
      - 3%
    * - VSS
-     - 1.70% (11.87 mV)
-     - 2.12% (14.84 mV)
+     - 1.15% (8.01 mV)
+     - 1.43% (10.02 mV)
      - 3%
 
-Both levels meet their shares at full load, and both rails meet the limit, with 0.45% (3.16 mV)
-left on VDD and 0.88% (6.16 mV) on VSS (r24, t44). In the slice the worst drop still lies at the
-threshold table, whose 3.04 mW the sign-off feeds into the middle of its M4 supply bars; in r20 the
-worst standard cell dropped 1.44 mV (0.205%) on VDD and 1.62 mV (0.231%) on VSS. In the top the
-worst drop is that of a whole slice and is spread over the grid. On VDD it lies at slice 7, since
-the row of release 1.3 ends before a 22nd VDD strap on M9, and VDD dropped 1.399% and VSS 1.517% on
-the longer row of release 1.2 (t38). The slices' M6 pins and the top's M8 straps carry the current along the row, and M7 and
-M9 carry the rest.
+Both levels meet their shares at full load, and both rails meet the limit, with 1.48% (10.4 mV) left on VDD
+and 1.57% (11.0 mV) on VSS (r25, t51). In the slice the worst drop still lies at the threshold table,
+whose 3.04 mW the sign-off feeds into the middle of its M4 supply bars; in r20 the worst standard
+cell dropped 1.44 mV (0.205%) on VDD and 1.62 mV (0.231%) on VSS.
+
+At the top the drop comes mostly between the bumps and the slices' pins. Sign-off draws each
+slice's current at one node of its supply pins near its centre, so its worst drop lies at the
+centre of slice 2 on VDD (x = 337.8 um) and of slice 0 on VSS (x = 70.0 um). An own analysis of
+the same layout, fed at the same points, spreads each slice's power evenly over the V6 arrays that join its M6 pins to the top's M7 straps, and gives 0.595% on
+VDD and 0.651% on VSS at full load (i7). ``runs/ccl_top_ir_map.png`` is that analysis's drop
+on M9, M8, M7 and M1 at 1.25 times full load, with the pads drawn on it.
+
+Release 1.4 moved the supply from bumps on every M9 strap at three heights, 25 um apart, to the 50
+um array. The same array on release 1.3's grid, each pad fed on the nearest strap of its rail,
+dropped 2.55% on VDD and 2.34% on VSS (i4, release 1.3's layout), mostly along the 1.6 um M9
+straps (14 of the worst 17.8 mV) and the 12.5 um pitch of M8, which then had to carry each rail
+between its bump columns, 100 um apart. The grid drawn for the array widens M8 to the kit's 2 um at a 6 um pitch
+and fills each column under the pads with 2 um M9 straps of the column's rail, and dropped 0.89%
+and 0.79% on its first layout (i5, t45). With each slice's power spread over its V6 arrays (i6),
+the worst drop on VDD stood at the east end, which only M8 reached from the last VDD column, so the
+end columns' straps beyond their pads were given to the other rail (t50).
 
 The first release run (r16, t27) missed both shares and the limit. The slice dropped 0.852% and the
 top 3.251% on VDD, and both levels together 5.13% on VDD and 5.00% on VSS at 1.25 times full load.
 The grid of i2 brought every figure within. In the slice it moved the M6 straps so that the
-northmost pair lies over the macro row and gave the threshold table its own M5 straps. In the top
-it halved the M7 and M8 pitches and added a third row of bumps.
+northmost pair lies over the macro row and gave the threshold table its own M5 straps.
 
 Size
 ----
@@ -867,27 +881,27 @@ tables out of flops.
      - 15,774
      - 19,074
      - 20,862
-     - r24
+     - r25
    * - ``ccl_top``, own cells
      - 11,000
      - 12,736
-     - 21,983
-     - 29,260
-     - t44
+     - 22,111
+     - 29,388
+     - t51
    * - eight slices and the top
      - 203,000
      - 138,928
-     - 174,575
-     - 196,156
-     - r24, t44
+     - 174,703
+     - 196,284
+     - r25, t51
 
 The placed total is 14% under the estimate, and the two levels miss it in opposite directions. A
 slice has the registers that the estimate assumed (3,524 against about 3,600) and less logic
 around them. The top has 5,956 registers, over a quarter of its placed cells, and the layout adds
 73% to its synthesized cells (12,736, five more than in release 1.2, since the top is synthesized
 against the placed slice's timing view), mostly port buffers, repair and hold cells. With the chains ordered on
-the clock tree it holds 1,116 hold cells against 3,615 in release 1.2 (24,422 placed, t38). The
-synthesized figures are those of the netlists that r24 and t44 were built from. The planned size is
+the clock tree it holds 1,205 hold cells (t51; 1,116 in t44) against 3,615 in release 1.2 (24,422
+placed, t38). The synthesized figures are those of the netlists that r25 and t51 were built from. The planned size is
 therefore about 19,000 cells a slice and 22,000 at the top as placed, 175,000 in all.
 
 Every unit holds its function as specified, and nothing in the RTL serves only to add cells.
@@ -1187,7 +1201,9 @@ the top.
      - 7,277
 
 ``make placed-cells`` counts the placed cells, taps, fillers, decaps and macros of each level
-from its final DEF.
+from its final DEF. The table is of release 1.3. In release 1.4 the slice is r24's layout, and the
+top's flow ran again on the new grid: it places 22,111 cells with 1,205 hold cells and the same
+7,277 taps (t51).
 
 Floorplan and budgets
 ---------------------
@@ -1392,14 +1408,32 @@ release 1.3, with the channels, ends and spine of release 1.2 (1,092.528 x 99.36
 top's own south pins are laid from the die's centre, so that they move with it and stay within 90
 um of it, in the order of release 1.2.
 
+The top is supplied from VDD and VSS bumps at a 50 um pitch in both directions, a 22 by 2 array
+centred on the die (centres at x = 14.352 + 50 i um and y = 24.14 and 74.14 um) in which even
+columns are VDD and odd columns VSS, 22 bumps a rail. ``scripts/bump_plan.py`` writes the array as
+the bump table ``pins/ccl_top_bumps.csv`` from the pitch, the 25 um pad, the first column's rail
+and the outline, and the grid and the sign-off configuration read it. Columns of one rail suit
+the grid, because M9 runs vertical: each column's M9 carries its rail from the south edge to the
+north edge, and M8 spreads the current along the row between the columns. A checkerboard would cut
+each column's M9 in two halves of opposite rails, and rows of one rail would feed one rail from the
+spine's side only. The pad is the smallest that keeps the kit's Pad layer within its density rule
+(20% in every 100 um window) at a 50 um pitch, 22.4 um, rounded up.
+
 The top has M1 and M2 rails and M5 and M6 straps in the spine and the channels, M7 straps 0.544 um
-wide at a 5.4 um pitch over the whole row, joined to the slices' M6 pins, and an M8 and M9 mesh of
-1.6 um straps, M8 at a 12.5 um pitch and M9 at 50 um. The kit allows no wider M7 or M8, so the grid
-that the IR drop at full load asks for is drawn as more straps (i2). Each rail has bumps on its M9
-straps at y = 25, 50 and 75 um, which puts each rail's bumps 50 um apart along the row and 25 um
-apart up the die (see A1 in the design review). It routes signals on M2 to M7. The channels and the ends of the row hold short rows
-for the patch bus's port buffers, which otherwise sat in the spine and sent every patch net down and
-back (t2, t3). The M6 straps stand at the heights of the slices' own M6 straps (offset 3.693 um in
+wide at a 5.4 um pitch over the whole row, joined to the slices' M6 pins, M8 straps 2 um wide at a
+6 um pitch of each rail over the whole row, and under each bump column 16 M9 straps of its rail, 2
+um wide at a 3 um pitch. The kit allows no M7 wider than 0.544 um and no M8 wider than 2 um, and the
+flow's DRC deck states 2 um for M9 too (rule M9.W.5), so the grid is drawn as many straps. Under
+each 25 um pad lie 8 whole straps of its rail, each a supply pin on M9 over the pad's height. The
+two end columns lose straps to the die edge, and their straps beyond the pad are given to the
+other rail, which would otherwise reach the last 40 um of the row along M8 alone. ``make
+bump-check`` holds the table to the layout: every two bumps 50 um apart or more, each pad inside
+the die over M9 and pins of its own rail only, covering at least half its width, a bump on each
+rail, and the table that the script writes for the outline.
+
+The top routes signals on M2 to M7. The channels and the ends of the row hold short rows for the
+patch bus's port buffers, which otherwise sat in the spine and sent every patch net down and back
+(t2, t3). The M6 straps stand at the heights of the slices' own M6 straps (offset 3.693 um in
 release 1.3), which the patch bus's M6 pins clear, so that the bus crosses each channel straight. With the straps 2.16 um lower, 24
 patch nets shorted to them where an M7 strap drew a channel strap to a slice edge (t23).
 

@@ -657,15 +657,121 @@ the records below give their causes and fixes.
      - 
      - 
      - 1.88% VDD, 1.47% VSS drop
+   * - i4
+     - the 50 um array on t44's grid, own analysis, each pad fed on its rail's nearest strap
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2.55% VDD, 2.34% VSS drop
+   * - t45
+     - top with the grid drawn for the array
+     - +47.5
+     - 0
+     - +8.1 (FF)
+     - none
+     - 0
+     - slew FAIL, 32 scan enable pins at 0.369 ns
+   * - i5
+     - t45, own analysis (i3 repeated by it to 0.01%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0.89% VDD, 0.79% VSS drop
+   * - t46
+     - t45, scan enable tree sized past its port cell
+     - +47.5
+     - 0
+     - +7.6 (FF)
+     - none
+     - 0
+     - slew FAIL, 4 pins at 0.465 ns
+   * - t47
+     - t46 with the port cell a stronger delay cell
+     - +47.5
+     - 0
+     - +8.3 (FF)
+     - none
+     - 0
+     - slew FAIL, 4 pins at 0.470 ns
+   * - t48
+     - t46 with the port cell and its loads left as sized
+     - +47.5
+     - 0
+     - +8.0 (FF)
+     - none
+     - 0
+     - slew FAIL, 31 pins at 0.463 ns
+   * - t49
+     - t46 with the port cell a x4 buffer
+     - +47.5
+     - 0
+     - +7.6 (FF)
+     - none
+     - 0
+     - slew met
+   * - i6
+     - t49, own analysis with each slice's power spread over its V6 arrays
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0.62% VDD (east end), 0.66% VSS drop
+   * - t50
+     - t49 with the end columns' outer straps on the other rail and M9 pins under the pads
+     - +48.7
+     - 0
+     - +6.6 (FF)
+     - none
+     - 0
+     - the release's layout
+   * - r25
+     - slice of release 1.4, SIGNOFF PASS (r24's layout)
+     - +28.1
+     - 0
+     - +10.8 (FF)
+     - none
+     - 0
+     - 4,363 um2, 53.54%
+   * - t51
+     - top of release 1.4, SIGNOFF PASS (t50's layout)
+     - +48.7
+     - 0
+     - +6.6 (FF)
+     - none
+     - 0
+     - 0.874% VDD, 0.786% VSS drop, 44 bumps at 50 um
+   * - p23
+     - power of release 1.4, PASS (narrow swath 59.70%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 76.5 mW full load
+   * - i7
+     - t51, drop map and bump currents at 1.25 times full load
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0.744% VDD, 0.814% VSS at 1.25x, slices spread; worst bump 51.8 mA
 
 The committed pictures are the slice of run s12 after detailed placement (``ccl_slice_placed.png``),
-the routed slice of run r24 (``ccl_slice_routed.png``) and its congestion at global route
-(``ccl_slice_congestion.png``), of run t44 the routed top whole (``ccl_top_routed.png``) and at the
-channel between slices 3 and 4 (``ccl_top_spine.png``), and of run t38 the
-``clk_pix`` tree as the tree viewer draws it (``ccl_top_clock_tree.png``) and the clock nets over the
-cells, whole (``ccl_top_clock_nets.png``) and at the same channel (``ccl_top_clock_spine.png``). The
-sign-off summaries of r24 and t44 are ``ccl_slice_signoff.txt`` and ``ccl_top_signoff.txt``, and
-``signoff.csv`` holds the figures that the sign-off runs recorded.
+the routed slice of run r24, which r25 repeats (``ccl_slice_routed.png``), and its congestion at
+global route (``ccl_slice_congestion.png``), of run t51 the routed top whole (``ccl_top_routed.png``)
+and at the channel between slices 3 and 4 (``ccl_top_spine.png``), of run i7 the top's static drop
+on M9, M8, M7 and M1 at 1.25 times full load with the bumps drawn on it (``ccl_top_ir_map.png``:
+black is no drop and white the worst, VDD's four layers above VSS's, VDD pads in cyan and VSS pads in
+green), and of run t38 the ``clk_pix`` tree as the tree viewer draws it (``ccl_top_clock_tree.png``)
+and the clock nets over the cells, whole (``ccl_top_clock_nets.png``) and at the same channel
+(``ccl_top_clock_spine.png``). The sign-off summaries of r25 and t51 are ``ccl_slice_signoff.txt``
+and ``ccl_top_signoff.txt``, and ``signoff.csv`` holds the figures that the sign-off runs recorded.
 
 Records
 -------
@@ -696,3 +802,4 @@ Records
    k1_clock_structure
    r20_release
    r24_release
+   r25_release

@@ -27,16 +27,16 @@ ccl_top,bench_idle_start_ns,16376.5
 ccl_top,bench_narrow_end_ns,25683
 ccl_top,bench_narrow_start_ns,20564
 ccl_top,bench_pixels_per_cycle,1
-ccl_top,cell_area_um2,3578.33
+ccl_top,cell_area_um2,3631.27
 ccl_top,core_area_um2,106015
 ccl_top,die_area_um2,106015
 ccl_top,excepted_endpoints,2722
 ccl_top,exceptions,16
-ccl_top,hold_slack_ns,0.009715
+ccl_top,hold_slack_ns,0.006623
 ccl_top,max_delays_ns,1
 ccl_top,period_ns,1
-ccl_top,power_mw,253.594
-ccl_top,setup_slack_ns,0.025859
+ccl_top,power_mw,253.598
+ccl_top,setup_slack_ns,0.048741
 ccl_top,synth_cells,12736
 ccl_top,timed_endpoints,32556
-ccl_top,wire_length_um,566275
+ccl_top,wire_length_um,571588
