@@ -227,8 +227,11 @@ Drop and bump currents
 
    PASS  ir           2 of 2 items passed, 1182 s
            note: static, with ideal supplies: VDD at the 2112 points of power.sources; VSS at the 2112 points of power.sources
-   Percentage drop  : 0.87 %     (VDD, worst at g_slice[2].u_slice, x 337.824 um)
-   Percentage drop  : 0.79 %     (VSS, worst at g_slice[0].u_slice, x 69.984 um)
+   Percentage drop  : 0.87 %
+   Percentage drop  : 0.79 %
+
+The last two lines are from the solver's logs of the item, VDD then VSS; the worst nodes are at the
+centres of slice 2 on VDD (x = 337.824 um) and slice 0 on VSS (x = 69.984 um).
 
 .. list-table::
    :header-rows: 1
@@ -267,8 +270,9 @@ VDD and 1.57% (11.0 mV) on VSS. Sign-off draws each slice's current at one node 
 the slice's centre, so its worst drop lies at the centre of slice 2 (VDD) and slice 0 (VSS). The
 same layout with each slice's power spread evenly over the V6 arrays of its M6 pins (i7, ``make
 top-ir-map``) drops 0.744% on VDD and 0.814% on VSS at 1.25 times full load, 0.595% and 0.651% at
-full load, worst at the north edge over slice 2, where the M7 straps end. The drop map is
-``runs/ccl_top_ir_map.png``:
+full load, worst at the north edge over slice 2, 22 um above the upper row of bumps. No slice pin
+drops more than that in either model, so the slice's own grid, pins and share are kept. The drop
+map is ``runs/ccl_top_ir_map.png``:
 
 .. image:: ccl_top_ir_map.png
    :width: 720
