@@ -103,7 +103,8 @@ $(SLICE)/gplace/2_gplace.odb: $(SLICE)/gplace.hash
 slice-place: $(SLICE)/place/3_place.odb
 
 $(SLICE)/place.hash: $(SLICE)/gplace/2_gplace.odb FORCE
-	@$(STAMP) $@ $< $(SLICE_SETUP) flow/ccl_slice/place.tcl constraints/ccl_slice_func.sdc
+	@$(STAMP) $@ $< $(SLICE_SETUP) flow/ccl_slice/place.tcl flow/ccl_slice/spares.csv flow/lib/spare_group.csv \
+	  constraints/ccl_slice_func.sdc
 
 $(SLICE)/place/3_place.odb: $(SLICE)/place.hash
 	@mkdir -p $(@D)
@@ -197,7 +198,8 @@ $(TOP)/gplace/2_gplace.odb: $(TOP)/gplace.hash
 top-place: $(TOP)/place/3_place.odb
 
 $(TOP)/place.hash: $(TOP)/gplace/2_gplace.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SETUP) flow/ccl_top/place.tcl constraints/ccl_top_func.sdc
+	@$(STAMP) $@ $< $(TOP_SETUP) flow/ccl_top/place.tcl flow/ccl_top/spares.csv flow/lib/spare_group.csv \
+	  constraints/ccl_top_func.sdc
 
 $(TOP)/place/3_place.odb: $(TOP)/place.hash
 	@mkdir -p $(@D)
@@ -312,6 +314,7 @@ include mk/pins.mk
 include mk/abstract.mk
 include mk/pictures.mk
 include mk/bumps.mk
+include mk/spares.mk
 
 # every level from a clean checkout to GDS, each level's sign-off, then the project's own checks, each
 # run whatever came before it failed and counted at the end; the slice's routed views are written

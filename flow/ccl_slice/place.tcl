@@ -2,6 +2,9 @@ source flow/ccl_slice/setup.tcl
 
 open_stage $build_dir/gplace/2_gplace.odb $func_sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# spare groups, FIXED before repair and legalization
+insert_spares flow/ccl_slice/spares.csv flow/lib/spare_group.csv $spare_row_sites
 estimate_parasitics -placement
 
 # slew, load and fanout; scan_en is held by case analysis but still needs its tree

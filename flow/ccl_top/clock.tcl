@@ -4,6 +4,7 @@ source flow/lib/top.tcl
 
 # from the DEF, so that the slice is read from the views named for this run
 open_top $build_dir/place/3_place.def
+hold_spares
 set_route_layers
 set_clock_wire
 read_modes 0 {estimate_parasitics -placement}

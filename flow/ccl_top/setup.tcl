@@ -1,6 +1,7 @@
 source flow/lib/session.tcl
 source flow/lib/scan.tcl
 source flow/lib/floorplan.tcl
+source flow/lib/spares.tcl
 
 set design ccl_top
 set build_dir build/flow/ccl_top
@@ -30,8 +31,9 @@ set min_routing_layer M2
 set max_routing_layer M7
 set scan_chains 4
 
-# placement
+# placement; spare groups in rows of at most 40 sites (2.16 um)
 set place_density 0.60
+set spare_row_sites 40
 set scan_band 2.16
 set scan_avoid_last {*stage1*}
 

@@ -282,10 +282,11 @@ proc recover_hold {margin {short_margin {}} {short_setup {}}} {
 }
 
 # a delay cell gives way to a shorter one of the kit's wherever its ends keep the margin, or the
-# smaller margin on a path short of setup
+# smaller margin on a path short of setup; port buffers that hold repair made delay cells are
+# shortened too (patch_in_valid's had become an HB3 of 78 ps at SS, t52)
 proc shorten_hold_cells {margin {short_margin {}} {short_setup {}}} {
   set shortened 0
-  foreach name [lsort -dictionary [lmap inst [get_cells -quiet hold*] {get_full_name $inst}]] {
+  foreach name [lsort -dictionary [lmap inst [get_cells -quiet {hold* input* output*}] {get_full_name $inst}]] {
     set master [get_property [get_cells $name] ref_name]
     if {![regexp {^HB([2-4])xp67_ASAP7_75t_R$} $master -> size]} {
       continue
