@@ -102,22 +102,25 @@ top-route-picture: $(TOP_ROUTE)/final/6_final.gds
 
 # flat timing of the routed top with every slice copy's own netlist and wires, each mode and corner
 # in its own session; the runs can go side by side (make -j)
-FLAT := $(TOP_ROUTE)/flat
+FLAT ?= $(TOP_ROUTE)/flat
 FLAT_TIMER ?= sta
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
-FLAT_INPUTS = $(TOP_ROUTE)/final/6_final.v $(TOP_ROUTE)/final/6_final.spef $(SLICE_FINAL)/final/6_final.v \
+FLAT_TOP_NETLIST_FILE ?= $(TOP_ROUTE)/final/6_final.v
+FLAT_TOP_SPEF_FILE ?= $(TOP_ROUTE)/final/6_final.spef
+FLAT_READY ?= $(TOP_ROUTE)/final/6_final.gds
+FLAT_INPUTS = $(FLAT_TOP_NETLIST_FILE) $(FLAT_TOP_SPEF_FILE) $(SLICE_FINAL)/final/6_final.v \
   $(SLICE_FINAL)/final/6_final.spef
 
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).log)
 	@for run in $(FLAT_RUNS); do tail -1 $(FLAT)/$$run.log; done
 
-$(FLAT)/inputs.hash: $(TOP_ROUTE)/final/6_final.gds FORCE
+$(FLAT)/inputs.hash: $(FLAT_READY) FORCE
 	@$(STAMP) $@ $(FLAT_INPUTS) scripts/flat_timing.tcl flow/lib/kit.tcl constraints/ccl_top_func.sdc \
 	  constraints/ccl_top_shift.sdc
 
 $(FLAT)/%.log: $(FLAT)/inputs.hash
 	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_OUT=$(FLAT) FLAT_THREADS=$(THREADS) \
-	  FLAT_TOP_NETLIST=$(TOP_ROUTE)/final/6_final.v FLAT_TOP_SPEF=$(TOP_ROUTE)/final/6_final.spef \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST_FILE) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_FILE) \
 	  FLAT_SLICE_NETLIST=$(SLICE_FINAL)/final/6_final.v FLAT_SLICE_SPEF=$(SLICE_FINAL)/final/6_final.spef \
 	  $(PIN) $(FLAT_TIMER) -no_splash -exit scripts/flat_timing.tcl > $@.run 2>&1 || { tail -20 $@.run; false; }
 	@mv $@.run $@

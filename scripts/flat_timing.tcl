@@ -107,6 +107,33 @@ step "constraints" {
   set_propagated_clock [all_clocks]
 }
 
+# the kit's clock gate passes no rising edge in this timer while its SE is held at 1, which leaves
+# every gated register untimed in shift mode; scan_en is held at the scan flops' SE pins instead, and
+# spare flops keep their tied SE
+step "shift enable" {
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set flops {}
+    foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ SDFH*"] {
+      if {![string match *spare_* [get_full_name $cell]]} {
+        lappend flops $cell
+      }
+    }
+    set_case_analysis 1 [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
+  }
+}
+
+# every register is an endpoint of some hold path, which fails where a clock stops at the gates
+step "timed registers" {
+  set registers [llength [all_registers -edge_triggered]]
+  set ends [llength [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint]]
+  puts "timed endpoints: $ends, registers: $registers"
+  if {$ends < $registers} {
+    error "$ends endpoints have a hold path, fewer than the $registers registers"
+  }
+}
+
 step "annotation" {
   with_output_to_variable text {
     report_parasitic_annotation -report_unannotated
