@@ -344,10 +344,7 @@ foreach chain [dict get $target own_chains] {
 set flops 0
 foreach inst $cells {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    if {[string match spare_* [$inst getName]]} {
-      if {[dict exists $visited [$inst getName]]} {
-        miss "spare flop [$inst getName] is on a chain"
-      }
+    if {[string match spare_* [$inst getName]] && ![dict exists $visited [$inst getName]]} {
       continue
     }
     incr flops

@@ -303,6 +303,29 @@ def check(def_path, plan_path, group_path, lef_paths, used_path=None):
         for slot in sorted(set(present) - set(expected)):
             faults.append(f"{present[slot]} is not in the group table")
 
+    # spares that a fix took: still FIXED, every input on a net, an input left tied only on its own
+    # group's tie nets, and the output driving a load
+    for group in groups:
+        for slot, name in sorted(members[group].items()):
+            if name not in used:
+                continue
+            spare = spares[name]
+            if spare["status"] != "FIXED":
+                faults.append(f"{name} is {spare['status']}, not FIXED")
+            macro = macros.get(spare["master"])
+            if macro is None or slot.startswith("tie_"):
+                continue
+            for pin, direction in macro["pins"].items():
+                nets = pins[name].get(pin, [])
+                if direction == "INPUT":
+                    if not nets:
+                        faults.append(f"used {name} pin {pin} is on no net")
+                    elif nets[0] in tie_nets and tie_nets[nets[0]][0] != group:
+                        faults.append(f"used {name} pin {pin} is on {nets[0]}, the tie net of group {tie_nets[nets[0]][0]}")
+                elif direction == "OUTPUT" and pin != "QN":
+                    if not nets:
+                        faults.append(f"used {name} output {pin} drives no net")
+
     # every spare that no fix has taken
     tied = Counter()
     for group in groups:

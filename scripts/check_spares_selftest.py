@@ -106,6 +106,8 @@ cases = [
     ("flops on a clock the plan does not name", None, other_clock, None, "not from no_such_clock of the plan"),
     ("a used list naming a cell that is no spare", None, None, load[2:-2].split()[0], "of the used list is no spare"),
     ("a used spare driving a net, listed as used", driving, None, gate, None),
+    ("a used spare with an input on no net", remove(text, " " + tied_pin), None, tied[0][0],
+     f"used {tied[0][0]} pin {tied[0][1]} is on no net"),
 ]
 
 failures = 0

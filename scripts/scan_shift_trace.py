@@ -140,11 +140,8 @@ def trace_module(module, blocks):
                 fail(f"{module.name} chain {chain} stops at {name}, whose output is open")
         chains.append((length, inverted))
 
-    # spare flops stand outside every chain
-    spares = {name for name in flops if name.lstrip("\\").startswith("spare_")}
-    if chained & spares:
-        fail(f"{module.name} has spare flop {sorted(chained & spares)[0]} on a chain")
-    flops -= spares
+    # spare flops stand outside the chains until a fix uses one, and may then be stitched in
+    flops -= {name for name in flops - chained if name.lstrip("\\").startswith("spare_")}
     if chained != flops:
         fail(f"{module.name} has {len(flops - chained)} scan flops on no chain, for example {sorted(flops - chained)[0]}")
     return chains, len(flops)

@@ -65,5 +65,6 @@ set macro_orientations {R0 MY}
 set min_clock_layer M4
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_skew 30
-# hold inside a block reads a few ps worse in flat timing than alone
-set hold_margin 6
+# hold inside a block reads a few ps worse in flat timing than alone, and sign-off read the scan input
+# of chain 1 at 5.8 ps on a margin of 6 (r27)
+set hold_margin 8

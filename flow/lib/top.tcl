@@ -16,10 +16,11 @@ set clock_skew 30
 set hold_margin 6
 # the routed stage takes out a hold cell only where its ends keep this much without it, and pads
 # the ends that then miss to a margin of their own: sign-off's extraction read ends that the flow
-# left at the plain margin up to 7 ps worse (t32), and flat timing read slice 0's patch inputs 10 ps
-# worse than the slice's view did (t33)
+# left at the plain margin up to 7 ps worse (t32), flat timing read slice 0's patch inputs 10 ps
+# worse than the slice's view did (t33), and sign-off read patch_in_valid, traded down to a margin of
+# 10, at 5.4 ps (t54)
 set hold_recovery_margin 16
-set hold_recovered_margin 10
+set hold_recovered_margin 12
 # the routed top is repaired to this much setup slack, since sign-off extracts the wires afresh
 set setup_margin 10
 # a hold cell on a path with less setup slack than this is taken out where its ends keep the
