@@ -211,7 +211,8 @@ discarded and sets ``ERROR.BUSY``.
      - ``ERROR``
      - read, write 1 to clear
      - 0
-     - 0 ``BUSY``, 1 ``TABLE``, 2 ``ROWS``, 15:8 framing error of slice 0 to 7
+     - 0 ``BUSY``, 1 ``TABLE``, 2 ``ROWS``, 3 ``OVERFLOW`` (read only, ECO revision only), 15:8
+       framing error of slice 0 to 7
    * - 0x004
      - ``SLICE_EN``
      - config
@@ -336,6 +337,8 @@ Requests that meet
      - each kept in its slice's FIFO, delivered in round-robin order
    * - a record at a full FIFO
      - dropped, counted once in ``DROPSs``, ``OVERFLOW[s]`` set
+   * - a write of 1 to ``ERROR`` bit 3 in the cycle in which a slice drops a record (ECO revision)
+     - ignored, and the bit reads 1 from that drop on, as ``OVERFLOW`` does
    * - a host transfer cut by ``rst_pix_n``
      - acknowledged once after the reset with ``host_rdata`` 0 and not performed after the reset;
        if it was performed before the reset it is acknowledged with its true read data
@@ -345,6 +348,33 @@ Requests that meet
      - no acknowledge until both resets have ended; the request is then taken once
    * - a pixel, patch beat or host request while its domain is in reset
      - not taken
+
+Revisions
+~~~~~~~~~
+
+``ccl_top`` exists in two revisions. The base revision is the frozen design. The ECO revision was
+made from it by a metal-only change of the routed top, and adds ``ERROR.OVERFLOW`` (bit 3) so that
+a host that polls ``ERROR`` alone also sees records dropped at a full FIFO. The slices, the ports,
+the register map, the reset values and every other field are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - base revision
+     - ECO revision
+   * - ``ERROR`` bit 3
+     - reads 0, writes ignored
+     - named ``OVERFLOW``, reads 1 while any bit of the ``OVERFLOW`` register is 1 and 0
+       otherwise, writes ignored
+
+``ERROR.OVERFLOW`` is read only. A write to it is ignored, and it is cleared only by clearing every
+set bit of ``OVERFLOW``. Like ``OVERFLOW`` it is cleared by ``rst_pix_n`` and keeps its value
+through ``rst_reg_n`` alone.
+
+``ID`` reads 0x0CC10108 in both revisions. The host can tell them apart only by reading ``ERROR``
+while ``OVERFLOW`` is not 0, when bit 3 is 1 in the ECO revision and 0 in the base revision. While
+``OVERFLOW`` is 0 the two revisions read alike and cannot be told apart.
 
 Slice ports
 -----------
