@@ -36,7 +36,7 @@ export ROUTER_SETTINGS := tools/router_settings.tcl
 ci: slice-gplace slice-check slice-floorplan-check slice-equiv
 
 # the checks of every landing, each counted as passed or failed
-TEST_STEPS := ci slice-function top-function slice-early-gplace top-early
+TEST_STEPS := ci slice-function top-function eco-function slice-early-gplace top-early
 test:
 	scripts/run_steps $(TEST_STEPS)
 
@@ -308,20 +308,23 @@ vt-check: $(VT_ROUTED:.v=.gds) $(VT_SYNTH)
 
 include mk/top_route.mk
 include mk/checks.mk
-include mk/handoff.mk
 include mk/size.mk
 include mk/pins.mk
 include mk/abstract.mk
 include mk/pictures.mk
 include mk/bumps.mk
+include mk/eco.mk
+include mk/eco_function.mk
 include mk/spares.mk
+include mk/handoff.mk
 
 # every level from a clean checkout to GDS, each level's sign-off, then the project's own checks, each
 # run whatever came before it failed and counted at the end; the slice's routed views are written
 # before the top is built, since the top picks the views that exist, and each SRAM enable check
 # comes before its power check, whose reports a new simulation would delete
-SIGNOFF_STEPS := slice-views slice-utilization slice-signoff top-signoff bump-check top-ir-map flat-timing scan-shift \
-  reset-x vt-check sram-idle-check power-check sram-idle-check-routed power-check-routed pin-check abstract-check
+SIGNOFF_STEPS := slice-views slice-utilization slice-signoff top-signoff eco-signoff bump-check top-ir-map spare-check \
+  flat-timing scan-shift reset-x vt-check sram-idle-check power-check sram-idle-check-routed power-check-routed pin-check \
+  abstract-check abstract-check-top eco-checks eco-frozen-bench
 # SIGNOFF_FLAGS=--record has both levels' sign-off runs write their figures to runs/signoff.csv
 .PHONY: signoff
 signoff:
