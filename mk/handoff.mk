@@ -7,27 +7,30 @@ VIEW_CORNERS := SS TT FF
 # the sign-off runs whose parasitics are handed off; each must have judged the layout that the final
 # folder holds now
 HANDOFF_SLICE_RUN ?= $(patsubst %/report.json,%,$(SLICE_SIGNOFF))
-HANDOFF_TOP_RUN ?= $(TOP_ROUTE)/so_top
+HANDOFF_TOP_RUN ?= $(ECO_SIGNOFF)
+HANDOFF_BASE_RUN ?= $(TOP_ROUTE)/so_top
 HANDOFF_SLICE_PARASITICS ?= $(HANDOFF_SLICE_RUN)/parasitics
 HANDOFF_TOP_PARASITICS ?= $(HANDOFF_TOP_RUN)/parasitics
 signoff_corners = $(shell python3 scripts/handoff_check.py corners signoff/$(1).toml)
 
 level_sdc = constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
 
-# source=destination, the destination under $(HANDOFF)
+# source=destination, the destination under $(HANDOFF); the top goes as its ECO revision, with the
+# base's GDS beside it for the layers that the ECO keeps
 HANDOFF_COPIES = \
   $(SLICE_ROUTE)/final/6_final.gds=ccl_slice/ccl_slice.gds \
   $(SLICE_ROUTED_VIEWS)/ccl_slice.lef=ccl_slice/ccl_slice.lef \
   $(foreach corner,$(VIEW_CORNERS),$(SLICE_ROUTED_VIEWS)/ccl_slice_$(corner).lib=ccl_slice/ccl_slice_$(corner).lib) \
   $(SLICE_ROUTE)/final/6_final.v=ccl_slice/ccl_slice.v \
   $(foreach corner,$(call signoff_corners,ccl_slice),$(HANDOFF_SLICE_PARASITICS)/$(corner).spef=ccl_slice/ccl_slice_$(corner).spef) \
-  $(TOP_ROUTE)/final/6_final.gds=ccl_top/ccl_top.gds \
+  $(ECO_GDS)=ccl_top/ccl_top.gds \
+  $(TOP_ROUTE)/final/6_final.gds=ccl_top/ccl_top_base.gds \
   $(TOP_VIEWS)/ccl_top.lef=ccl_top/ccl_top.lef \
   $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/ccl_top_$(corner).lib=ccl_top/ccl_top_$(corner).lib) \
-  $(TOP_ROUTE)/final/6_final.v=ccl_top/ccl_top.v \
+  $(ECO_NETLIST)=ccl_top/ccl_top.v \
   $(BUMPS)=ccl_top/ccl_top_bumps.csv \
   $(foreach corner,$(call signoff_corners,ccl_top),$(HANDOFF_TOP_PARASITICS)/$(corner).spef=ccl_top/ccl_top_$(corner).spef)
-HANDOFF_LAYOUT_INPUTS = $(TOP_ROUTE)/final/6_final.odb $(call level_sdc,ccl_slice) $(call level_sdc,ccl_top) \
+HANDOFF_LAYOUT_INPUTS = $(ECO_BASE).odb $(call level_sdc,ccl_slice) $(call level_sdc,ccl_top) \
   $(filter-out $(TOP_VIEWS)/% %.spef,$(foreach copy,$(HANDOFF_COPIES),$(firstword $(subst =, ,$(copy)))))
 
 # hand-off constraints, one for each level, mode and corner, with the clock arrival of the sign-off
@@ -48,7 +51,7 @@ handoff_run_ccl_top = $(HANDOFF_TOP_RUN)
 handoff_parasitics_ccl_slice = $(HANDOFF_SLICE_PARASITICS)
 handoff_parasitics_ccl_top = $(HANDOFF_TOP_PARASITICS)
 handoff_netlist_ccl_slice = $(SLICE_ROUTE)/final/6_final.v
-handoff_netlist_ccl_top = $(TOP_ROUTE)/final/6_final.v
+handoff_netlist_ccl_top = $(ECO_NETLIST)
 handoff_libs_ccl_top = $(SLICE_ROUTED_VIEWS)/ccl_slice_$(1).lib
 handoff_lefs_ccl_top = $(SLICE_ROUTED_VIEWS)/ccl_slice.lef
 handoff_sdc_files = $(foreach mode,$(SDC_MODES),$(foreach corner,$(call signoff_corners,$(1)),$(1)_$(mode)_$(corner).sdc))
@@ -94,19 +97,24 @@ handoff-inputs:
 	  "the slice's views are older than its layout" || status=1; \
 	$(PIN) python3 scripts/handoff_check.py stamp $(TOP_ROUTE)/final.hash $(SLICE_ROUTE)/ \
 	  "the top was finished with another slice" || status=1; \
-	$(PIN) python3 scripts/check_bumps.py $(BUMPS) $(TOP_ROUTE)/final/6_final.def flow/ccl_top/setup.tcl || status=1; \
+	$(PIN) python3 scripts/handoff_check.py stamp $(ECO_DIR)/inputs.hash $(TOP_ROUTE)/final/ \
+	  "the ECO was made on another base" || status=1; \
+	$(PIN) python3 scripts/check_bumps.py $(BUMPS) $(ECO_DEF) flow/ccl_top/setup.tcl || status=1; \
 	$(PIN) python3 scripts/handoff_check.py signoff ccl_slice --folder $(HANDOFF_SLICE_RUN) \
 	  --parasitics $(HANDOFF_SLICE_PARASITICS) --corners $(call signoff_corners,ccl_slice) \
 	  --judged $(SLICE_ROUTE)/final/6_final.def $(SLICE_ROUTE)/final/6_final.gds $(call level_sdc,ccl_slice) || status=1; \
-	$(PIN) python3 scripts/handoff_check.py signoff ccl_top --folder $(HANDOFF_TOP_RUN) \
+	$(PIN) python3 scripts/handoff_check.py signoff ccl_top --name ccl_top_eco --folder $(HANDOFF_TOP_RUN) \
 	  --parasitics $(HANDOFF_TOP_PARASITICS) --corners $(call signoff_corners,ccl_top) \
+	  --judged $(ECO_DEF) $(ECO_GDS) $(call level_sdc,ccl_top) || status=1; \
+	$(PIN) python3 scripts/handoff_check.py signoff ccl_top --folder $(HANDOFF_BASE_RUN) \
+	  --parasitics $(HANDOFF_BASE_RUN)/parasitics --corners $(call signoff_corners,ccl_top) \
 	  --judged $(TOP_ROUTE)/final/6_final.def $(TOP_ROUTE)/final/6_final.gds $(call level_sdc,ccl_top) || status=1; \
 	exit $$status
 
 # top abstract and timing models from the routed database, with the slice as its routed views and
 # the top's own sign-off parasitics, one corner a session
 $(HANDOFF_WORK)/ccl_top_views.hash: handoff-inputs FORCE
-	@$(STAMP) $@ $(TOP_ROUTE)/final/6_final.odb \
+	@$(STAMP) $@ $(ECO_BASE).odb \
 	  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_TOP_PARASITICS)/$(corner).spef $(SLICE_ROUTED_VIEWS)/ccl_slice_$(corner).lib) \
 	  $(TOP_SETUP) flow/ccl_top/views.tcl constraints/ccl_top_func.sdc
 
@@ -115,6 +123,7 @@ $(TOP_VIEWS)/ccl_top.lef: $(HANDOFF_WORK)/ccl_top_views.hash
 	grep -v set_driving_cell constraints/ccl_top_func.sdc > $(@D)/views.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(@D) VIEW_SPEF=$(HANDOFF_TOP_PARASITICS)/$$corner.spef SLICE_VIEWS=$(SLICE_ROUTED_VIEWS) \
+	    VIEW_DB=$(ECO_BASE).odb \
 	    $(PIN) $(call route,flow/ccl_top/views.tcl,$(@D)/views_$$corner.log) || exit 1; \
 	done
 
@@ -139,7 +148,7 @@ handoff: handoff-inputs $(TOP_VIEWS)/ccl_top.lef $(HANDOFF_SDC_FILES)
 	@$(PIN) python3 scripts/handoff_check.py netlist $(HANDOFF)/ccl_top/ccl_top.v -o $(HANDOFF)/ccl_top/ccl_top_logic.v \
 	  -l $(LIBS_SS) $(HANDOFF)/ccl_slice/ccl_slice_SS.lib
 	@printf '%s\t%s\n' ccl_slice/ccl_slice_logic.v "$(SLICE_ROUTE)/final/6_final.v less physical-only cells" \
-	  ccl_top/ccl_top_logic.v "$(TOP_ROUTE)/final/6_final.v less physical-only cells" >> $(HANDOFF_WORK)/sources.txt
+	  ccl_top/ccl_top_logic.v "$(ECO_NETLIST) less physical-only cells" >> $(HANDOFF_WORK)/sources.txt
 	@$(PIN) python3 scripts/handoff_check.py present $$(sed -e 's|\t.*||' -e 's|^|$(HANDOFF)/|' $(HANDOFF_WORK)/sources.txt)
 	@for level in ccl_slice ccl_top; do \
 	  $(PIN) python3 scripts/handoff_check.py liberty $$level $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$$level/$${level}_$(corner).lib) \
@@ -150,9 +159,12 @@ handoff: handoff-inputs $(TOP_VIEWS)/ccl_top.lef $(HANDOFF_SDC_FILES)
 	@$(PIN) python3 scripts/handoff_check.py gds ccl_top $(HANDOFF)/ccl_top/ccl_top.gds $(HANDOFF)/ccl_top/ccl_top.v \
 	  ccl_slice $(HANDOFF)/ccl_slice/ccl_slice.gds
 	@$(PIN) python3 scripts/handoff_check.py manifest $(HANDOFF) $(HANDOFF_WORK)/sources.txt \
-	  --layout ccl_slice=$(SLICE_ROUTE)/final ccl_top=$(TOP_ROUTE)/final \
-	  --signoff ccl_slice=$(HANDOFF_SLICE_RUN) ccl_top=$(HANDOFF_TOP_RUN) \
-	  --note "ccl_top views=flow/ccl_top/views.tcl on $(TOP_ROUTE)/final/6_final.odb with the slice views of \
+	  --layout ccl_slice=$(SLICE_ROUTE)/final ccl_top=$(ECO_DIR) "ccl_top base=$(TOP_ROUTE)/final" \
+	  --signoff ccl_slice=$(HANDOFF_SLICE_RUN) ccl_top=$(HANDOFF_TOP_RUN) "ccl_top base=$(HANDOFF_BASE_RUN)" \
+	  --note "ccl_top=the ECO revision (ERROR bit 3), flow/ccl_top/eco_error_overflow.tcl on the base's \
+	    $(TOP_ROUTE)/final/6_final.odb: ccl_top.gds, .v, .lef, .lib, .spef and the constraints" \
+	    "ccl_top base=ccl_top_base.gds, the base revision's top: cells, fill and M6 to M9 equal to the ECO revision's" \
+	    "ccl_top views=flow/ccl_top/views.tcl on $(ECO_BASE).odb with the slice views of \
 	    $(SLICE_ROUTED_VIEWS) and the parasitics of $(HANDOFF_TOP_PARASITICS), logs in $(TOP_VIEWS)"
 
 # port slacks with the hand-off constraints against those with the project's, which count from the

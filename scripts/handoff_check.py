@@ -77,8 +77,9 @@ def signoff_run(args):
         misses.append(f"{report} is missing: no sign-off run of {args.level} in {args.folder}")
     else:
         run = json.loads(report.read_text())
-        if run.get("name") != args.level:
-            misses.append(f"{report} is a run of {run.get('name')}, not of {args.level}")
+        name = args.name or args.level
+        if run.get("name") != name:
+            misses.append(f"{report} is a run of {run.get('name')}, not of {name}")
         inputs = run.get("inputs", {})
         for path in args.judged:
             if path not in inputs:
@@ -460,6 +461,7 @@ def main():
 
     command = commands.add_parser("signoff")
     command.add_argument("level")
+    command.add_argument("--name", help="the run's name, where it is not the level's")
     command.add_argument("--folder", required=True)
     command.add_argument("--parasitics", required=True)
     command.add_argument("--corners", nargs="+", required=True)

@@ -5,7 +5,7 @@ source flow/lib/top.tcl
 # one corner in this session, so that each view keeps its own clock-to-output
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
-read_db $route_dir/final/6_final.odb
+read_db $::env(VIEW_DB)
 read_views $corner [list $slice_dir/ccl_slice_$corner.lib]
 source $platform_dir/setRC.tcl
 read_constraints $view_dir/views.sdc 1 [list read_spef $::env(VIEW_SPEF)]
