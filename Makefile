@@ -320,11 +320,12 @@ include mk/handoff.mk
 
 # every level from a clean checkout to GDS, each level's sign-off, then the project's own checks, each
 # run whatever came before it failed and counted at the end; the slice's routed views are written
-# before the top is built, since the top picks the views that exist, and each SRAM enable check
-# comes before its power check, whose reports a new simulation would delete
+# before the top is built, since the top picks the views that exist, each SRAM enable check comes
+# before its power check, whose reports a new simulation would delete, and the ECO is made on the
+# base's final database and signed off after the base's top
 SIGNOFF_STEPS := slice-views slice-utilization slice-signoff top-signoff eco-signoff bump-check top-ir-map spare-check \
   flat-timing scan-shift reset-x vt-check sram-idle-check power-check sram-idle-check-routed power-check-routed pin-check \
-  abstract-check abstract-check-top eco-checks eco-frozen-bench
+  abstract-check abstract-check-top eco-checks eco-paths eco-frozen-bench
 # SIGNOFF_FLAGS=--record has both levels' sign-off runs write their figures to runs/signoff.csv
 .PHONY: signoff
 signoff:
