@@ -99,3 +99,10 @@ eco-paths: $(ECO_GDS)
 	  done; \
 	done
 	@for file in $(ECO_PATHS)/*.tsv; do echo "== $$(basename $$file .tsv)"; column -t -s '	' $$file; done
+
+# every net whose wiring the ECO changed, with its length before and after; a report, not judged
+.PHONY: eco-nets
+
+eco-nets: $(ECO_GDS)
+	@mkdir -p $(CHECKS)
+	python3 scripts/eco_nets.py $(TOP_ROUTE)/final/6_final.def $(ECO_DEF) | tee $(CHECKS)/eco_nets.txt
