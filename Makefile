@@ -325,7 +325,8 @@ include mk/handoff.mk
 # base's final database and signed off after the base's top
 SIGNOFF_STEPS := slice-views slice-utilization slice-signoff top-signoff eco-signoff bump-check top-ir-map spare-check \
   flat-timing scan-shift reset-x vt-check sram-idle-check power-check sram-idle-check-routed power-check-routed pin-check \
-  abstract-check abstract-check-top eco-checks eco-paths eco-frozen-bench
+  abstract-check abstract-check-top eco-flat-timing eco-scan-shift eco-reset-x eco-pin-check eco-abstract-check \
+  spare-check-eco eco-paths eco-frozen-bench
 # SIGNOFF_FLAGS=--record has both levels' sign-off runs write their figures to runs/signoff.csv
 .PHONY: signoff
 signoff:
