@@ -544,3 +544,113 @@ M7 tracks and M8 and M9 rules.
        section says. The analysis of ``make top-ir-map`` reads the power table of the same
        layout's sign-off and fails when cells of over 1% of the power are missing.
      - i7
+
+Review of the spare cells and the first metal ECO
+-------------------------------------------------
+
+The spare plan of both levels and the plan of the first metal ECO (``ERROR`` bit 3) were reviewed
+against the requirements on the first layouts with spares (r26, t53) and the first ECO'd top, by
+working through them a fix of about ten gates and one or two register bits in each slice unit, the
+clock and reset of a spare flip-flop used on ``clk_pix``, a gated clock and ``reg_clk``, the new read
+path at SS and FF in both modes, the crossings, the scan coverage and the equivalence of the ECO'd
+netlist, and the tie cells' fanout. The ECO fits its spares, meets timing (106.4 ps at
+``return_data[3]`` at SS against 187.9 ps in the base) and was proved equal to the patched function
+by a separate satisfiability run; its new logic adds no crossing and every input and the observing
+register are on chains. Eleven faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The slice's spare flip-flops were on the slice gate's clock, while 3,233 of its 3,267 unit
+       registers stand behind the datapath or threshold gate, so a new bit in the compare unit
+       would clock through a refresh in which its neighbours hold. At the top both register port
+       groups ran on free ``clk_pix`` beside 419 registers of the register file's gate.
+     - medium
+     - Each group's flip-flops take the clock of the registers beside it (the datapath, threshold
+       or slice gate in the slice, the register file's gate for one register port group at the
+       top). The specification gives the reset and hold of a new bit as three gates.
+     - ``make spare-check`` (the clock of each group is traced to the gate that its plan names)
+   * - E2
+     - An 11-gate fix did not fit in four of seven unit cases: inside the statistics loop
+       (+19.7 ps), at the curvature level compare (+61.2 ps), a minimum-count term into the
+       threshold select (about 267 ps needed, 198.6 ps there), and a compare that needs an 18-bit
+       equality, for which no group had an XOR or XNOR.
+     - medium
+     - The specification gives the reach rule and names the logic that takes no metal fix. An
+       XNOR2 is added to every group. A wide equality stays beyond one group.
+     - the specification's spare section; r28, t55
+   * - E3
+     - Anchors at the centre of a unit's registers put groups far from its control registers (the
+       compare unit's valid pipeline is 50 um from its group), and the seven channel groups stand
+       27 to 43 um from any top register.
+     - low
+     - Not changed. The shares split each unit's registers west to east, so the groups follow the
+       bulk of its logic. The channel groups serve the patch bus's port buffers and the slices'
+       edge pins, which is what a fix in a channel would join.
+     - the spare report of ``make spare-check``
+   * - E4
+     - Tie levels for a partly used gate: an AOI or OAI input left on its tie-high net can hold
+       the gate's output, and the check took any pin of a used spare as right. A copy of the ECO'd
+       DEF with the AOI21's B pin on the tie-high net, which makes bit 3 read 1 at every address,
+       and one with an input on no net both passed.
+     - medium
+     - The specification gives the level for an unused input of a used gate, and the check now
+       holds used spares too: every input on a net, a remaining tie only on the group's own tie
+       nets, the output driving a net. The function itself rests on sign-off's equivalence.
+     - ``make spare-check-eco``; its self-test (a used spare with an input on no net); sign-off's
+       equiv and rtl items of the ECO
+   * - E5
+     - A used spare flip-flop could not be stitched into a chain: the floorplan and scan trace
+       checks failed any spare flip-flop on a chain.
+     - medium
+     - The checks skip only spare flip-flops that are on no chain.
+     - ``make scan-shift``, ``make eco-scan-shift``
+   * - E6
+     - Flat timing in shift mode timed almost nothing behind clock gates: with ``scan_en`` held at
+       1 by case analysis, the timer passes no rising edge through the kit's clock gate, so 756
+       endpoints had a hold path in shift against 72,887 once the gates pass the clock, and the
+       run still passed.
+     - medium
+     - In shift mode, flat timing holds the scan flip-flops' SE pins at 1 and leaves the gates'
+       own SE pins free, and fails when fewer endpoints than registers have a hold path.
+     - ``make flat-timing``, ``make eco-flat-timing``
+   * - E7
+     - There is no procedure for a metal fix of the slice, although each slice carries its own
+       spares and most of the unit cases are slice logic.
+     - medium
+     - Open. A slice ECO would follow the top's steps on the slice's final database, with its own
+       sign-off configuration and ``[frozen]`` table, new views and abstract, and the top signed
+       off again on them; this release makes none.
+     - none
+   * - E8
+     - The plan said that the ECO routes again only the nets that it touched, but the router moved
+       one more net (an OR3 output) to clear M2 spacing, and it named V0 among the changed masks.
+     - low
+     - Worded as it is: the router may move a neighbouring net on M2 to M5, every rerouted net is
+       counted by the sign-off figure, and the masks that change are M1 to M5 and V1 to V4.
+     - sign-off's frozen item and nets_rerouted figure of the ECO
+   * - E9
+     - The host cannot tell the two revisions apart while ``OVERFLOW`` is 0, since ``ID`` is the
+       same in both.
+     - low
+     - Not changed: the request asks that nothing else changes. The interface and the integration
+       notes say how far the host can tell them apart.
+     - the interface's revision section
+   * - E10
+     - The ECO took 9 of the 15 gates of the only ``reg_clk`` group for ``clk_pix`` logic.
+     - low
+     - The ECO takes spares only from groups whose flip-flops run on ``clk_pix`` or its gates.
+     - the ECO's spare list in its record
+   * - E11
+     - Counts left from before the spares: the top's free-running ``clk_pix`` sinks, and power
+       figures from before the spares.
+     - low
+     - Counts and power are given from the release 1.5 run.
+     - the release run's power step

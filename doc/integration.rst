@@ -7,9 +7,9 @@ clock trees, reset synchronizers and scan chains. These notes give what the chip
 around an instance and what it can rely on. The function, ports and registers are given in the
 *Context classifier specification* and the *Context classifier interface*.
 
-Each figure names the run that gave it, as the run records keep them. Release 1.4 gave r25
-(the routed slice and its sign-off, the layout of release 1.3's r24), t51 (the routed top and its
-sign-off), i7 (the top's drop map and bump currents) and p23 (the power of the routed netlists). Both sign-offs take power and IR drop on the
+Each figure names the run that gave it, as the run records keep them. Release 1.5 gave r29
+(the routed slice and its sign-off), t56 (the routed base top and its sign-off), e1 (the ECO'd top and
+its sign-off), i8 (the top's drop map and bump currents) and p24 (the power of the routed netlists). Both sign-offs take power and IR drop on the
 full-load swath of the workload. The few figures that only earlier runs gave keep those runs' names.
 Figures marked as estimates rest on the estimated power or the typical-only timing views of the
 SRAM macros (see `Memories`_).
@@ -19,7 +19,8 @@ Views
 
 ``make handoff`` collects the views of both routed levels into ``build/handoff/``, one folder a
 level, without running a layout step again. Each level has the following views (``LEVEL`` is
-``ccl_slice`` or ``ccl_top``), 33 files in all.
+``ccl_slice`` or ``ccl_top``), 34 files in all. The top's views are those of its ECO revision (see
+`Revisions and spare cells`_).
 
 .. list-table::
    :header-rows: 1
@@ -48,17 +49,22 @@ level, without running a layout step again. Each level has the following views (
    * - constraints
      - ``LEVEL_func_SS.sdc`` to ``LEVEL_shift_FF.sdc``
      - functional and scan shift modes, one file for each corner (see `Clocks`_)
+   * - base layout (top only)
+     - ``ccl_top_base.gds``
+     - the base revision's routed top, whose cells, fill and M6 to M9 the ECO revision keeps
    * - bumps (top only)
      - ``ccl_top_bumps.csv``
      - each supply bump's centre and rail, and the pad size (see `Layers and supply`_)
 
 ``MANIFEST.txt`` beside the folders gives the commit and each file's size, SHA-256 and source. The
 hand-off refuses a sign-off run that did not judge the layout that is there, and fails on any
-missing or empty file. For release 1.4 (r25, t51) it also held the bump table to the routed top,
-found each clock-to-output arc faster at FF than at SS, the same 883 signal pins (slice) and 945
-(top) in each level's netlist, abstract and Liberty views, and eight slices in the top's GDS. That
-manifest names commit ``ee97ad1`` as dirty, because the sign-off runs had recorded their figures in
-the repository and the drop map had been written to it.
+missing or empty file. For release 1.5 (r29, t56, e1) it also held the ECO's sign-off run and the
+base's each to the layout that it judged, the ECO to the base that it was made on, and the bump table
+to the ECO'd top, and found each clock-to-output arc faster at FF than at SS, the same 883 signal
+pins (slice) and 945 (top) in each level's netlist, abstract and Liberty views, and eight slices in
+the top's GDS. The manifest names both top layouts and both top sign-off runs. It names commit
+``0618d1a`` as dirty, because the sign-off runs had recorded their figures in the repository and the
+drop map had been written to it.
 
 The pin order of each level, with the layer and position of every pin, is given in *ccl_slice pins*
 and *ccl_top pins*, which are generated from the level's pin source (``pins/ccl_slice.csv`` and
@@ -171,10 +177,10 @@ die-level grid is outside these figures and is the chip's own.
 
 The static drop at the required load is given in the *Context classifier specification* (section
 Power, IR drop at the required load). Measured on the full-load swath, with the patch bus toggling,
-the top drops 0.874% on VDD and 0.786% on VSS against its 2.0% share, and the two levels
+the top drops 0.876% on VDD and 0.787% on VSS against its 2.0% share, and the two levels
 together drop 1.52% on VDD and 1.43% on VSS at 1.25 times full load, within the 3% limit.
-That leaves 1.48% (10.4 mV) on VDD and 1.57% (11.0 mV) on VSS for the chip's bumps and package (r25 and
-t51, estimates).
+That leaves 1.48% (10.3 mV) on VDD and 1.57% (11.0 mV) on VSS for the chip's bumps and package (r29
+and t56, estimates). The ECO revision drops the same (e1).
 
 .. list-table::
    :header-rows: 1
@@ -186,21 +192,21 @@ t51, estimates).
      - 20.6 mA
      - 20.6 mA
    * - worst bump, sign-off's model (each slice drawing its power at one node)
-     - 42.0 mA (VDD_20_1)
-     - 51.8 mA (VSS_9_1)
+     - 42.1 mA (VDD_20_1)
+     - 51.9 mA (VSS_9_1)
    * - worst bump, each slice's power spread over the V6 arrays of its M6 pins (276 to 288 a slice a rail)
-     - 35.5 mA
-     - 35.9 mA
+     - 35.6 mA
+     - 36.0 mA
    * - least bump, sign-off's model
      - 7.4 mA
-     - 7.2 mA
+     - 7.3 mA
    * - worst M8 to M9 via array under a pad (one M8 strap across one M9 strap)
-     - 5.2 mA (3.0 spread)
+     - 5.3 mA (3.0 spread)
      - 7.4 mA (2.5 spread)
 
 The upper row, over the slices, carries two to three times the current of the lower row, which
 feeds the spine and reaches the slices through M9. The kit gives no current limit for any metal or via, so none is
-judged, and the package's own limits per bump are the chip's (``make top-ir-map``, i7).
+judged, and the package's own limits per bump are the chip's (``make top-ir-map``, i8).
 
 .. list-table::
    :header-rows: 1
@@ -209,21 +215,21 @@ judged, and the package's own limits per bump are the chip's (``make top-ir-map`
      - value
      - source
    * - standard cells at full load, patch bus toggling
-     - 77.9 mW
-     - r25, t51
+     - 78.6 mW
+     - r29, t56
    * - 56 macros at full load, estimate
      - 175.7 mW
      - r25, 97.3 mW of Liberty power with 1.5 mW a 1R1W macro and 0.8 mW a threshold table added
        (specification, Power)
    * - full load, estimate
-     - 253.6 mW, 362 mA a rail
-     - t51
+     - 254.3 mW, 363 mA a rail
+     - t56, e1
    * - 1.25 times full load, estimate
-     - 317.0 mW, 453 mA a rail, 20.6 mA a bump on average
-     - t51
+     - 317.8 mW, 454 mA a rail, 20.6 mA a bump on average
+     - t56
    * - standard cells in idle between swaths
-     - 2.1 mW
-     - p23
+     - 2.4 mW
+     - p24
    * - power over the whole workload run, estimate
      - 98.3 mW
      - t26, a layout before the release runs, whose sign-off took the whole run
@@ -242,23 +248,24 @@ Clocks
    * - ``clk_pix``
      - 1.0 GHz
      - 100 MHz
-     - 527, 394, 318
-     - 9.3 over 280 registers (11.7 at FF), 50 allowed
+     - 556, 416, 335
+     - 15.8 over 280 registers (10.7 at FF), 50 allowed
    * - ``reg_clk``
      - 100 MHz, asynchronous to ``clk_pix``
      - 100 MHz
-     - 74, 53, 41
-     - 0.4 over 83 registers
+     - 72, 52, 41
+     - 0.5 over 83 registers
 
-The insertion delay is the mean arrival of the clock at the top's registers after its port (t51;
-609, 450 and 358 ps in release 1.3, whose tree the tree builder built deeper, and 519, 390 and 315
-ps in release 1.2), and every port budget counts from it. The top's tree is balanced to the slices. Their clock pins
-are reached 322 to 339 ps after the port at SS and the slice's own tree adds 187 ps (r25), so the
+The insertion delay is the mean arrival of the clock at the top's port registers after its port
+(t56, the same in e1; 527, 394 and 318 ps in release 1.4, 609, 450 and 358 ps in release 1.3, whose
+tree the tree builder built deeper, and 519, 390 and 315 ps in release 1.2), and every port budget
+counts from it. The top's tree is balanced to the slices. In release 1.4 their clock pins were
+reached 322 to 339 ps after the port at SS and the slice's own tree added 187 ps (t51, r25), so the
 slices' registers and the top's see one edge. The chip's tree must bring the clock to the partner
 registers of each interface (the renderer, the alignment block, the review-image buffer, the
 defect consumer and the host) at that arrival, within a skew that the chip keeps for itself,
 because the budgets below hold no clock skew between the block and its partners. The slew at the
-clock pins is at most 23.1 ps at TT (t51). The crossings between ``reg_clk`` and ``clk_pix`` are
+clock pins is at most 28.1 ps at TT (t56). The crossings between ``reg_clk`` and ``clk_pix`` are
 inside the block.
 
 The project's constraints set each port delay against a register near the mean arrival, through a
@@ -430,6 +437,39 @@ the block. A chip that places a slice on its own must read the slice's hand-off 
 top's copy. Along the block's north edge the same 23 nm is the overhang given under `Outline and
 pins`_.
 
+Revisions and spare cells
+-------------------------
+
+``ccl_top`` comes in two revisions. The base revision is the layout of the frozen design. The ECO
+revision adds ``ERROR.OVERFLOW`` (bit 3, see the interface's *Revisions*) as a metal-only change of
+the base's routed top, and is the revision that ``make handoff`` gives as ``ccl_top.gds``, ``.lef``,
+``.lib``, ``.v``, ``.spef`` and the constraints. ``ccl_top_base.gds`` beside it is the base revision,
+so that the layers that the two share can be held to masks already made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - base and ECO revision
+   * - cells, fill, taps and the front-end layers under them, V0
+     - the same: no cell is added, removed, moved or resized (sign-off's frozen item, e1)
+   * - M1 to M5, V1 to V4
+     - changed on 30 nets: 11 spare gates take their inputs off their groups' tie nets and drive
+       11 new nets, and 19 nets are drawn again, 356.3 um of wire against 152.0 um (e1)
+   * - M6 to M9, V5 to V8, ports, pins and outline
+     - the same (sign-off's frozen item, e1)
+
+The slices are the same in both revisions, so ``ccl_slice`` has one set of views. The ECO revision's
+Liberty differs from the base's only inside: its ports, pins and budgets are the same. The host can
+tell the revisions apart only by reading ``ERROR`` while ``OVERFLOW`` is not 0, since ``ID`` is the
+same in both.
+
+Each level carries spare cells for later metal fixes: 11 groups of 20 cells in each slice (220, in
+the slice's GDS once for all eight copies) and 18 groups at the top (360), each with its own tie
+cells, placed FIXED and in no scan chain while unused (the specification's *Spare cells*). The ECO
+revision uses 11 gates of two top groups. ``make spare-check`` lists the groups by kind and place
+for each routed level, and a fix that uses spares is held to the same rules for the ones it leaves.
+
 Two instances on one die
 ------------------------
 
@@ -450,8 +490,8 @@ the following changes.
   their offset up the die is a multiple of it, which 100 um is not, so the chip abuts no rows of
   its own to the west and east edges of both.
 * Supply. The drop inside each instance is unchanged, since each draws only through its own bumps,
-  but the two instances' current through the package adds. At TT the two draw 507.2 mW at full
-  load and 634.0 mW at 1.25 times full load, estimates (t51).
+  but the two instances' current through the package adds. At TT the two draw 508.6 mW at full
+  load and 635.7 mW at 1.25 times full load, estimates (t56).
 * Clocks. Each ``clk_pix`` and ``reg_clk`` port is a sink with the insertion delay given above.
   No data passes between the instances, so their clocks need be balanced only to their own
   partners. A partner shared by both, such as one host on ``reg_clk``, must meet the budgets of

@@ -483,7 +483,10 @@ the free-running clock with a reset, so that it falls after the last beat. In ``
 
 The top's free-running registers are the stripe registers' control, the spine's reset stage of each
 slice (one register a slice), the sequencer, the merge nodes' state, the reset synchronizer and the
-``clk_pix`` side of the host port with its request synchronizer and acknowledge flop, 280 in all.
+``clk_pix`` side of the host port with its request synchronizer and acknowledge flop, 280 in all,
+and from release 1.5 the 32 spare flip-flops of the 16 top groups on ``clk_pix`` (see `Spare
+cells`_), 312 with them. The branch table of `Clock structure`_ is of release 1.4 (t51), before the
+spares.
 
 Clock structure
 ~~~~~~~~~~~~~~~
@@ -638,7 +641,10 @@ part: neither is a target. The patch bus's wires and pins alone draw about 7 mW 
 Release 1.0 missed the narrow swath at 60.73% (p13). The slice gate (see `Clock gating`_), which
 leaves a slice that is not enabled 0.03 mW of its 0.20, and the top's repairs without buffers
 against neighbours' switching brought it to 59.62% (p15), and releases 1.1 and 1.2 draw the same
-59.62% (p18, p21).
+59.62% (p18, p21). Release 1.5, with its spares, draws 59.70% in the narrow swath and 3.07% in idle
+(p24: 77.2 mW at full load, 46.1 mW narrow, 2.4 mW idle). The spare flip-flops stop with the gates of
+the registers beside them, and those on the top's free-running clock draw about 0.04 mW by their
+Liberty clock-pin power (an estimate, not measured apart).
 
 The static IR drop at 1.25 times full load must be at most 3% per rail, which is 2.4% at the
 full-load workload since the drop scales with current. The slice takes 0.4% and the top 2.0%.
@@ -1487,6 +1493,175 @@ The slice meets every budget with margin (s12): the patch register is reached 68
 against 935, and the tightest input path runs from ``cfg_thr_gain`` into the threshold product with
 24 ps to spare.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fault found after the base masks are made can be fixed in
+metal alone. The cells stand in groups of one fixed content, placed where a late fix is most likely
+to need them, and each group holds its own tie cells. ``flow/lib/spare_group.csv`` gives the
+content of a group, and ``flow/ccl_slice/spares.csv`` and ``flow/ccl_top/spares.csv`` give each
+level's groups.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs tied
+     - use in a fix
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - low
+     - polarity, a short repeater
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - low
+     - a repeater or a hold delay
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 3
+     - high
+     - AND and OR terms, a two-input decode
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 3
+     - low
+     - AND and OR terms of inverted outputs
+   * - ``NAND3xp33_ASAP7_75t_R``, ``NOR3xp33_ASAP7_75t_R``
+     - 1 each
+     - high, low
+     - a three-input decode of register outputs
+   * - ``AOI21xp5_ASAP7_75t_R``, ``OAI21xp5_ASAP7_75t_R``
+     - 1 each
+     - high
+     - a gated term ORed or ANDed into an existing net
+   * - ``AOI22xp5_ASAP7_75t_R``, ``OAI22xp5_ASAP7_75t_R``
+     - 1 each
+     - high
+     - a two-way select (the kit has no MUX2), a hold loop for a new register bit
+   * - ``XNOR2xp5_ASAP7_75t_R``
+     - 1
+     - low
+     - an equality bit of a compare
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - D, SI and SE low
+     - a new register bit
+   * - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+     - none
+     - the group's own tie cells
+
+A group is 20 cells and 2.1 um2, laid in rows of at most 40 sites (2.16 um) with its tie cells in
+the middle, so a group spans four rows of about 2 um. The content is sized for the typical late fix
+of this design: a decode of a few register bits, a term ORed into a read or next-state path, and
+one or two new register bits with their hold and reset loop. A fix of that size (about 11 gates and
+up to two flip-flops) fits one to two neighbouring groups. Inputs of NAND, AOI and OAI cells are
+tied high and the rest low, so each tie cell holds about 20 pins within the group's 2 um. A fix that
+uses part of a gate moves each input that it leaves unused to the group's tie net of the level that
+does not control the gate (high on an AND input, low on an OR input), since both tie nets run through
+every group.
+
+A fix is within reach when its gate levels at about 45 ps each at SS, and its wires at 0.4 to 2.5 ps
+an um by the driving cell (0.4 behind INVx2 and BUFx2, 0.8 behind the x1 gates and a flip-flop,
+1.6 to 2.5 behind the xp cells), come to no more than the joined path's setup slack less 30 ps. The
+statistics loop (about 20 ps of slack) and the curvature level compare (about 60 ps) take no metal
+fix on that rule, and a compare that needs a wide equality needs more XNOR cells than a group holds.
+
+Each spare flip-flop is clocked from its group's clock, named in the level's table, and joins no
+scan chain while it is unused (SI and SE are tied low). The tree builder treats it as a sink like any
+other, so a fix that uses it keeps the clock tree as built and needs no clock route. Each group takes
+the clock of the registers that it stands beside. In the slice these are the datapath gate's output
+(``u_datapath_gate``) for the window, curvature, density, statistics and compare groups, the
+threshold gate's (``u_threshold_gate``) for the threshold group, and the slice gate's
+(``u_slice_gate``) for the control group. At the top they are ``clk_pix`` for the sequencer, merge,
+stripe and channel groups and for one register port group, the register file's gate
+(``u_regs_gate``) for the other, and ``reg_clk`` for the group beside the host side of the port. A
+new bit therefore stops with the registers beside it. The kit's scan flip-flop has no reset pin, and
+the design resets its registers synchronously, so a bit that needs a reset or a hold of its own takes
+three gates of its group on D (AOI22 or OAI22 for the hold, an inverter and a NAND2 for the reset).
+A fix that uses a spare flip-flop may stitch it into a chain through its SI and SE pins, which are
+metal too, and the scan checks accept a used spare flip-flop on a chain.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - level
+     - groups
+     - where
+     - cells
+   * - slice
+     - 11
+     - beside the registers of each unit, in shares split west to east: window 3, statistics 2,
+       curvature 2, density, compare, threshold and control 1 each; none in the macro row
+     - 220 (176 gates, 22 flip-flops, 22 tie cells)
+   * - top
+     - 18
+     - register port 3 (on ``clk_pix``, on the register file's gate and, beside the host side, on
+       ``reg_clk``), swath sequencer 1, merge 3, stripe registers 4 (one for each pair of slices),
+       and one in each of the 7 channels between slices
+     - 360 (288 gates, 36 flip-flops, 36 tie cells)
+
+The spares are 1.13% of the slice's 19,384 placed cells and 0.84% of its cell area (23.4 of
+2,801.7 um2, r29), and 1.62% of the top's 22,178 cells and 1.04% of its cell area (38.3 of
+3,685.4 um2, t56), taps, fill and decaps aside. The whole design carries 2,120 spares beside
+175,130 cells of its function.
+
+The spares stage is the first step of each level's placement stage, after global placement and the
+scan chains. It finds the anchor of each group by query, as the centre of a share of the named
+registers or the middle of a channel, and lays the group's cells on free sites of the nearest rows,
+clear of fixed cells, macros, regions and blockages, at most one group width from the anchor. The
+cells are placed FIXED, the gates and tie nets are marked dont_touch so that repair leaves them
+alone, and the flip-flops stay free for the tree builder, which connects their clocks to its leaves.
+The slice's GDS carries the slice's spares once for all eight copies.
+
+``make spare-check`` lists the spares of each routed level by group, kind and place from its DEF,
+and fails when a planned group or cell is missing, a spare is not FIXED, a spare input is open or
+tied other than to its own group's tie cell of the planned level, a tie net loads anything else, a
+spare output drives a net, or a group's flip-flops are clocked from another clock than its plan
+names. It is run on a bad copy of each kind, each of which it must fail.
+
+Metal-only ECOs
+---------------
+
+A change asked for after the base masks is made as a metal-only ECO of the routed top. The frozen
+design's RTL and flow scripts stay as they are, so that make rebuilds the base database, and the
+change is held in three places:
+
+* ``eco/`` holds the RTL change and the bench change as patches, which make applies to a copy of
+  the sources under the build folder;
+* an ECO file of the top's flow (``flow/ccl_top/eco_error_overflow.tcl``) reads the base's final
+  database, builds the change from spare cells that it finds by query, takes their inputs off the
+  tie nets, routes again the nets that it touched, on M2 to M5, and writes the ECO'd database, DEF,
+  netlist, parasitics and GDS beside the base's (the router may move a neighbouring net on those
+  layers too, and the sign-off configuration counts every net rerouted);
+* ``signoff/ccl_top_eco.toml`` is the ECO's own sign-off configuration, with the same locked limits,
+  the patched sources and their synthesis, and a ``[frozen]`` table that holds the ECO'd layout to
+  the base's routed top: its cells and fill in their places, ports, pins and their order, outline
+  and clock tree, and every shape on M6 to M9 and on the vias V5 to V8. Its goals are no cell added,
+  removed, resized or moved, and it records the nets rerouted.
+
+``make signoff`` builds the base, signs it off, applies the ECO and signs the ECO'd top off in the
+same run. The ECO adds, removes, moves and resizes no cell, fill and tie cells included, so a chip
+team can hold its base layers, V0, M6 to M9 and V5 to V8 to masks already made, and change M1 to M5
+and V1 to V4.
+
+ECO revision
+~~~~~~~~~~~~
+
+The first ECO adds ``ERROR`` bit 3 (``OVERFLOW``), which reads 1 while any bit of ``OVERFLOW`` is 1
+(see the interface's register table). It takes 11 spare gates, the nearest to ``return_data[3]`` in
+groups whose flip-flops run on ``clk_pix`` or its gates, so that the ``reg_clk`` group stays whole:
+
+* four NAND2 pair the inverted outputs of the eight ``overflow`` registers, two NOR2 join the pairs
+  into fours, and a NAND2 gives any bit set;
+* a NAND3 and a NOR3 decode address 0x003 from the read mux's existing decode of
+  ``cap_addr[11:4] == 0`` and the inverted outputs of ``cap_addr[3:0]``;
+* an AOI21 and an inverter OR the new term into bit 3 of the read value, ahead of the hold mux of
+  ``return_data[3]``.
+
+The new logic is in ``clk_pix`` alone, between registers that already feed the read path, so it
+adds no crossing. The host sees it through the same qualified crossing of ``return_data`` as every
+other read.
+
 RTL freeze
 ----------
 
@@ -1581,6 +1756,11 @@ simulator sets from its seed.
        ``SWATH``, ``DRAIN`` and right behind ``REFRESH``
      - reset values after both resets from the start, field widths, and the outcome of every
        access that the interface lists
+
+The ECO revision's bench, a patch of this one, adds to ``test=registers`` the checks of
+``ERROR.OVERFLOW``: a drop in each slice alone seen in ``ERROR``, writes of 1 to the bit ignored,
+clears of ``OVERFLOW`` one bit at a time with the bit held while any is left, and a read in the first
+cycle after each reset alone.
 
 The slice's level runs every run but ``test=long_swath``, through the slice instances in the top
 and the slice of its own.

@@ -761,17 +761,114 @@ the records below give their causes and fixes.
      - 
      - 
      - 0.744% VDD, 0.814% VSS at 1.25x, slices spread; worst bump 51.8 mA
+   * - r26
+     - slice with the first spare plan (11 groups of 19 on the slice gate's clock), SIGNOFF PASS
+     - +26.0
+     - 0
+     - +8.0 (FF)
+     - none
+     - 0
+     - 209 spares, 1.11% of cells, 0.79% of cell area
+   * - t52
+     - top with the first spare plan; the tree's tie repair split the spare tie nets (fixed)
+     - +10.5
+     - 0
+     - +7.7 (FF)
+     - none
+     - 0
+     - patch_in_valid's port buffer an HB3 of 78 ps
+   * - t53
+     - t52 with port buffers shortened like hold cells; all 29 sign-off checks pass but the record
+     - +35.2
+     - 0
+     - +7.7 (FF)
+     - none
+     - 0
+     - 342 spares, 1.54% of cells
+   * - r27
+     - slice, spare flops on their units' gates, an XNOR2 in each group
+     - +26.4
+     - 0
+     - +5.8 (FF)
+     - none
+     - 0
+     - scan_in[1] into chain 1's head at 5.8 ps
+   * - t54
+     - top of r27's views
+     - +58.8
+     - 0
+     - +5.4 (FF)
+     - none
+     - 0
+     - patch_in_valid traded down to a 10 ps margin
+   * - r28
+     - r27 with the slice's hold margin at 8 ps, SIGNOFF PASS; the release's slice
+     - +30.9
+     - 0
+     - +11.5 (FF)
+     - none
+     - 0
+     - 220 spares
+   * - t55
+     - t54 with the traded hold margin at 12 ps; the release's base top
+     - +27.4
+     - 0
+     - +9.8 (FF)
+     - none
+     - 0
+     - 360 spares
+   * - r29
+     - slice of release 1.5, SIGNOFF PASS (r28's layout)
+     - +30.9
+     - 0
+     - +11.5 (FF)
+     - none
+     - 0
+     - 4,393 um2, 53.91%, 220 spares
+   * - t56
+     - base top of release 1.5, SIGNOFF PASS (t55's layout)
+     - +27.4
+     - 0
+     - +9.8 (FF)
+     - none
+     - 0
+     - 0.876% VDD, 0.787% VSS drop, 360 spares
+   * - e1
+     - ECO'd top of release 1.5 (ERROR bit 3), SIGNOFF PASS with its frozen table
+     - +27.4
+     - 0
+     - +10.8 (FF)
+     - none
+     - 0
+     - no cell changed, 30 nets rerouted on M2 to M5
+   * - p24
+     - power of release 1.5, PASS (narrow swath 59.70%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 77.2 mW full load, idle 3.07%
+   * - i8
+     - t56, drop map and bump currents at 1.25 times full load
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0.746% VDD, 0.816% VSS at 1.25x, slices spread; worst bump 51.9 mA
 
 The committed pictures are the slice of run s12 after detailed placement (``ccl_slice_placed.png``),
-the routed slice of run r24, which r25 repeats (``ccl_slice_routed.png``), and its congestion at
-global route (``ccl_slice_congestion.png``), of run t51 the routed top whole (``ccl_top_routed.png``)
-and at the channel between slices 3 and 4 (``ccl_top_spine.png``), of run i7 the top's static drop
-on M9, M8, M7 and M1 at 1.25 times full load with the bumps drawn on it (``ccl_top_ir_map.png``:
-black is no drop and white the worst, VDD's four layers above VSS's, VDD pads in cyan and VSS pads in
-green), and of run t38 the ``clk_pix`` tree as the tree viewer draws it (``ccl_top_clock_tree.png``)
-and the clock nets over the cells, whole (``ccl_top_clock_nets.png``) and at the same channel
-(``ccl_top_clock_spine.png``). The sign-off summaries of r25 and t51 are ``ccl_slice_signoff.txt``
-and ``ccl_top_signoff.txt``, and ``signoff.csv`` holds the figures that the sign-off runs recorded.
+the routed slice of run r29 (``ccl_slice_routed.png``), the slice's congestion at global route of
+release 1.4 (``ccl_slice_congestion.png``), of run t51 the routed top whole (``ccl_top_routed.png``)
+and at the channel between slices 3 and 4 (``ccl_top_spine.png``), of run i8 the top's static drop on
+M9, M8, M7 and M1 at 1.25 times full load with the bumps drawn on it (``ccl_top_ir_map.png``: each
+panel named by its rail and layer with its worst drop, one colour scale in mV for all, VDD pads in
+cyan and VSS pads in green), and of run t38 the ``clk_pix`` tree as the tree viewer draws it
+(``ccl_top_clock_tree.png``) and the clock nets over the cells, whole (``ccl_top_clock_nets.png``)
+and at the same channel (``ccl_top_clock_spine.png``). The sign-off summaries of r29, t56 and e1
+are ``ccl_slice_signoff.txt``, ``ccl_top_signoff.txt`` and ``ccl_top_eco_signoff.txt``, and
+``signoff.csv`` holds the figures that the sign-off runs recorded.
 
 Records
 -------
@@ -803,3 +900,5 @@ Records
    r20_release
    r24_release
    r25_release
+   e1_eco_error_overflow
+   r29_release
