@@ -299,7 +299,8 @@ domain, so the chip can drive them from any clock or none. The minimum lengths a
 run while a reset is low. The 40 ns of ``rst_pix_n`` are four ``reg_clk`` periods, which the host
 port needs to see the reset and drop its request. The path from each reset pin to its synchronizer
 is bounded to 1 ns and has no hold check. In ``test_mode`` the synchronizers are bypassed and the
-reset pins act on the next clock edge. While a domain is in reset its ports take nothing.
+reset pins act on the next clock edge in the top and one edge later in the slices. While a domain
+is in reset its ports take nothing.
 
 Scan
 ----

@@ -122,7 +122,7 @@ Top ports
      - out
      - 32
      - ``reg_clk``
-     - read data, valid while ``host_ack`` is high, 0 otherwise
+     - read data with the acknowledge of a read, 0 otherwise
    * - ``scan_en``
      - in
      - 1
@@ -173,9 +173,9 @@ Register port
 
 The host raises ``host_req`` with ``host_write``, ``host_addr`` and ``host_wdata`` stable, and
 holds them until it sees ``host_ack``, which is high for exactly one ``reg_clk`` cycle.
-``host_req`` must then be low for at least one cycle before the next request. Each transfer is
-acknowledged once and performed at most once. Transfers are performed in the order in which they
-are made, one at a time.
+``host_req`` may stay high after ``host_ack``. The next transfer begins only after ``host_req`` has
+been low for a cycle. Each transfer is acknowledged once and performed at most once. Transfers are
+performed in the order in which they are made, one at a time.
 
 Registers
 ---------
@@ -309,10 +309,10 @@ Table access
 Writing ``TAB_CMD`` in ``IDLE`` performs one access to a slice table before the transfer is
 acknowledged. A statistics word is 64 bits (``TAB_WDATA_HI`` and ``TAB_WDATA_LO``); a threshold
 word is the 28 low bits, and word bit 6 is ignored for it. A write with ``broadcast`` set writes
-the same word into every slice, whatever ``slice`` says. A read sets ``TAB_RDATA_HI`` and
-``TAB_RDATA_LO`` (bits above 27 read 0 for a threshold word). In any other state the access is
-not performed, ``TAB_RDATA`` keeps its value and ``ERROR.TABLE`` is set. ``TAB_CMD`` reads back
-the last value written.
+the same word into every slice, whatever ``slice`` says. A read ignores ``broadcast``. A read sets
+``TAB_RDATA_HI`` and ``TAB_RDATA_LO`` (bits above 27 read 0 for a threshold word). In any other
+state the access is not performed, ``TAB_RDATA`` keeps its value and ``ERROR.TABLE`` is set.
+``TAB_CMD`` reads back the last value written.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -339,10 +339,10 @@ Requests that meet
      - dropped, counted once in ``DROPSs``, ``OVERFLOW[s]`` set
    * - a write of 1 to ``ERROR`` bit 3 in the cycle in which a slice drops a record (ECO revision)
      - ignored, and the bit reads 1 from that drop on, as ``OVERFLOW`` does
-   * - a host transfer cut by ``rst_pix_n``
+   * - a host transfer cut by ``rst_pix_n`` alone
      - acknowledged once after the reset with ``host_rdata`` 0 and not performed after the reset;
        if it was performed before the reset it is acknowledged with its true read data
-   * - a host transfer cut by ``rst_reg_n``
+   * - a host transfer cut by ``rst_reg_n``, alone or with ``rst_pix_n``
      - not acknowledged; it may have been performed
    * - ``host_req`` high while either reset is seen
      - no acknowledge until both resets have ended; the request is then taken once

@@ -53,8 +53,9 @@ Pixels arrive in row order, one row of 256 pixels after another. The first pixel
 marked by ``sol`` (start of line). A slice counts the pixels that it takes in a swath and derives
 row and column from that count (``row = n / 256``, ``col = n % 256``). Pixels offered before the
 first ``sol`` of a swath are not taken. A ``sol`` on a pixel whose column is not 0 sets the
-slice's framing error flag (register ``STATUS``) and is otherwise ignored. After ``256 * R`` pixels
-the slice takes no more pixels until the next swath.
+slice's framing error flag (``ERROR`` bits 15:8) and is otherwise ignored. After ``256 * R`` pixels
+the slice takes no more pixels until the next swath. A ``sol`` on a pixel that is not taken is
+ignored.
 
 Slice function
 --------------
@@ -166,7 +167,9 @@ Every classified pixel updates its context's word with the weight ``2^-k`` (``k`
 
 ``>>>`` is an arithmetic shift right, which rounds toward minus infinity. The new values lie
 between the old value and the target, so neither field can overflow. The table is not cleared by
-reset. It is written to zero by the host through the table access before the first swath.
+reset. It is written to zero by the host through the table access before the first swath. A mean
+written by the host must lie within -128 to 127 grey levels, the range that updates keep. For a
+larger mean the compare is free.
 
 Each update is visible to the next classified pixel of the same context, even the very next
 pixel. The statistics unit reads the word of a context ahead of the update and forwards every
@@ -271,8 +274,8 @@ stripe.
 
 In ``ccl_top`` the stripe register adds one cycle ahead of the slice, and the merge adds four
 cycles after it when no other record competes and ``defect_ready`` is high: the record register,
-the FIFO, the quarter node and the centre node. A record therefore leaves ``defect_valid`` 22
-cycles after the last pixel of its window is taken at ``stripe_valid``.
+the FIFO, node A or B and node C. A record therefore leaves ``defect_valid`` 22 cycles after the
+last pixel of its window is taken at ``stripe_valid``.
 
 Statistics loop
 ~~~~~~~~~~~~~~~
@@ -375,6 +378,9 @@ Clocks, resets and modes
      - 100 MHz
      - host port capture and return registers
 
+Functional mode is specified at these frequencies, for which the reset lengths and the host port
+are derived.
+
 Timing holds at SS (0.63 V, 100 C) for setup and hold and at FF for hold, with 5% derates on
 cells and nets, 30 ps setup and 8 ps hold uncertainty. Power and IR drop are judged at TT.
 
@@ -388,8 +394,9 @@ and every clock gate's enable is ORed with the synchronized reset of its domain,
 see the reset too. A synchronizer that cleared asynchronously would let the reset reach some
 flops before an edge and others after it, which corrupts a table write in progress and can
 violate the clock gates' enable setup. In ``test_mode`` the synchronizers are bypassed and the
-reset inputs act on the next edge. ``ccl_slice`` receives ``rst_n`` from the top's ``clk_pix``
-synchronizer through one more register stage in the spine.
+reset inputs act on the next edge in the top and one edge later in the slices. ``ccl_slice``
+receives ``rst_n`` from the top's ``clk_pix`` synchronizer through one more register stage in the
+spine.
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +429,8 @@ so that an acknowledge raised just before the reset is not cut too short for ``r
 
 A reset of ``reg_clk`` alone clears the host port. A transfer whose request had reached
 ``clk_pix`` may be performed there, but it is not acknowledged. The host must start again after
-the reset. A request held high through the reset is taken as a new transfer when the reset ends.
+the reset. A request held high through the reset, alone or with ``rst_pix_n``, is taken as a new
+transfer when the reset ends.
 
 While a domain is in reset its ports accept nothing: no pixel, no patch beat, no host request,
 and ``defect_valid``, ``patch_out_valid`` and ``host_ack`` are low.
