@@ -5,7 +5,8 @@ SLICE_FINAL := build/route/ccl_slice
 # the slice as the top sees it: the routed slice's views once they are written, the placed slice's
 # abstract until then
 SLICE_VIEWS := $(if $(wildcard $(SLICE_FINAL)/views/ccl_slice.lef),$(SLICE_FINAL)/views,$(SLICE)/abstract)
-SLICE_VIEW_FILES = $(SLICE_VIEWS)/ccl_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/ccl_slice_$(corner).lib)
+SLICE_VIEW_FILES = $(SLICE_VIEWS)/ccl_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/ccl_slice_$(corner).lib \
+  $(SLICE_VIEWS)/ccl_slice_$(corner).clock)
 TOP_ROUTE_SETUP = $(TOP_SETUP) constraints/ccl_top_func.sdc constraints/ccl_top_shift.sdc
 top_route = SLICE_VIEWS=$(SLICE_VIEWS) $(PIN) $(call route,$(1),$(2))
 

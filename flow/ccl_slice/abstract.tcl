@@ -10,6 +10,7 @@ set_extraction_rules_file $platform_dir/rcx_patterns.rules
 estimate_parasitics -placement
 
 write_timing_model -library_name ${design}_$corner $build_dir/abstract/${design}_$corner.lib
+write_clock_arrival $build_dir/abstract/${design}_$corner.clock
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/abstract/$design.lef
 }

@@ -9,6 +9,7 @@ source $platform_dir/setRC.tcl
 read_constraints $route_dir/views/views.sdc 1 [list read_spef $route_dir/final/6_final.spef]
 
 write_timing_model -library_name ${design}_$corner $route_dir/views/${design}_$corner.lib
+write_clock_arrival $route_dir/views/${design}_$corner.clock
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $route_dir/views/$design.lef
   write_verilog $route_dir/views/$design.v

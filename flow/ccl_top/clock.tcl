@@ -17,6 +17,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers e
 set_propagated_clock [all_clocks]
 read_modes 1 {estimate_parasitics -placement}
 
+# each slice's registers brought to the top's mean arrival
+puts "slice clock buffers: [delay_slice_clocks]"
+read_modes 1 {estimate_parasitics -placement}
+
 # scan chains again in the order of each tree
 order_scan_chains clk_pix {{scan_in[32] scan_out[32]} {scan_in[33] scan_out[33]} {scan_in[34] scan_out[34]}} \
   $scan_avoid_last

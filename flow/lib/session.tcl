@@ -32,6 +32,36 @@ proc open_stage {db sdc {extra_libs {}}} {
   set_dont_use $dont_use_cells
 }
 
+# the count of clk_pix registers and their mean clock arrival in ps, beside a block's timing view; the
+# top adds them to its own registers' arrivals for the mean of both levels (0 registers before the tree)
+proc write_clock_arrival {file} {
+  set count 0
+  set mean [mean_clock_arrival clk_pix]
+  if {$mean != 0.0} {
+    set count [llength [clock_sinks clk_pix]]
+  }
+  set channel [open $file w]
+  puts $channel [format "%d %.3f" $count $mean]
+  close $channel
+}
+
+# clock pins of the rising-edge registers of a clock, clock gates and macros left out, as the mean
+# arrival counts them
+proc clock_sinks {clock} {
+  set sinks {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} {
+      continue
+    }
+    lappend sinks $pin
+  }
+  return $sinks
+}
+
 proc save_stage {dir name} {
   file mkdir $dir
   write_db $dir/$name.odb

@@ -76,6 +76,106 @@ proc read_modes {tree_built parasitics} {
     }
   }
   {*}$parasitics
+  if {$tree_built} {
+    puts [format "clk_pix inputs' hold budgets moved %.1f ps earlier" [hold_inputs_from_both_levels]]
+  }
+}
+
+# Flat timing counts the port budgets from the mean clock arrival at the registers of both levels.
+# Whatever the slice clock buffers leave between that mean and the top's own is taken off the
+# clk_pix inputs' minimum budgets in both modes, the larger of the two corners, so that hold repair
+# covers both views.
+proc hold_inputs_from_both_levels {} {
+  global slice_dir
+  set copies [get_cells -filter "ref_name == ccl_slice" *]
+  if {[llength $copies] != 8} {
+    error "[llength $copies] slice copies found, not 8"
+  }
+  set top_count [llength [clock_sinks clk_pix]]
+  set offset 0.0
+  foreach corner {SS FF} {
+    set channel [open $slice_dir/ccl_slice_$corner.clock]
+    lassign [gets $channel] slice_count slice_mean
+    close $channel
+    set top_mean [mean_clock_arrival clk_pix $corner]
+    set sum [expr {$top_count * $top_mean}]
+    foreach copy $copies {
+      set arrival [clock_pin_arrival [get_pins [get_full_name $copy]/clk_pix] clk_pix $corner]
+      set sum [expr {$sum + $slice_count * ($arrival + $slice_mean)}]
+    }
+    set mean [expr {$sum / ($top_count + [llength $copies] * $slice_count)}]
+    puts [format "clk_pix mean arrival at %s: top %.1f ps, both levels %.1f ps" $corner $top_mean $mean]
+    set offset [expr {max($offset, $top_mean - $mean)}]
+  }
+  set names {stripe_* defect_ready patch_in_*}
+  for {set chain 0} {$chain < 35} {incr chain} {
+    lappend names "scan_in\[$chain\]"
+  }
+  set mode [sta::cmd_mode_name]
+  foreach other {func shift} {
+    set_mode $other
+    set_input_delay {*}[at_mean_arrival clk_pix] -min [expr {-$offset}] [get_ports $names]
+  }
+  set_mode $mode
+  return $offset
+}
+
+# After the tree the slices' registers were clocked 19 to 49 ps (SS) and 8 to 31 ps (FF) ahead of the
+# top's own (t56), so that an input into a slice met hold in the top alone and missed it in flat
+# timing. Clock buffers ahead of each slice pin bring the mean arrival at its registers to the
+# top's at the fast corner, where hold binds.
+proc delay_slice_clocks {} {
+  global slice_dir clock_buffers
+  foreach corner {SS FF} {
+    set channel [open $slice_dir/ccl_slice_$corner.clock]
+    lassign [gets $channel] slice_count slice_mean($corner)
+    close $channel
+    set top_mean($corner) [mean_clock_arrival clk_pix $corner]
+  }
+  # the placed slice's views have no tree to balance against
+  if {$slice_count == 0} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set count 0
+  foreach copy [get_cells -filter "ref_name == ccl_slice" *] {
+    set name [get_full_name $copy]
+    set pin [get_pins $name/clk_pix]
+    lassign [[[$block findInst $name] findITerm clk_pix] getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set step 12.0
+    while {1} {
+      set arrival [clock_pin_arrival $pin clk_pix FF]
+      if {$top_mean(FF) - $arrival - $slice_mean(FF) < $step / 2} {
+        break
+      }
+      insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pin -buffer_name slice_clock \
+        -net_name slice_clock -location $location
+      estimate_parasitics -placement
+      set step [expr {[clock_pin_arrival $pin clk_pix FF] - $arrival}]
+      incr count
+    }
+    set gaps {}
+    foreach corner {SS FF} {
+      set gap [expr {$top_mean($corner) - [clock_pin_arrival $pin clk_pix $corner] - $slice_mean($corner)}]
+      lappend gaps [format "%+.1f ps at %s" $gap $corner]
+    }
+    puts "$name: slice registers behind the top's by [join $gaps {, }]"
+  }
+  return $count
+}
+
+# a clock's rising arrival at a pin, midway between early and late, in ps
+proc clock_pin_arrival {pin clock corner} {
+  set head "($clock ^) r "
+  with_output_to_variable text {
+    report_arrival -scene $corner -digits 6 $pin
+  }
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no arrival of $clock at [get_full_name $pin] at $corner"
+  }
+  expr {($early + $late) / 2}
 }
 
 # worst setup and hold of every scene, and their sums
