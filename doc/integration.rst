@@ -7,12 +7,12 @@ clock trees, reset synchronizers and scan chains. These notes give what the chip
 around an instance and what it can rely on. The function, ports and registers are given in the
 *Context classifier specification* and the *Context classifier interface*.
 
-Each figure names the run that gave it, as the run records keep them. Release 1.5 gave r29
-(the routed slice and its sign-off), t56 (the routed base top and its sign-off), e1 (the ECO'd top and
-its sign-off), i8 (the top's drop map and bump currents) and p24 (the power of the routed netlists). Both sign-offs take power and IR drop on the
-full-load swath of the workload. The few figures that only earlier runs gave keep those runs' names.
-Figures marked as estimates rest on the estimated power or the typical-only timing views of the
-SRAM macros (see `Memories`_).
+Each figure names the run that gave it, as the run records keep them. Release 1.6 gave r30 (the
+routed slice and its sign-off), t59 (the routed base top and its sign-off), e2 (the ECO'd top and
+its sign-off), i9 (the top's drop map and bump currents) and p25 (the power of the routed netlists).
+Both sign-offs take power and IR drop on the full-load swath of the workload. The few figures that
+only earlier runs gave keep those runs' names. Figures marked as estimates rest on the estimated
+power or the typical-only timing views of the SRAM macros (see `Memories`_).
 
 Views
 -----
@@ -58,12 +58,12 @@ level, without running a layout step again. Each level has the following views (
 
 ``MANIFEST.txt`` beside the folders gives the commit and each file's size, SHA-256 and source. The
 hand-off refuses a sign-off run that did not judge the layout that is there, and fails on any
-missing or empty file. For release 1.5 (r29, t56, e1) it also held the ECO's sign-off run and the
+missing or empty file. For release 1.6 (r30, t59, e2) it also held the ECO's sign-off run and the
 base's each to the layout that it judged, the ECO to the base that it was made on, and the bump table
 to the ECO'd top, and found each clock-to-output arc faster at FF than at SS, the same 883 signal
 pins (slice) and 945 (top) in each level's netlist, abstract and Liberty views, and eight slices in
 the top's GDS. The manifest names both top layouts and both top sign-off runs. It names commit
-``0618d1a`` as dirty, because the sign-off runs had recorded their figures in the repository and the
+``b3a1e95`` as dirty, because the sign-off runs had recorded their figures in the repository and the
 drop map had been written to it.
 
 The pin order of each level, with the layer and position of every pin, is given in *ccl_slice pins*
@@ -177,10 +177,10 @@ die-level grid is outside these figures and is the chip's own.
 
 The static drop at the required load is given in the *Context classifier specification* (section
 Power, IR drop at the required load). Measured on the full-load swath, with the patch bus toggling,
-the top drops 0.876% on VDD and 0.787% on VSS against its 2.0% share, and the two levels
-together drop 1.52% on VDD and 1.43% on VSS at 1.25 times full load, within the 3% limit.
-That leaves 1.48% (10.3 mV) on VDD and 1.57% (11.0 mV) on VSS for the chip's bumps and package (r29
-and t56, estimates). The ECO revision drops the same (e1).
+the top drops 0.876% on VDD and 0.801% on VSS against its 2.0% share, and the two levels
+together drop 1.52% on VDD and 1.45% on VSS at 1.25 times full load, within the 3% limit.
+That leaves 1.48% (10.3 mV) on VDD and 1.55% (10.8 mV) on VSS for the chip's bumps and package (r30
+and t59, estimates). The ECO revision drops the same (e2).
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +206,7 @@ and t56, estimates). The ECO revision drops the same (e1).
 
 The upper row, over the slices, carries two to three times the current of the lower row, which
 feeds the spine and reaches the slices through M9. The kit gives no current limit for any metal or via, so none is
-judged, and the package's own limits per bump are the chip's (``make top-ir-map``, i8).
+judged, and the package's own limits per bump are the chip's (``make top-ir-map``, i9).
 
 .. list-table::
    :header-rows: 1
@@ -215,21 +215,21 @@ judged, and the package's own limits per bump are the chip's (``make top-ir-map`
      - value
      - source
    * - standard cells at full load, patch bus toggling
-     - 78.6 mW
-     - r29, t56
+     - 78.7 mW
+     - r30, t59
    * - 56 macros at full load, estimate
      - 175.7 mW
      - r25, 97.3 mW of Liberty power with 1.5 mW a 1R1W macro and 0.8 mW a threshold table added
        (specification, Power)
    * - full load, estimate
-     - 254.3 mW, 363 mA a rail
-     - t56, e1
+     - 254.4 mW, 363 mA a rail
+     - t59, e2
    * - 1.25 times full load, estimate
-     - 317.8 mW, 454 mA a rail, 20.6 mA a bump on average
-     - t56
+     - 318.0 mW, 454 mA a rail, 20.6 mA a bump on average
+     - t59
    * - standard cells in idle between swaths
      - 2.4 mW
-     - p24
+     - p25
    * - power over the whole workload run, estimate
      - 98.3 mW
      - t26, a layout before the release runs, whose sign-off took the whole run
@@ -248,8 +248,8 @@ Clocks
    * - ``clk_pix``
      - 1.0 GHz
      - 100 MHz
-     - 556, 416, 335
-     - 15.8 over 280 registers (10.7 at FF), 50 allowed
+     - 551, 412, 332
+     - 13.7 over 280 registers (8.5 at FF), 50 allowed
    * - ``reg_clk``
      - 100 MHz, asynchronous to ``clk_pix``
      - 100 MHz
@@ -257,16 +257,17 @@ Clocks
      - 0.5 over 83 registers
 
 The insertion delay is the mean arrival of the clock at the top's port registers after its port
-(t56, the same in e1; 527, 394 and 318 ps in release 1.4, 609, 450 and 358 ps in release 1.3, whose
-tree the tree builder built deeper, and 519, 390 and 315 ps in release 1.2), and every port budget
-counts from it. The top's tree is balanced to the slices. In release 1.4 their clock pins were
-reached 322 to 339 ps after the port at SS and the slice's own tree added 187 ps (t51, r25), so the
-slices' registers and the top's see one edge. The chip's tree must bring the clock to the partner
-registers of each interface (the renderer, the alignment block, the review-image buffer, the
-defect consumer and the host) at that arrival, within a skew that the chip keeps for itself,
-because the budgets below hold no clock skew between the block and its partners. The slew at the
-clock pins is at most 28.1 ps at TT (t56). The crossings between ``reg_clk`` and ``clk_pix`` are
-inside the block.
+(t59, the same in e2; 556, 416 and 335 ps in release 1.5, 527, 394 and 318 ps in release 1.4, 609,
+450 and 358 ps in release 1.3, whose tree the tree builder built deeper, and 519, 390 and 315 ps in
+release 1.2), and every port budget counts from it. The top's tree is balanced to the slices. Their
+clock pins are reached 350 to 367 ps after the port at SS (t59), the slice's own tree adds 176 ps on
+average (r30), and clock buffers ahead of each slice pin hold the mean arrival at each slice's
+registers within 8.8 ps of the top's at SS and 7.3 ps at FF (t59), so the slices' registers and the
+top's see one edge. The chip's tree must bring the clock to the partner registers of each interface
+(the renderer, the alignment block, the review-image buffer, the defect consumer and the host) at
+that arrival, within a skew that the chip keeps for itself, because the budgets below hold no clock
+skew between the block and its partners. The slew at the clock pins is at most 29.8 ps at TT (t59).
+The crossings between ``reg_clk`` and ``clk_pix`` are inside the block.
 
 The project's constraints set each port delay against a register near the mean arrival, through a
 procedure of the sign-off command. The hand-off constraints need no such procedure. They are
@@ -453,12 +454,12 @@ so that the layers that the two share can be held to masks already made.
    * - layers
      - base and ECO revision
    * - cells, fill, taps and the front-end layers under them, V0
-     - the same: no cell is added, removed, moved or resized (sign-off's frozen item, e1)
+     - the same: no cell is added, removed, moved or resized (sign-off's frozen item, e2)
    * - M1 to M5, V1 to V4
-     - changed on 30 nets: 11 spare gates take their inputs off their groups' tie nets and drive
-       11 new nets, and 19 nets are drawn again, 356.3 um of wire against 152.0 um (e1)
+     - changed on 36 nets: 11 spare gates take their inputs off their groups' tie nets and drive
+       11 new nets, and 25 nets are drawn again, 637.1 um of wire against 437.5 um (e2)
    * - M6 to M9, V5 to V8, ports, pins and outline
-     - the same (sign-off's frozen item, e1)
+     - the same (sign-off's frozen item, e2)
 
 The slices are the same in both revisions, so ``ccl_slice`` has one set of views. The ECO revision's
 Liberty differs from the base's only inside: its ports, pins and budgets are the same. The host can
@@ -491,8 +492,8 @@ the following changes.
   their offset up the die is a multiple of it, which 100 um is not, so the chip abuts no rows of
   its own to the west and east edges of both.
 * Supply. The drop inside each instance is unchanged, since each draws only through its own bumps,
-  but the two instances' current through the package adds. At TT the two draw 508.6 mW at full
-  load and 635.7 mW at 1.25 times full load, estimates (t56).
+  but the two instances' current through the package adds. At TT the two draw 508.8 mW at full
+  load and 636.0 mW at 1.25 times full load, estimates (t59).
 * Clocks. Each ``clk_pix`` and ``reg_clk`` port is a sink with the insertion delay given above.
   No data passes between the instances, so their clocks need be balanced only to their own
   partners. A partner shared by both, such as one host on ``reg_clk``, must meet the budgets of

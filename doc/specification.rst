@@ -502,16 +502,21 @@ Clock structure
 ``clk_pix`` enters at its port on the south edge (x = 487.4 um) and reaches the eight slices' clock
 pins and the top's 71 gates and 280 free-running registers through one tree, which the tree builder
 builds from the port. The slices are its sinks with the latency of their own tree, which their
-timing views give (about 187 ps at SS, r25), so their pins are reached that much earlier than the
-top's registers and the registers of both levels see the edge together. The builder balances each
-gate's branch against the registers beside the gate, so every register of the top, under any gate
-or none, comes within 31 ps of the others at SS and 28 ps at FF (t51). The builder chooses the
-tree's depth itself: in release 1.3 it built the tree about 90 ps later at SS than in release 1.2,
-on slice views that differ by at most 4 ps in their clock paths (record of the release 1.3 run,
-o1), and in release 1.4, on the same slice views and a new grid, about as early as in release 1.2
-(527 ps of insertion at SS against 609 ps and 519 ps). The
-tree is built of LVT BUFx4 and BUFx8, the cells of the slice's own tree, with the gates' LVT ICGs.
-``reg_clk`` has its own tree from its port.
+timing views give, so their pins are reached earlier than the top's registers. As the builder left
+them, the slices' registers saw the edge 8 to 31 ps before the top's at FF and 19 to 49 ps before at
+SS (t57), and an input into a slice that met hold against the top's registers missed it against the
+mean of both levels. After the tree, clock buffers (LVT BUFx4) ahead of each slice pin, one or two a
+slice and 12 in all, bring the mean arrival at the slice's registers, which its views state for each
+corner, to within half a buffer's delay of the top's at FF. On the routed top the slices' registers
+come 0.0 to 7.3 ps after the top's at FF and within 8.8 ps of them at SS (t59), so the registers of
+both levels see the edge together. The builder balances each gate's branch against the registers
+beside the gate, so every register of the top, under any gate or none, comes within 31 ps of the
+others at SS and 28 ps at FF (t51). The builder chooses the tree's depth itself: in release 1.3 it
+built the tree about 90 ps later at SS than in release 1.2, on slice views that differ by at most 4
+ps in their clock paths (record of the release 1.3 run, o1), and in release 1.4, on the same slice
+views and a new grid, about as early as in release 1.2 (527 ps of insertion at SS against 609 ps and
+519 ps). The tree is built of LVT BUFx4 and BUFx8, the cells of the slice's own tree, with the
+gates' LVT ICGs. ``reg_clk`` has its own tree from its port.
 
 .. list-table::
    :header-rows: 1
@@ -594,11 +599,12 @@ Hold is padded before routing on estimated clocks and wires, and the routed stag
 back where the extracted wires do not need it. Each hold cell of the top is timed on its worst
 rising and falling paths in func and shift at SS and FF and taken out where its ends keep 16 ps
 without it. Each delay cell that stays is then made the shortest of the kit's delay cells that
-keeps 16 ps, and hold repair pads the ends that still miss to 10 ps. The margins cover sign-off's
-extraction, which read the flow's ends up to 7 ps worse (t32), and flat timing, which read slice
-0's patch inputs 10 ps worse than the slice's view (t33). On a path with less than 40 ps of setup a
-hold cell keeps only the 10 ps margin, both when it is taken out and when it is shortened, also after
-hold repair: this took ``patch_in_valid`` into slice 0 from +9.1 to +25.9 ps at SS (t40, t43).
+keeps 16 ps, and hold repair pads the ends that still miss to 12 ps. The margins cover sign-off's
+extraction, which read the flow's ends up to 7 ps worse (t32) and ``patch_in_valid``, padded to
+10 ps, at 5.4 ps (t54), and flat timing, which read slice 0's patch inputs 10 ps worse than the
+slice's view (t33). On a path with less than 40 ps of setup a hold cell keeps only the 12 ps
+margin, both when it is taken out and when it is shortened, also after hold repair: this took
+``patch_in_valid`` into slice 0 from +9.1 to +25.9 ps at SS (t40, t43).
 
 Memories
 --------
@@ -650,7 +656,8 @@ Release 1.0 missed the narrow swath at 60.73% (p13). The slice gate (see `Clock 
 leaves a slice that is not enabled 0.03 mW of its 0.20, and the top's repairs without buffers
 against neighbours' switching brought it to 59.62% (p15), and releases 1.1 and 1.2 draw the same
 59.62% (p18, p21). Release 1.5, with its spares, draws 59.70% in the narrow swath and 3.07% in idle
-(p24: 77.2 mW at full load, 46.1 mW narrow, 2.4 mW idle). The spare flip-flops stop with the gates of
+(p24), and release 1.6 59.74% and 3.11% (p25: 77.3 mW at full load, 46.2 mW narrow, 2.4 mW idle).
+The spare flip-flops stop with the gates of
 the registers beside them, and those on the top's free-running clock draw about 0.04 mW by their
 Liberty clock-pin power (an estimate, not measured apart).
 
@@ -1463,8 +1470,12 @@ Port budgets
 
 Every budget counts from the mean clock arrival at the registers. The top's tree is balanced to the
 slice's clock latency, so the top's registers under a slice and the slice's own registers see the
-same edge within the 30 ps allowed at port registers. An SDFHx1 flop of the top gives its output
-68 ps after the clock (t8), and its setup time is 28 ps.
+same edge within the 30 ps allowed at port registers. Timed flat, both levels together count the
+budgets from the mean arrival at all their registers, which the slice clock buffers hold 2.5 ps
+after the top's own at FF (t59). Where that mean lies before the top's, the top's hold repair moves
+the ``clk_pix`` inputs' minimum budgets earlier by the difference, so that an input meets hold in
+both views. An SDFHx1 flop of the top gives its output 68 ps after the clock (t8), and its setup
+time is 28 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1609,9 +1620,9 @@ metal too, and the scan checks accept a used spare flip-flop on a chain.
      - 360 (288 gates, 36 flip-flops, 36 tie cells)
 
 The spares are 1.13% of the slice's 19,384 placed cells and 0.84% of its cell area (23.4 of
-2,801.7 um2, r29), and 1.62% of the top's 22,178 cells and 1.04% of its cell area (38.3 of
-3,685.4 um2, t56), taps, fill and decaps aside. The whole design carries 2,120 spares beside
-175,130 cells of its function.
+2,801.7 um2, r30), and 1.61% of the top's 22,351 cells and 1.07% of its cell area (38.3 of
+3,579.8 um2, t59), taps, fill and decaps aside. The whole design carries 2,120 spares beside
+175,303 cells of its function.
 
 The spares stage is the first step of each level's placement stage, after global placement and the
 scan chains. It finds the anchor of each group by query, as the centre of a share of the named

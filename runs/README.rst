@@ -857,16 +857,72 @@ the records below give their causes and fixes.
      - 
      - 
      - 0.746% VDD, 0.816% VSS at 1.25x, slices spread; worst bump 51.9 mA
+   * - t57
+     - rebuild of release 1.5's top (commit ``9309401``), flat func at FF as released; not signed off
+     - 
+     - 
+     - -1.1 (FF, flat)
+     - none
+     - 0
+     - slices' registers 8 to 31 ps (FF) ahead of the top's
+   * - t58
+     - t57 with clock buffers ahead of the slice pins, sign-off's slack item only
+     - +32.2
+     - 0
+     - +7.2 (FF)
+     - none
+     - 0
+     - 12 slice clock buffers; flat +11.6 ps at FF
+   * - r30
+     - slice of release 1.6, SIGNOFF PASS (r29's layout)
+     - +30.9
+     - 0
+     - +11.5 (FF)
+     - none
+     - 0
+     - 4,393 um2, 53.91%, 220 spares
+   * - t59
+     - base top of release 1.6, SIGNOFF PASS (t58's layout); flat timing passes
+     - +32.2
+     - 0
+     - +7.2 (FF)
+     - none
+     - 0
+     - 12 slice clock buffers, 1,337 hold cells; flat +23.8 / +11.6 ps
+   * - e2
+     - ECO'd top of release 1.6 (ERROR bit 3), SIGNOFF PASS with its frozen table; flat timing passes
+     - +30.3
+     - 0
+     - +7.2 (FF)
+     - none
+     - 0
+     - no cell changed, 36 nets rerouted on M2 to M5
+   * - p25
+     - power of release 1.6, PASS (narrow swath 59.74%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 77.3 mW full load, idle 3.11%
+   * - i9
+     - t59, drop map and bump currents at 1.25 times full load
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0.746% VDD, 0.816% VSS at 1.25x, slices spread; worst bump 51.9 mA
 
 The committed pictures are the slice of run s12 after detailed placement (``ccl_slice_placed.png``),
-the routed slice of run r29 (``ccl_slice_routed.png``), the slice's congestion at global route of
-release 1.4 (``ccl_slice_congestion.png``), of run t51 the routed top whole (``ccl_top_routed.png``)
-and at the channel between slices 3 and 4 (``ccl_top_spine.png``), of run i8 the top's static drop on
+the routed slice of run r29, whose layout r30 repeats (``ccl_slice_routed.png``), the slice's congestion at global route of
+release 1.4 (``ccl_slice_congestion.png``), of run t59 the routed top whole (``ccl_top_routed.png``)
+and at the channel between slices 3 and 4 (``ccl_top_spine.png``), of run i9 the top's static drop on
 M9, M8, M7 and M1 at 1.25 times full load with the bumps drawn on it (``ccl_top_ir_map.png``: each
 panel named by its rail and layer with its worst drop, one colour scale in mV for all, VDD pads in
 cyan and VSS pads in green), and of run t38 the ``clk_pix`` tree as the tree viewer draws it
 (``ccl_top_clock_tree.png``) and the clock nets over the cells, whole (``ccl_top_clock_nets.png``)
-and at the same channel (``ccl_top_clock_spine.png``). The sign-off summaries of r29, t56 and e1
+and at the same channel (``ccl_top_clock_spine.png``). The sign-off summaries of r30, t59 and e2
 are ``ccl_slice_signoff.txt``, ``ccl_top_signoff.txt`` and ``ccl_top_eco_signoff.txt``, and
 ``signoff.csv`` holds the figures that the sign-off runs recorded.
 
@@ -902,3 +958,4 @@ Records
    r25_release
    e1_eco_error_overflow
    r29_release
+   r30_release
