@@ -36,7 +36,7 @@ export ROUTER_SETTINGS := tools/router_settings.tcl
 ci: slice-gplace slice-check slice-floorplan-check slice-equiv
 
 # the checks of every landing, each counted as passed or failed
-TEST_STEPS := ci slice-function top-function eco-function slice-early-gplace top-early
+TEST_STEPS := ci density-check slice-function top-function eco-function slice-early-gplace top-early
 test:
 	scripts/run_steps $(TEST_STEPS)
 

@@ -57,7 +57,7 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11 +reg_phase_ns=6.1",
       "+test=reset_sweep",
       "+test=swaths +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=hazards",
+      "+test=hazards +verilator+seed+8",
       "+test=merge",
       "+test=statistics",
       "+test=flush +verilator+rand+reset+2 +verilator+seed+3",

@@ -11,7 +11,7 @@ SCAN_TOP_NETLIST ?= $(if $(wildcard $(TOP_FINAL_NETLIST)),$(TOP_FINAL_NETLIST),$
 RESET_RTL_DIR ?= rtl
 reset_rtl = $(patsubst rtl/%,$(RESET_RTL_DIR)/%,$(1))
 
-.PHONY: checks scan-shift scan-shift-slice scan-shift-top reset-x reset-x-rtl reset-x-netlist
+.PHONY: checks scan-shift scan-shift-slice scan-shift-top reset-x reset-x-rtl reset-x-netlist density-check
 
 checks: scan-shift reset-x
 
@@ -101,3 +101,7 @@ clock-branches: $(TOP_ROUTE)/final/6_final.gds
 	    $(PIN) $(call route,scripts/clock_branches.tcl,$(CLOCK_BRANCHES)/$$corner.log) || exit 1; \
 	done
 	python3 scripts/clock_branches.py $(CLOCK_BRANCHES)/SS.tsv $(CLOCK_BRANCHES)/FF.tsv | tee $(CLOCK_BRANCHES)/branches.txt
+
+# the density unit's edge flags and bin against the reference model, from the sources alone
+density-check:
+	$(CHECK_PIN) scripts/density_check.sh $(CHECKS)/density

@@ -72,3 +72,16 @@ reason = "the slice's reset comes synchronized from the top, so it has no synchr
 [power]
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+# faults planted in a copy of the project: a distance from -32768 to -16385 that the density unit never
+# takes as an edge pixel, seen by the bench's hazards run at the slices' outputs and by the density
+# unit's own check against the reference model
+[[fault]]
+patch = "signoff/faults/edge_magnitude_sign.patch"
+fails = "bench:run/test=hazards,verilator+seed+8"
+
+[[fault]]
+name = "edge_magnitude_sign_unit"
+patch = "signoff/faults/edge_magnitude_sign.patch"
+command = "make density-check"
+says = "density_check: FAIL"

@@ -130,3 +130,9 @@ reason = "asynchronous reset inputs, each into its own two-flop synchronizer"
 [power]
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+# a fault planted in a copy of the project: a distance from -32768 to -16385 that the density unit never
+# takes as an edge pixel, seen by the bench's hazards run at the top's defect port
+[[fault]]
+patch = "signoff/faults/edge_magnitude_sign.patch"
+fails = "bench:run/test=hazards,verilator+seed+8"
