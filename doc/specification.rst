@@ -1748,7 +1748,8 @@ simulator sets from its seed.
      - records, ``ERROR``, ``DROPS``, ``OVERFLOW``, statistics and thresholds against the model
    * - ``test=hazards``
      - distances that repeat the context in runs and return to it after one and two others, at
-       weights 1 and 1/8, and an edge level of 32,768
+       weights 1 and 1/8, and rows of extreme distances at an edge level of 32,768, at the
+       simulator's seed 8, under which those rows hold -32,768, -32,767, 0 and 32,767
      - records and every statistics word against the model
    * - ``test=merge``
      - a defect row across every slice and defects across slice boundaries, with ``defect_ready``
@@ -1783,6 +1784,18 @@ cycle after each reset alone.
 
 The slice's level runs every run but ``test=long_swath``, through the slice instances in the top
 and the slice of its own.
+
+The density unit has a check of its own, ``make density-check``, which ``make test`` runs: the unit
+alone against the reference model's density bin, seven cycles after each window. It puts each of 20
+distances, on either side of 0, of the 14-bit and 15-bit magnitudes and of the ends of the range, at
+each of the 25 pixels of a window among 24 pixels whose edge flag is known, at 16 edge levels on
+either side of those magnitudes, with density edges that make the bin show that one pixel's flag;
+then 7,200 windows of those and of random distances at 60 random settings, 15,200 windows in all.
+
+Each level's sign-off configuration plants faults in a copy of the project (``signoff/faults/``),
+and its faults item passes only if each is caught: a distance from -32,768 to -16,385 that the
+density unit never takes as an edge pixel fails ``test=hazards`` at both levels and the density
+unit's own check.
 
 Where the interface leaves a slice case open, the runs read it as follows. The slice is in the new
 swath from the cycle of ``ctl_swath`` on, as ``sts_done`` is low from that cycle, so a pixel in that

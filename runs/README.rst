@@ -913,6 +913,15 @@ the records below give their causes and fixes.
      - 
      - 
      - 0.746% VDD, 0.816% VSS at 1.25x, slices spread; worst bump 51.9 mA
+   * - m2
+     - function runs with ``test=hazards`` at seed 8, the density unit's own check and the planted
+       edge magnitude fault, faults PASS at both levels
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants 93.3% and 90% (slice), 96.7% and 100% (top)
 
 The committed pictures are the slice of run s12 after detailed placement (``ccl_slice_placed.png``),
 the routed slice of run r29, whose layout r30 repeats (``ccl_slice_routed.png``), the slice's congestion at global route of
@@ -959,3 +968,4 @@ Records
    e1_eco_error_overflow
    r29_release
    r30_release
+   m2_edge_magnitude
