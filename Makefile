@@ -3,9 +3,9 @@ include tools/tools.mk
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
-# every run is pinned to its own cores
+# every run is pinned to its own cores, those of them that the machine has (scripts/pin)
 CPUS ?= 0-7
-PIN := taskset -c $(CPUS)
+PIN := scripts/pin $(CPUS)
 
 BUILD := build/flow
 SLICE := $(BUILD)/ccl_slice
@@ -246,7 +246,7 @@ sram-idle-check: power-sim
 	python3 scripts/sram_idle.py check $(POWER)/sim/sram.vcd
 
 ir-slice ir-top: ir-%: power-measure
-	IR_LEVEL=$* taskset -c $(POWER_CPUS) openroad -threads 3 -no_splash -exit scripts/ir_drop.tcl > $(POWER)/ir_$*.log 2>&1; \
+	IR_LEVEL=$* scripts/pin $(POWER_CPUS) openroad -threads 3 -no_splash -exit scripts/ir_drop.tcl > $(POWER)/ir_$*.log 2>&1; \
 	  status=$$?; grep -E '^(ir_drop|FIGURE)' $(POWER)/ir_$*.log; exit $$status
 
 # the same ratios on the routed netlists with their parasitics
@@ -285,14 +285,14 @@ UNKNOWN := $(POWER_ROUTED)/unknown
 unknown-nets:
 	@test -f $(POWER_ROUTED)/sim/full.saif || { echo "no $(POWER_ROUTED)/sim/full.saif: run make power-check-routed first"; false; }
 	@mkdir -p $(UNKNOWN)/variants
-	POWER_DIR=$(POWER_ROUTED) NET_TABLE=$(UNKNOWN)/nets.tsv taskset -c $(POWER_CPUS) sta -no_splash -exit \
+	POWER_DIR=$(POWER_ROUTED) NET_TABLE=$(UNKNOWN)/nets.tsv scripts/pin $(POWER_CPUS) sta -no_splash -exit \
 	  scripts/unknown_drivers.tcl > $(UNKNOWN)/drivers.log 2>&1 || { tail -5 $(UNKNOWN)/drivers.log; false; }
 	python3 scripts/unknown_nets.py $(POWER_ROUTED) $(UNKNOWN)/nets.tsv -o $(UNKNOWN)/groups.tsv
 	python3 scripts/unknown_variants.py $(POWER_ROUTED)/sim $(UNKNOWN)/nets.tsv -o $(UNKNOWN)/variants
 	@for window in full idle narrow; do \
 	  POWER_DIR=$(POWER_ROUTED) POWER_STAGE=routed POWER_WINDOW=$$window VARIANTS="quiet sibling" \
 	    VARIANT_DIR=$(UNKNOWN)/variants POWER_TOP_SPEF=$(ROUTED_TOP)/6_final.spef \
-	    POWER_SLICE_SPEF=$(ROUTED_SLICE)/6_final.spef taskset -c $(POWER_CPUS) sta -no_splash -exit \
+	    POWER_SLICE_SPEF=$(ROUTED_SLICE)/6_final.spef scripts/pin $(POWER_CPUS) sta -no_splash -exit \
 	    scripts/unknown_bound.tcl > $(UNKNOWN)/bound_$$window.log 2>&1 & \
 	done; wait
 	@grep -h '^unknown_bound:' $(UNKNOWN)/bound_full.log $(UNKNOWN)/bound_idle.log $(UNKNOWN)/bound_narrow.log

@@ -1,6 +1,6 @@
 CHECKS ?= build/checks
 CHECK_CPUS ?= 12-14
-CHECK_PIN = taskset -c $(CHECK_CPUS)
+CHECK_PIN = scripts/pin $(CHECK_CPUS)
 
 # netlists: the routed slice, and the routed top once it is written, the placed top until then
 SCAN_SLICE_NETLIST ?= build/route/ccl_slice/final/6_final.v

@@ -5,7 +5,7 @@ SIZE_THREADS ?= 2
 
 # compares with the level synthesis already in $(BUILD), and fails where there is none
 unit-sizes:
-	SYNTH=$(SYNTH) SIZE_THREADS=$(SIZE_THREADS) SIZE_DIR=build/size/units taskset -c $(SIZE_CPUS) tools/unit_sizes.sh
+	SYNTH=$(SYNTH) SIZE_THREADS=$(SIZE_THREADS) SIZE_DIR=build/size/units scripts/pin $(SIZE_CPUS) tools/unit_sizes.sh
 
 placed-cells: $(ROUTED_SLICE)/6_final.def $(ROUTED_TOP)/6_final.def
-	taskset -c $(SIZE_CPUS) python3 scripts/placed_cells.py $^
+	scripts/pin $(SIZE_CPUS) python3 scripts/placed_cells.py $^

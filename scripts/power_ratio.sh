@@ -5,7 +5,7 @@ set -euo pipefail
 
 step=${1:-all}
 stage=${POWER_STAGE:-synth}
-pin="taskset -c ${POWER_CPUS:-12-14}"
+pin="scripts/pin ${POWER_CPUS:-12-14}"
 export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 
 fail() {
