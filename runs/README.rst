@@ -922,18 +922,67 @@ the records below give their causes and fixes.
      - 
      - 
      - mutants 93.3% and 90% (slice), 96.7% and 100% (top)
+   * - m3
+     - ``.ci/run`` (``make test``) from a clean checkout of ``64938c8`` on eight processors, 7 of 7
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``make density-check`` 15,200 windows
+   * - r31
+     - slice, whole ``make signoff`` of ``64938c8`` on eight processors, SIGNOFF PASS, faults 2 of 2
+     - +30.9
+     - 0
+     - +11.5 (FF)
+     - none
+     - 0
+     - 4,393 um2, 53.91%, 220 spares; DEF as release 1.6's
+   * - t60
+     - base top of the same run, SIGNOFF PASS, faults 1 of 1; flat timing passes
+     - +32.2
+     - 0
+     - +7.2 (FF)
+     - none
+     - 0
+     - DEF as release 1.6's; flat +23.8 / +11.6 ps
+   * - e3
+     - ECO'd top of the same run, SIGNOFF PASS with its frozen table; flat timing passes
+     - +30.3
+     - 0
+     - +7.2 (FF)
+     - none
+     - 0
+     - DEF as release 1.6's, 36 nets rerouted on M2 to M5
+   * - p26
+     - power of the same run, PASS (narrow swath 59.74%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 77.3 mW full load, idle 3.11%
+   * - i10
+     - t60, drop map and bump currents at 1.25 times full load
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0.746% VDD, 0.816% VSS at 1.25x, slices spread; worst bump 51.9 mA
 
 The committed pictures are the slice of run s12 after detailed placement (``ccl_slice_placed.png``),
 the routed slice of run r29, whose layout r30 repeats (``ccl_slice_routed.png``), the slice's congestion at global route of
 release 1.4 (``ccl_slice_congestion.png``), of run t59 the routed top whole (``ccl_top_routed.png``)
-and at the channel between slices 3 and 4 (``ccl_top_spine.png``), of run i9 the top's static drop on
+and at the channel between slices 3 and 4 (``ccl_top_spine.png``), of run i9, which i10 drew again byte for byte, the top's static drop on
 M9, M8, M7 and M1 at 1.25 times full load with the bumps drawn on it (``ccl_top_ir_map.png``: each
 panel named by its rail and layer with its worst drop, one colour scale in mV for all, VDD pads in
 cyan and VSS pads in green), and of run t38 the ``clk_pix`` tree as the tree viewer draws it
 (``ccl_top_clock_tree.png``) and the clock nets over the cells, whole (``ccl_top_clock_nets.png``)
-and at the same channel (``ccl_top_clock_spine.png``). The sign-off summaries of r30, t59 and e2
+and at the same channel (``ccl_top_clock_spine.png``). The sign-off summaries of r31, t60 and e3
 are ``ccl_slice_signoff.txt``, ``ccl_top_signoff.txt`` and ``ccl_top_eco_signoff.txt``, and
-``signoff.csv`` holds the figures that the sign-off runs recorded.
+``signoff.csv`` holds the figures that release 1.6's sign-off runs (r30, t59, e2) recorded, which
+r31, t60 and e3 matched within 2%.
 
 Records
 -------
@@ -969,3 +1018,4 @@ Records
    r29_release
    r30_release
    m2_edge_magnitude
+   r31_signoff
